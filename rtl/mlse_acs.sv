@@ -1,0 +1,122 @@
+// Add-compare-select of the four-state trellis, with metric differences and best state.
+module mlse_acs
+  import mlse_pkg::*;
+#(
+  localparam int METRIC_W = 9,
+  localparam int PATH_W   = 11
+) (
+  input  logic                                        clk,
+  input  logic                                        first,
+  input  logic [STATES-1:0][STATES-1:0][METRIC_W-1:0] branch_metric,   // [source][target]
+  input  logic [STATES-1:0][STATES-1:0]               branch_wrap,     // [source][target]
+  output logic [STATES-1:0][STATES-1:0]               decision,        // [target][source], one-hot
+  output logic [STATES-1:0][STATES-1:0][REL_W-1:0]    delta,           // [target][source]
+  output logic [STATES-1:0]                           survivor_wrap,   // [target]
+  output logic [1:0]                                  best_state
+);
+
+  // Path metrics wrap modulo 2^PATH_W. Their spread stays within 256 and a candidate's within
+  // 512, so the sign of a difference orders them exactly.
+  logic [STATES-1:0][PATH_W-1:0] path_metric;
+
+  // CANDIDATES
+  logic [STATES-1:0][STATES-1:0][PATH_W-1:0] candidate;   // [target][source]
+
+  always_comb begin
+    for (int t = 0; t < STATES; t++) begin
+      for (int s = 0; s < STATES; s++) begin
+        candidate[t][s] = (first ? '0 : path_metric[s]) + PATH_W'(branch_metric[s][t]);
+      end
+    end
+  end
+
+  // PAIRWISE COMPARE
+  // beats[t][a][b] for a < b: source a is at most source b, so ties go to the lower source.
+  logic [STATES-1:0][STATES-1:0][STATES-1:0]            beats;
+  logic [STATES-1:0][STATES-1:0][STATES-1:0][REL_W-1:0] quarter;
+
+  always_comb begin
+    beats   = '0;
+    quarter = '0;
+    for (int t = 0; t < STATES; t++) begin
+      for (int a = 0; a < STATES; a++) begin
+        for (int b = a + 1; b < STATES; b++) begin
+          logic signed [PATH_W-1:0] difference;
+          logic [PATH_W-1:0]        magnitude;
+          difference = signed'(candidate[t][a] - candidate[t][b]);
+          magnitude = (difference < 0) ? PATH_W'(-difference) : PATH_W'(difference);
+          beats[t][a][b] = (difference <= 0);
+          quarter[t][a][b] = ((magnitude >> 2) > 15) ? '1 : REL_W'(magnitude >> 2);
+        end
+      end
+    end
+  end
+
+  // SELECT
+  logic [STATES-1:0][STATES-1:0]            decision_next;
+  logic [STATES-1:0][PATH_W-1:0]            path_next;
+  logic [STATES-1:0][STATES-1:0][REL_W-1:0] delta_next;
+  logic [STATES-1:0]                        wrap_next;
+
+  always_comb begin
+    for (int t = 0; t < STATES; t++) begin
+      for (int s = 0; s < STATES; s++) begin
+        decision_next[t][s] = 1'b1;
+        for (int o = 0; o < STATES; o++) begin
+          if (o < s) begin
+            decision_next[t][s] = decision_next[t][s] && !beats[t][o][s];
+          end else if (o > s) begin
+            decision_next[t][s] = decision_next[t][s] && beats[t][s][o];
+          end
+        end
+      end
+
+      path_next[t] = '0;
+      wrap_next[t] = 1'b0;
+      for (int s = 0; s < STATES; s++) begin
+        path_next[t] = path_next[t] | (candidate[t][s] & {PATH_W{decision_next[t][s]}});
+        wrap_next[t] = wrap_next[t] | (branch_wrap[s][t] & decision_next[t][s]);
+      end
+
+      // The survivor's own entry stays zero and is never read.
+      for (int s = 0; s < STATES; s++) begin
+        delta_next[t][s] = '0;
+        for (int w = 0; w < STATES; w++) begin
+          if (w < s) begin
+            delta_next[t][s] = delta_next[t][s] | (quarter[t][w][s] & {REL_W{decision_next[t][w]}});
+          end else if (w > s) begin
+            delta_next[t][s] = delta_next[t][s] | (quarter[t][s][w] & {REL_W{decision_next[t][w]}});
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    path_metric   <= path_next;
+    decision      <= decision_next;
+    delta         <= delta_next;
+    survivor_wrap <= wrap_next;
+  end
+
+  // BEST STATE
+  // Loaded every cycle. It is read one cycle after the last step, while the metrics still
+  // belong to that window.
+  logic [1:0] best_next;
+
+  always_comb begin
+    logic signed [PATH_W-1:0] lead;
+    best_next = 2'd0;
+    for (int s = 1; s < STATES; s++) begin
+      lead = signed'(path_metric[s] - path_metric[best_next]);
+      if (lead < 0) begin
+        best_next = 2'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    best_state <= best_next;
+  end
+
+endmodule

@@ -1,0 +1,194 @@
+// Four-state soft-output trellis engine that works one window at a time.
+module mlse_engine
+  import mlse_pkg::*;
+#(
+  localparam int STEP_W   = $clog2(WIN_LEN),
+  localparam int METRIC_W = 9
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  // CAPTURE
+  input  logic                   capture,
+  input  logic [ALPHA_W-1:0]     capture_alpha,
+  input  logic [WIN_SMP_W-1:0]   capture_samples,
+  output logic                   busy,
+
+  // RESULT
+  output logic                   res_valid,
+  output logic [RES_LLR_W-1:0]   res_llr,
+  output logic [COUNT_W-1:0]     res_wraps,
+  output logic [COUNT_W-1:0]     res_errors
+);
+
+  // READ CONTROL
+  logic               read_valid;
+  logic [STEP_W-1:0]  read_index;
+  logic               read_last;
+
+  assign read_last = read_valid && (read_index == STEP_W'(WIN_LEN - 1));
+  assign busy      = read_valid && !read_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_index <= '0;
+    end else if (capture) begin
+      read_valid <= 1'b1;
+      read_index <= '0;
+    end else if (read_valid) begin
+      read_valid <= !read_last;
+      read_index <= read_index + 1'b1;
+    end
+  end
+
+  // LAST STEP PIPELINE
+  logic metric_last;
+  logic acs_last;
+  logic exchange_last;
+  logic result_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      metric_last   <= 1'b0;
+      acs_last      <= 1'b0;
+      exchange_last <= 1'b0;
+      result_load   <= 1'b0;
+      res_valid     <= 1'b0;
+    end else begin
+      metric_last   <= read_last;
+      acs_last      <= metric_last;
+      exchange_last <= acs_last;
+      result_load   <= exchange_last;
+      res_valid     <= result_load;
+    end
+  end
+
+  // ENGINE CLOCK GATE
+  logic engine_on;
+  logic engine_clk;
+
+  assign engine_on = capture || read_valid || metric_last || acs_last || exchange_last || result_load;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (engine_on),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+  // WINDOW BUFFER
+  logic [WIN_SMP_W-1:0] window;
+  logic [ALPHA_W-1:0]   alpha;
+
+  always_ff @(posedge engine_clk) begin
+    if (capture) begin
+      window <= capture_samples;
+      alpha  <= capture_alpha;
+    end
+  end
+
+  // SAMPLE READ
+  logic [SAMPLE_W-1:0] sample;
+  logic [STEP_W-1:0]   metric_index;
+
+  always_ff @(posedge engine_clk) begin
+    sample       <= window[SAMPLE_W * read_index +: SAMPLE_W];
+    metric_index <= read_index;
+  end
+
+  // BRANCH METRICS
+  logic [STATES-1:0][STATES-1:0][METRIC_W-1:0] branch_metric;
+  logic [STATES-1:0][STATES-1:0]               branch_wrap;
+
+  mlse_branch_metric u_branch_metric (
+    .clk           (engine_clk),
+    .alpha         (alpha),
+    .sample        (sample),
+    .branch_metric (branch_metric),
+    .branch_wrap   (branch_wrap)
+  );
+
+  logic              acs_first;
+  logic [STEP_W-1:0] acs_index;
+
+  always_ff @(posedge engine_clk) begin
+    acs_first <= (metric_index == '0);
+    acs_index <= metric_index;
+  end
+
+  // ADD COMPARE SELECT
+  logic [STATES-1:0][STATES-1:0]            decision;
+  logic [STATES-1:0][STATES-1:0][REL_W-1:0] delta;
+  logic [STATES-1:0]                        survivor_wrap;
+  logic [1:0]                               best_state;
+
+  mlse_acs u_acs (
+    .clk           (engine_clk),
+    .first         (acs_first),
+    .branch_metric (branch_metric),
+    .branch_wrap   (branch_wrap),
+    .decision      (decision),
+    .delta         (delta),
+    .survivor_wrap (survivor_wrap),
+    .best_state    (best_state)
+  );
+
+  // SLICER
+  logic [1:0] slicer;
+
+  mlse_slicer u_slicer (
+    .clk           (engine_clk),
+    .first         (acs_first),
+    .branch_metric (branch_metric),
+    .decision      (slicer)
+  );
+
+  // REGISTER EXCHANGE
+  logic [STEP_W-1:0]                                 exchange_index;
+  logic [STATES-1:0][WIN_PAYLOAD-1:0][1:0]           survivor_bit;
+  logic [STATES-1:0][WIN_PAYLOAD-1:0][1:0][REL_W-1:0] reliability;
+  logic [STATES-1:0][COUNT_W-1:0]                    wrap_count;
+  logic [STATES-1:0][COUNT_W-1:0]                    error_count;
+
+  always_ff @(posedge engine_clk) begin
+    exchange_index <= acs_index;
+  end
+
+  mlse_exchange u_exchange (
+    .clk           (engine_clk),
+    .step          (exchange_index),
+    .decision      (decision),
+    .delta         (delta),
+    .survivor_wrap (survivor_wrap),
+    .slicer        (slicer),
+    .survivor_bit  (survivor_bit),
+    .reliability   (reliability),
+    .wrap_count    (wrap_count),
+    .error_count   (error_count)
+  );
+
+  // RESULT REGISTER
+  // A raw LLR is +rel for bit 0 and -rel for bit 1, with b1 in the upper half of each symbol.
+  logic [RES_LLR_W-1:0] llr_next;
+
+  always_comb begin
+    for (int p = 0; p < WIN_PAYLOAD; p++) begin
+      for (int b = 0; b < 2; b++) begin
+        logic [LLR_W-1:0] magnitude;
+        magnitude = LLR_W'(reliability[best_state][p][b]);
+        llr_next[2 * LLR_W * p + LLR_W * b +: LLR_W] = survivor_bit[best_state][p][b] ? -magnitude : magnitude;
+      end
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (result_load) begin
+      res_llr    <= llr_next;
+      res_wraps  <= wrap_count[best_state];
+      res_errors <= error_count[best_state];
+    end
+  end
+
+endmodule
