@@ -7,18 +7,11 @@ module llr_reasm
 
   input  logic [ROWS-1:0]                  res_valid,
   input  logic [ROWS-1:0][RES_LLR_W-1:0]   res_llr,
-  input  logic [ROWS-1:0][COUNT_W-1:0]     res_wraps,
-  input  logic [ROWS-1:0][COUNT_W-1:0]     res_errors,
   input  logic [ROWS-1:0]                  slot_drop,
   input  logic [SCALE_W-1:0]               slot_scale,
 
   output logic                             llr_valid,
-  output logic [LLR_BUS_W-1:0]             llr_data,
-
-  output logic [ROWS-1:0]                  count_valid,
-  output logic [ROWS-1:0][COUNT_W-1:0]     count_wraps,
-  output logic [ROWS-1:0][COUNT_W-1:0]     count_errors,
-  output logic [ROWS-1:0]                  count_drop
+  output logic [LLR_BUS_W-1:0]             llr_data
 );
 
   localparam int SLOTS     = 2 * ROWS;
@@ -130,22 +123,6 @@ module llr_reasm
     if (emit) begin
       llr_data <= beat;
     end
-  end
-
-  // COUNTER INCREMENTS
-  always_ff @(posedge lane_clk) begin
-    if (!rst_n) begin
-      count_valid <= '0;
-      count_drop  <= '0;
-    end else begin
-      count_valid <= res_valid;
-      count_drop  <= slot_drop;
-    end
-  end
-
-  always_ff @(posedge lane_clk) begin
-    count_wraps  <= res_wraps;
-    count_errors <= res_errors;
   end
 
   // CHECKS
