@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started. Each fault had to
+be shown with a failing case. The first round found eleven faults, and a second round on the
+corrected plan found five more cases. Every row below is fixed in the specification, and the
+last column names the bench runs (``+test=NAME``) and model tests (``model/test_model.py``)
+that cover it.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Survivor positions were off by one. The compare at step k decides symbol k - 1, so with
+       incoming metrics 10, 11, 13, 20 into state +1 the plan left b1 at 15 where max-log
+       gives 3 (and b0 1), and one symbol per window came out twice while another never did.
+     - serious
+     - Position p is written at step p + 6 and settled by the compare at step p + 7 against
+       the best path with the other bit. Tail steps keep exchanging. With our ``>> 2`` scaling
+       the worked case reads 40, 44, 52, 80 and gives b1 = 3, b0 = 1 (the unscaled metrics
+       give 0, 0).
+     - ``test_worked_metrics_of_first_review``, ``test_every_symbol_once_and_in_order``, the
+       LLR compare in every bench run
+   * - 2
+     - With one engine of south tile 0 disabled, a fixed tile order spaced windows 30.7 cycles
+       apart against 36 of occupancy. A single ring put two windows on one row lane in a
+       cycle, and 18 engines in one row dropped windows with 38 enabled.
+     - serious
+     - One round-robin pointer per row over that row's enabled engines. No drop while each row
+       has 19 or more, and the pointer stays on a drop.
+     - ``+test=drops`` (19/19, then 18/20), ``test_no_drop_with_nineteen_per_row``,
+       ``test_empty_row_drops_every_window``
+   * - 3
+     - Identical tiles could not tell which window was theirs, since tile 1 sees tile 0's lane
+       one cycle later with the same bits.
+     - moderate
+     - ``win_hops`` is set to the target column and decremented by every feedthrough. A tile
+       captures at zero.
+     - Tile assertion on capture at zero hops, the LLR compare in every bench run
+   * - 4
+     - A dropped window looked like an idle lane slot, so every later LLR moved by 24 symbols.
+     - moderate
+     - A drop flag rides a delay line of the engine and lane latency, and the reassembly puts
+       out zeros for that window.
+     - ``+test=drops``, ``test_drops_give_zeros_and_keep_alignment``
+   * - 5
+     - With a two-stage synchronizer on ahb_hresetn, the slave was still in reset at the
+       first address phase after it, answered OKAY and lost the write.
+     - serious
+     - ahb_hresetn is timed as an AHB input and used directly as the synchronous reset of the
+       hclk side.
+     - ``+test=ahbreset`` and ``+test=regs`` (access in the first cycle after each reset)
+   * - 6
+     - A reset of one side during a configuration transfer or a snapshot cleared the held data
+       while the other side sampled it, giving enables nobody wrote or a mixed counter read.
+     - serious
+     - Held data changes only while its handshake is idle and is not reset. A reset ends a
+       transfer cleanly, and after either reset the register file sends its values again.
+     - ``+test=lanereset``, ``+test=ahbreset``, ``+test=bothreset`` (each reset at minimum
+       length, in every cycle of a transfer, from a random start state)
+   * - 7
+     - Idle beats pushed the worst symbol to 53 cycles, and a stopped stream stranded up to 53
+       symbols.
+     - moderate
+     - The 52-cycle bound is for back-to-back beats, and each idle beat before a window's last
+       sample adds one cycle. An unfinished window waits for samples or is discarded by a lane
+       reset.
+     - ``+test=workload`` (latency figure), ``+test=gaps`` (gaps, stop and resume)
+   * - 8
+     - ALPHA and SCALE written together took effect about 48 windows apart, ALPHA at the cut
+       and SCALE at the reassembly.
+     - moderate
+     - The scale in force at the cut rides the drop-flag delay line, so both apply from the
+       same window.
+     - ``+test=cfgchange``
+   * - 9
+     - The tile estimate could not hold the register exchange. Its flops and selects alone
+       need 5,203 um^2 against 4,751 um^2 at 58% of 128 x 64 um, and the clock path of a wide
+       tile was about 720 um.
+     - serious
+     - The tile stands upright (still 2:1) and is sized from the first synthesis, neither
+       padded nor cut. The clock path drops to about 500 um.
+     - First synthesis cell counts in ``runs/``, the floorplan check on the placed tile, the
+       flat-timing script for insertion delay and skew
+   * - 10
+     - The precoder sentence contradicted the branch model. Read as cancelling 1 + alpha D,
+       noiseless data through the plan's trellis came out 49% wrong at alpha = 0.5.
+     - serious
+     - The channel is defined once as extended symbol plus alpha times the previous extended
+       symbol, folded and quantized, and stimulus comes only from that formula.
+     - ``test_noiseless_stream_decodes`` (A = 0, 20, 64, 90, 115),
+       ``test_rotation_alias_near_one_third``
+   * - 11
+     - AHB writes waited while the lane was held in reset, so an unused lane stalled the
+       fabric, and a CPU releasing that reset through the same fabric deadlocked.
+     - serious
+     - Writes complete in the register file, which is not in lane reset. The lane loads the
+       held values when its reset ends, and counter reads return the last snapshot.
+     - ``+test=lanereset`` (writes and reads with lane_rst_n held, LLRs after release follow
+       them)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Wrap through alpha D. At alpha = 0.5 with d(k-1) = +1 wrapped by +1 and d(k) = +1, the
+       sample is 5.5, which folds to -2.5. A metric without the previous wrap lets the true
+       branch lose to a wrong one.
+     - serious
+     - The branch metric takes the best of the three wraps of the previous symbol. The true
+       branch then costs 0 and wins its state.
+     - ``test_wrap_through_alpha``, ``test_noiseless_stream_decodes``
+   * - 2
+     - LLR polarity was not stated, so the FEC could read every bit inverted.
+     - serious
+     - A positive LLR means bit 0. A clean level -3 symbol comes out as +15, +15 at SCALE 8.
+     - ``test_llr_polarity``, ``test_llr_scaling``
+   * - 3
+     - The first windows after a lane reset could run with a configuration that had not yet
+       arrived from the register file.
+     - serious
+     - The lane side stays not ready, ignoring samples, until one complete configuration
+       transfer has arrived after its reset. STATUS.LANE_READY shows it.
+     - ``+test=lanereset``, ``+test=bothreset``
+   * - 4
+     - Metrics 10, 11, 12, 40 with bits 0, 0, 1, 1. The runner-up has the same bit, so a
+       runner-up rule keeps 15 where the best path with the other bit is 2 away.
+     - moderate
+     - The exchange lowers against every loser with the other bit. Scaled by four the case
+       gives 2.
+     - ``test_reliability_over_all_losing_paths``, ``test_runner_up_rule_is_caught``
+   * - 5
+     - Port budgets had no stated clock reference, so the FFE and FEC sides could be timed
+       against different clock arrivals.
+     - moderate
+     - Budgets count from the mean clock arrival at the port registers, and the integration
+       notes give the measured insertion delay for the FFE and FEC clocks to match.
+     - Port budget check in sign-off, the flat-timing script
