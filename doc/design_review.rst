@@ -14,7 +14,7 @@ First round
    :header-rows: 1
    :widths: 4 34 8 30 24
 
-   * - #
+   * - case
      - failing case
      - severity
      - fix
@@ -115,7 +115,7 @@ Second round
    :header-rows: 1
    :widths: 4 34 8 30 24
 
-   * - #
+   * - case
      - failing case
      - severity
      - fix
