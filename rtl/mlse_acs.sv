@@ -7,6 +7,7 @@ module mlse_acs
 ) (
   input  logic                                        clk,
   input  logic                                        first,
+  input  logic                                        take_best,
   input  logic [STATES-1:0][STATES-1:0][METRIC_W-1:0] branch_metric,   // [source][target]
   input  logic [STATES-1:0][STATES-1:0]               branch_wrap,     // [source][target]
   output logic [STATES-1:0][STATES-1:0]               decision,        // [target][source], one-hot
@@ -100,8 +101,6 @@ module mlse_acs
   end
 
   // BEST STATE
-  // Loaded every cycle. It is read one cycle after the last step, while the metrics still
-  // belong to that window.
   logic [1:0] best_next;
 
   always_comb begin
@@ -116,7 +115,9 @@ module mlse_acs
   end
 
   always_ff @(posedge clk) begin
-    best_state <= best_next;
+    if (take_best) begin
+      best_state <= best_next;
+    end
   end
 
 endmodule

@@ -43,50 +43,77 @@ module mlse_engine
     end
   end
 
-  // LAST STEP PIPELINE
+  // STAGE PIPELINE
+  logic metric_valid;
+  logic acs_valid;
+  logic exchange_valid;
   logic metric_last;
   logic acs_last;
   logic exchange_last;
-  logic result_load;
+  logic result_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      metric_last   <= 1'b0;
-      acs_last      <= 1'b0;
-      exchange_last <= 1'b0;
-      result_load   <= 1'b0;
-      res_valid     <= 1'b0;
+      metric_valid   <= 1'b0;
+      acs_valid      <= 1'b0;
+      exchange_valid <= 1'b0;
+      metric_last    <= 1'b0;
+      acs_last       <= 1'b0;
+      exchange_last  <= 1'b0;
+      result_ready   <= 1'b0;
+      res_valid      <= 1'b0;
     end else begin
-      metric_last   <= read_last;
-      acs_last      <= metric_last;
-      exchange_last <= acs_last;
-      result_load   <= exchange_last;
-      res_valid     <= result_load;
+      metric_valid   <= read_valid;
+      acs_valid      <= metric_valid;
+      exchange_valid <= acs_valid;
+      metric_last    <= read_last;
+      acs_last       <= metric_last;
+      exchange_last  <= acs_last;
+      result_ready   <= exchange_last;
+      res_valid      <= result_ready;
     end
   end
 
-  // ENGINE CLOCK GATE
+  // CLOCK GATES
+  // The window buffer loads only at a capture. The exchange rows and path counts run only on
+  // payload and tail steps, so they still hold a finished window while the next one goes
+  // through its head steps, and the result is read from them without a result register.
   logic engine_on;
   logic engine_clk;
+  logic buffer_clk;
+  logic rows_on;
+  logic rows_clk;
 
-  assign engine_on = capture || read_valid || metric_last || acs_last || exchange_last || result_load;
+  assign engine_on = capture || read_valid || metric_last || acs_last || exchange_last;
 
-  clock_gate u_clock_gate (
+  clock_gate u_engine_gate (
     .clk         (clk),
     .enable      (engine_on),
     .test_enable (scan_en),
     .gated_clk   (engine_clk)
   );
 
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  clock_gate u_rows_gate (
+    .clk         (clk),
+    .enable      (rows_on),
+    .test_enable (scan_en),
+    .gated_clk   (rows_clk)
+  );
+
   // WINDOW BUFFER
   logic [WIN_SMP_W-1:0] window;
   logic [ALPHA_W-1:0]   alpha;
 
-  always_ff @(posedge engine_clk) begin
-    if (capture) begin
-      window <= capture_samples;
-      alpha  <= capture_alpha;
-    end
+  always_ff @(posedge buffer_clk) begin
+    window <= capture_samples;
+    alpha  <= capture_alpha;
   end
 
   // SAMPLE READ
@@ -127,6 +154,7 @@ module mlse_engine
   mlse_acs u_acs (
     .clk           (engine_clk),
     .first         (acs_first),
+    .take_best     (exchange_last),
     .branch_metric (branch_metric),
     .branch_wrap   (branch_wrap),
     .decision      (decision),
@@ -146,18 +174,20 @@ module mlse_engine
   );
 
   // REGISTER EXCHANGE
-  logic [STEP_W-1:0]                                 exchange_index;
-  logic [STATES-1:0][WIN_PAYLOAD-1:0][1:0]           survivor_bit;
+  logic [STEP_W-1:0]                                  exchange_index;
+  logic [STATES-1:0][WIN_PAYLOAD-1:0][1:0]            survivor_bit;
   logic [STATES-1:0][WIN_PAYLOAD-1:0][1:0][REL_W-1:0] reliability;
-  logic [STATES-1:0][COUNT_W-1:0]                    wrap_count;
-  logic [STATES-1:0][COUNT_W-1:0]                    error_count;
+  logic [STATES-1:0][COUNT_W-1:0]                     wrap_count;
+  logic [STATES-1:0][COUNT_W-1:0]                     error_count;
 
   always_ff @(posedge engine_clk) begin
     exchange_index <= acs_index;
   end
 
+  assign rows_on = exchange_valid && (exchange_index >= STEP_W'(WIN_HEAD));
+
   mlse_exchange u_exchange (
-    .clk           (engine_clk),
+    .clk           (rows_clk),
     .step          (exchange_index),
     .decision      (decision),
     .delta         (delta),
@@ -169,26 +199,19 @@ module mlse_engine
     .error_count   (error_count)
   );
 
-  // RESULT REGISTER
+  // RESULT
   // A raw LLR is +rel for bit 0 and -rel for bit 1, with b1 in the upper half of each symbol.
-  logic [RES_LLR_W-1:0] llr_next;
-
   always_comb begin
     for (int p = 0; p < WIN_PAYLOAD; p++) begin
       for (int b = 0; b < 2; b++) begin
         logic [LLR_W-1:0] magnitude;
         magnitude = LLR_W'(reliability[best_state][p][b]);
-        llr_next[2 * LLR_W * p + LLR_W * b +: LLR_W] = survivor_bit[best_state][p][b] ? -magnitude : magnitude;
+        res_llr[2 * LLR_W * p + LLR_W * b +: LLR_W] = survivor_bit[best_state][p][b] ? -magnitude : magnitude;
       end
     end
   end
 
-  always_ff @(posedge engine_clk) begin
-    if (result_load) begin
-      res_llr    <= llr_next;
-      res_wraps  <= wrap_count[best_state];
-      res_errors <= error_count[best_state];
-    end
-  end
+  assign res_wraps  = wrap_count[best_state];
+  assign res_errors = error_count[best_state];
 
 endmodule

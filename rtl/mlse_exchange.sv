@@ -16,30 +16,43 @@ module mlse_exchange
   output logic [STATES-1:0][COUNT_W-1:0]                        error_count
 );
 
-  localparam int PATTERNS = 2 ** (STATES - 1);
+  localparam int LOSERS = STATES - 1;
 
   // Gray bits of a state: b1 = u[1], b0 = u[1] ^ u[0].
   function automatic logic state_bit(input logic [1:0] state, input logic b);
     return b ? state[1] : (state[1] ^ state[0]);
   endfunction
 
-  // OTHER-BIT MINIMA
-  // other_min[t][j] is the smallest difference into state t among the sources whose bit
-  // differs from the survivor's, for column pattern j (sources 0 to 2 relative to source 3).
-  logic [STATES-1:0][PATTERNS-1:0][REL_W-1:0] other_min;
+  // LOSER RANKING
+  // The three losing sources into each state are ranked by their difference, so the smallest
+  // difference among sources with the other bit is the first such source in rank order. The
+  // survivor is keyed above every difference and takes the last rank.
+  logic [STATES-1:0][LOSERS-1:0][STATES-1:0] rank_hot;    // [target][rank][source]
+  logic [STATES-1:0][LOSERS-1:0][REL_W-1:0]  rank_delta;  // [target][rank]
 
   always_comb begin
     for (int t = 0; t < STATES; t++) begin
-      for (int j = 0; j < PATTERNS; j++) begin
-        logic [STATES-1:0] pattern;
-        logic              survivor;
-        pattern = STATES'(j);
-        survivor = |(decision[t] & pattern);
-        other_min[t][j] = '1;
-        for (int s = 0; s < STATES; s++) begin
-          if (pattern[s] != survivor && delta[t][s] < other_min[t][j]) begin
-            other_min[t][j] = delta[t][s];
+      logic [STATES-1:0][REL_W:0] key;
+      logic [STATES-1:0][1:0]     rank;
+
+      for (int s = 0; s < STATES; s++) begin
+        key[s] = decision[t][s] ? (REL_W+1)'(1 << REL_W) : (REL_W+1)'(delta[t][s]);
+      end
+
+      for (int s = 0; s < STATES; s++) begin
+        rank[s] = '0;
+        for (int o = 0; o < STATES; o++) begin
+          if ((o < s && key[o] <= key[s]) || (o > s && key[o] < key[s])) begin
+            rank[s] = rank[s] + 1'b1;
           end
+        end
+      end
+
+      for (int k = 0; k < LOSERS; k++) begin
+        rank_delta[t][k] = '0;
+        for (int s = 0; s < STATES; s++) begin
+          rank_hot[t][k][s] = (rank[s] == 2'(k));
+          rank_delta[t][k] = rank_delta[t][k] | (delta[t][s] & {REL_W{rank_hot[t][k][s]}});
         end
       end
     end
@@ -52,25 +65,35 @@ module mlse_exchange
   always_comb begin
     for (int p = 0; p < WIN_PAYLOAD; p++) begin
       for (int b = 0; b < 2; b++) begin
-        logic [STATES-1:0]     column;
-        logic [STATES-2:0]     pattern;
-        logic [REL_W-1:0]      kept;
-        logic [REL_W-1:0]      other;
+        logic [STATES-1:0] column;
+        logic              kept_bit;
+        logic [REL_W-1:0]  kept_rel;
+        logic [LOSERS-1:0] differs;
+        logic [REL_W-1:0]  other;
 
         for (int s = 0; s < STATES; s++) begin
           column[s] = survivor_bit[s][p][b];
         end
-        pattern = column[STATES-2:0] ^ {(STATES-1){column[STATES-1]}};
 
         for (int t = 0; t < STATES; t++) begin
-          kept = '0;
+          kept_bit = |(decision[t] & column);
+          kept_rel = '0;
           for (int s = 0; s < STATES; s++) begin
-            kept = kept | (reliability[s][p][b] & {REL_W{decision[t][s]}});
+            kept_rel = kept_rel | (reliability[s][p][b] & {REL_W{decision[t][s]}});
           end
-          other = other_min[t][pattern];
 
-          bit_next[t][p][b] = |(decision[t] & column);
-          rel_next[t][p][b] = (other < kept) ? other : kept;
+          for (int k = 0; k < LOSERS; k++) begin
+            differs[k] = (|(rank_hot[t][k] & column)) ^ kept_bit;
+          end
+          other = '1;
+          for (int k = LOSERS - 1; k >= 0; k--) begin
+            if (differs[k]) begin
+              other = rank_delta[t][k];
+            end
+          end
+
+          bit_next[t][p][b] = kept_bit;
+          rel_next[t][p][b] = (other < kept_rel) ? other : kept_rel;
 
           if (step == STEP_W'(p + WIN_HEAD)) begin
             bit_next[t][p][b] = state_bit(2'(t), 1'(b));
@@ -82,13 +105,15 @@ module mlse_exchange
   end
 
   // PATH COUNTS
+  // The clock stops during the head steps, where every count stays zero, so the counts start
+  // over at the first payload step.
   logic                             first;
   logic                             count_wraps;
   logic                             count_errors;
   logic [STATES-1:0][COUNT_W-1:0]   wrap_next;
   logic [STATES-1:0][COUNT_W-1:0]   error_next;
 
-  assign first        = (step == '0);
+  assign first        = (step == STEP_W'(WIN_HEAD));
   assign count_wraps  = (step >= STEP_W'(WIN_HEAD + 1)) && (step <= STEP_W'(WIN_HEAD + WIN_PAYLOAD));
   assign count_errors = (step >= STEP_W'(WIN_HEAD)) && (step <= STEP_W'(WIN_HEAD + WIN_PAYLOAD - 1));
 
