@@ -29,10 +29,11 @@ module lane_stage
   output logic [COUNT_W-1:0]                           res_out_errors,
 
   // LOCAL RESULTS
-  input  logic [ENGINES_PER_TILE-1:0]                  engine_valid,
-  input  logic [ENGINES_PER_TILE-1:0][RES_LLR_W-1:0]   engine_llr,
-  input  logic [ENGINES_PER_TILE-1:0][COUNT_W-1:0]     engine_wraps,
-  input  logic [ENGINES_PER_TILE-1:0][COUNT_W-1:0]     engine_errors
+  input  logic [ENGINES_PER_TILE-1:0]                                    engine_valid,
+  input  logic [ENGINES_PER_TILE-1:0][WIN_PAYLOAD-1:0][1:0]              engine_bits,
+  input  logic [ENGINES_PER_TILE-1:0][WIN_PAYLOAD-1:0][1:0][REL_W-1:0]   engine_reliability,
+  input  logic [ENGINES_PER_TILE-1:0][COUNT_W-1:0]                       engine_wraps,
+  input  logic [ENGINES_PER_TILE-1:0][COUNT_W-1:0]                       engine_errors
 );
 
   // WINDOW FEEDTHROUGH
@@ -65,24 +66,41 @@ module lane_stage
     win_out_samples <= win_in_samples;
   end
 
-  // RESULT MERGE
-  // The lane data is zero in every empty slot, so the incoming word is ORed in without a
-  // gate. Each tile keeps this true for the next one because it loads only gated terms.
-  logic [RES_LLR_W-1:0] merged_llr;
-  logic [COUNT_W-1:0]   merged_wraps;
-  logic [COUNT_W-1:0]   merged_errors;
+  // LOCAL RESULT
+  // At most one engine finishes in a cycle, so the engines are ORed together and only the
+  // winner's row is turned into raw LLRs (+rel for bit 0, -rel for bit 1).
+  logic [WIN_PAYLOAD-1:0][1:0]            local_bits;
+  logic [WIN_PAYLOAD-1:0][1:0][REL_W-1:0] local_reliability;
+  logic [COUNT_W-1:0]                     local_wraps;
+  logic [COUNT_W-1:0]                     local_errors;
+  logic [RES_LLR_W-1:0]                   local_llr;
 
   always_comb begin
-    merged_llr    = res_in_llr;
-    merged_wraps  = res_in_wraps;
-    merged_errors = res_in_errors;
+    local_bits        = '0;
+    local_reliability = '0;
+    local_wraps       = '0;
+    local_errors      = '0;
     for (int e = 0; e < ENGINES_PER_TILE; e++) begin
-      merged_llr    = merged_llr    | (engine_llr[e]    & {RES_LLR_W{engine_valid[e]}});
-      merged_wraps  = merged_wraps  | (engine_wraps[e]  & {COUNT_W{engine_valid[e]}});
-      merged_errors = merged_errors | (engine_errors[e] & {COUNT_W{engine_valid[e]}});
+      local_bits        = local_bits        | (engine_bits[e]        & {(2*WIN_PAYLOAD){engine_valid[e]}});
+      local_reliability = local_reliability | (engine_reliability[e] & {(2*WIN_PAYLOAD*REL_W){engine_valid[e]}});
+      local_wraps       = local_wraps       | (engine_wraps[e]       & {COUNT_W{engine_valid[e]}});
+      local_errors      = local_errors      | (engine_errors[e]      & {COUNT_W{engine_valid[e]}});
     end
   end
 
+  always_comb begin
+    for (int p = 0; p < WIN_PAYLOAD; p++) begin
+      for (int b = 0; b < 2; b++) begin
+        logic [LLR_W-1:0] magnitude;
+        magnitude = LLR_W'(local_reliability[p][b]);
+        local_llr[2 * LLR_W * p + LLR_W * b +: LLR_W] = local_bits[p][b] ? -magnitude : magnitude;
+      end
+    end
+  end
+
+  // RESULT MERGE
+  // The lane data is zero in every empty slot, so the incoming word is ORed in without a
+  // gate. Each tile keeps this true for the next one because it loads only gated terms.
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       res_out_valid <= 1'b0;
@@ -92,9 +110,9 @@ module lane_stage
   end
 
   always_ff @(posedge lane_clk) begin
-    res_out_llr    <= merged_llr;
-    res_out_wraps  <= merged_wraps;
-    res_out_errors <= merged_errors;
+    res_out_llr    <= res_in_llr    | local_llr;
+    res_out_wraps  <= res_in_wraps  | local_wraps;
+    res_out_errors <= res_in_errors | local_errors;
   end
 
   // LANE CHECKS

@@ -7,7 +7,6 @@ module mlse_acs
 ) (
   input  logic                                        clk,
   input  logic                                        first,
-  input  logic                                        take_best,
   input  logic [STATES-1:0][STATES-1:0][METRIC_W-1:0] branch_metric,   // [source][target]
   input  logic [STATES-1:0][STATES-1:0]               branch_wrap,     // [source][target]
   output logic [STATES-1:0][STATES-1:0]               decision,        // [target][source], one-hot
@@ -115,9 +114,7 @@ module mlse_acs
   end
 
   always_ff @(posedge clk) begin
-    if (take_best) begin
-      best_state <= best_next;
-    end
+    best_state <= best_next;
   end
 
 endmodule

@@ -6,7 +6,7 @@ module mlse_branch_metric
 ) (
   input  logic                                     clk,
   input  logic [ALPHA_W-1:0]                       alpha,
-  input  logic [SAMPLE_W-1:0]                      sample,
+  input  logic [SAMPLE_W-1:0]                      sample,         // buffer read, not registered
   output logic [STATES-1:0][STATES-1:0][METRIC_W-1:0] branch_metric,   // [source][target]
   output logic [STATES-1:0][STATES-1:0]               branch_wrap      // [source][target]
 );
@@ -21,14 +21,14 @@ module mlse_branch_metric
     return SAMPLE_W'(product >>> 4);
   endfunction
 
-  // OFFSETS
-  // Loaded every cycle from the window's alpha, one stage ahead of their use.
-  logic [STATES-1:0][WRAPS-1:0][SAMPLE_W-1:0] offset;   // [source][wrap + 1]
+  // SAMPLE LESS SCALED PREVIOUS LEVEL
+  // Taken in the read stage, one subtraction per source and wrap, shared by the four targets.
+  logic [STATES-1:0][WRAPS-1:0][SAMPLE_W-1:0] base;   // [source][wrap + 1]
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < STATES; s++) begin
       for (int m = 0; m < WRAPS; m++) begin
-        offset[s][m] <= scaled_level(alpha, 5'(2 * s - 3 + 8 * (m - 1)));
+        base[s][m] <= sample - scaled_level(alpha, 5'(2 * s - 3 + 8 * (m - 1)));
       end
     end
   end
@@ -46,7 +46,7 @@ module mlse_branch_metric
         logic [2*SAMPLE_W-1:0] square;
 
         for (int m = 0; m < WRAPS; m++) begin
-          distance = sample - offset[s][m] - SAMPLE_W'(8 * (2 * t - 3));
+          distance = base[s][m] - SAMPLE_W'(8 * (2 * t - 3));
           magnitude[m] = distance[SAMPLE_W-1] ? -distance : distance;
         end
 

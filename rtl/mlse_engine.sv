@@ -16,10 +16,11 @@ module mlse_engine
   output logic                   busy,
 
   // RESULT
-  output logic                   res_valid,
-  output logic [RES_LLR_W-1:0]   res_llr,
-  output logic [COUNT_W-1:0]     res_wraps,
-  output logic [COUNT_W-1:0]     res_errors
+  output logic                                        res_valid,
+  output logic [WIN_PAYLOAD-1:0][1:0]                 res_bits,          // [position][b1 b0]
+  output logic [WIN_PAYLOAD-1:0][1:0][REL_W-1:0]      res_reliability,
+  output logic [COUNT_W-1:0]                          res_wraps,
+  output logic [COUNT_W-1:0]                          res_errors
 );
 
   // READ CONTROL
@@ -76,8 +77,9 @@ module mlse_engine
 
   // CLOCK GATES
   // The window buffer loads only at a capture. The exchange rows and path counts run only on
-  // payload and tail steps, so they still hold a finished window while the next one goes
-  // through its head steps, and the result is read from them without a result register.
+  // payload and tail steps and the final copy, so they still hold a finished window while the
+  // next one goes through its head steps, and the result is read from them without a result
+  // register.
   logic engine_on;
   logic engine_clk;
   logic buffer_clk;
@@ -116,16 +118,18 @@ module mlse_engine
     alpha  <= capture_alpha;
   end
 
-  // SAMPLE READ
+  // SAMPLE READ AND BRANCH METRICS
+  // The window's alpha stays in the buffer until the next capture, which comes after the
+  // last read, so the read stage can scale with it directly.
   logic [SAMPLE_W-1:0] sample;
   logic [STEP_W-1:0]   metric_index;
 
+  assign sample = window[SAMPLE_W * read_index +: SAMPLE_W];
+
   always_ff @(posedge engine_clk) begin
-    sample       <= window[SAMPLE_W * read_index +: SAMPLE_W];
     metric_index <= read_index;
   end
 
-  // BRANCH METRICS
   logic [STATES-1:0][STATES-1:0][METRIC_W-1:0] branch_metric;
   logic [STATES-1:0][STATES-1:0]               branch_wrap;
 
@@ -154,7 +158,6 @@ module mlse_engine
   mlse_acs u_acs (
     .clk           (engine_clk),
     .first         (acs_first),
-    .take_best     (exchange_last),
     .branch_metric (branch_metric),
     .branch_wrap   (branch_wrap),
     .decision      (decision),
@@ -174,44 +177,27 @@ module mlse_engine
   );
 
   // REGISTER EXCHANGE
-  logic [STEP_W-1:0]                                  exchange_index;
-  logic [STATES-1:0][WIN_PAYLOAD-1:0][1:0]            survivor_bit;
-  logic [STATES-1:0][WIN_PAYLOAD-1:0][1:0][REL_W-1:0] reliability;
-  logic [STATES-1:0][COUNT_W-1:0]                     wrap_count;
-  logic [STATES-1:0][COUNT_W-1:0]                     error_count;
+  logic [STEP_W-1:0] exchange_index;
 
   always_ff @(posedge engine_clk) begin
     exchange_index <= acs_index;
   end
 
-  assign rows_on = exchange_valid && (exchange_index >= STEP_W'(WIN_HEAD));
+  assign rows_on = (exchange_valid && (exchange_index >= STEP_W'(WIN_HEAD))) || result_ready;
 
   mlse_exchange u_exchange (
-    .clk           (rows_clk),
-    .step          (exchange_index),
-    .decision      (decision),
-    .delta         (delta),
-    .survivor_wrap (survivor_wrap),
-    .slicer        (slicer),
-    .survivor_bit  (survivor_bit),
-    .reliability   (reliability),
-    .wrap_count    (wrap_count),
-    .error_count   (error_count)
+    .clk                (rows_clk),
+    .step               (exchange_index),
+    .final_step         (result_ready),
+    .best_state         (best_state),
+    .acs_decision       (decision),
+    .delta              (delta),
+    .survivor_wrap      (survivor_wrap),
+    .slicer             (slicer),
+    .result_bits        (res_bits),
+    .result_reliability (res_reliability),
+    .result_wraps       (res_wraps),
+    .result_errors      (res_errors)
   );
-
-  // RESULT
-  // A raw LLR is +rel for bit 0 and -rel for bit 1, with b1 in the upper half of each symbol.
-  always_comb begin
-    for (int p = 0; p < WIN_PAYLOAD; p++) begin
-      for (int b = 0; b < 2; b++) begin
-        logic [LLR_W-1:0] magnitude;
-        magnitude = LLR_W'(reliability[best_state][p][b]);
-        res_llr[2 * LLR_W * p + LLR_W * b +: LLR_W] = survivor_bit[best_state][p][b] ? -magnitude : magnitude;
-      end
-    end
-  end
-
-  assign res_wraps  = wrap_count[best_state];
-  assign res_errors = error_count[best_state];
 
 endmodule

@@ -6,15 +6,28 @@ module mlse_exchange
 ) (
   input  logic                                                  clk,
   input  logic [STEP_W-1:0]                                     step,
-  input  logic [STATES-1:0][STATES-1:0]                         decision,        // [target][source], one-hot
+  input  logic                                                  final_step,
+  input  logic [1:0]                                            best_state,
+  input  logic [STATES-1:0][STATES-1:0]                         acs_decision,    // [target][source], one-hot
   input  logic [STATES-1:0][STATES-1:0][REL_W-1:0]              delta,           // [target][source]
   input  logic [STATES-1:0]                                     survivor_wrap,   // [target]
   input  logic [1:0]                                            slicer,
-  output logic [STATES-1:0][WIN_PAYLOAD-1:0][1:0]               survivor_bit,    // [state][position][b1 b0]
-  output logic [STATES-1:0][WIN_PAYLOAD-1:0][1:0][REL_W-1:0]    reliability,
-  output logic [STATES-1:0][COUNT_W-1:0]                        wrap_count,
-  output logic [STATES-1:0][COUNT_W-1:0]                        error_count
+  output logic [WIN_PAYLOAD-1:0][1:0]                           result_bits,     // [position][b1 b0]
+  output logic [WIN_PAYLOAD-1:0][1:0][REL_W-1:0]                result_reliability,
+  output logic [COUNT_W-1:0]                                    result_wraps,
+  output logic [COUNT_W-1:0]                                    result_errors
 );
+
+  // ROWS
+  logic [STATES-1:0][WIN_PAYLOAD-1:0][1:0]            survivor_bit;   // [state][position][b1 b0]
+  logic [STATES-1:0][WIN_PAYLOAD-1:0][1:0][REL_W-1:0] reliability;
+  logic [STATES-1:0][COUNT_W-1:0]                     wrap_count;
+  logic [STATES-1:0][COUNT_W-1:0]                     error_count;
+
+  assign result_bits        = survivor_bit[0];
+  assign result_reliability = reliability[0];
+  assign result_wraps       = wrap_count[0];
+  assign result_errors      = error_count[0];
 
   localparam int LOSERS = STATES - 1;
 
@@ -22,6 +35,20 @@ module mlse_exchange
   function automatic logic state_bit(input logic [1:0] state, input logic b);
     return b ? state[1] : (state[1] ^ state[0]);
   endfunction
+
+  // FINAL STEP
+  // After the last trellis step every row copies the best state's row with no lowering, so
+  // the result is read from row 0 and needs no wide select.
+  logic [STATES-1:0][STATES-1:0] decision;   // [target][source]
+  logic                          trellis_step;
+
+  assign trellis_step = !final_step;
+
+  always_comb begin
+    for (int t = 0; t < STATES; t++) begin
+      decision[t] = final_step ? STATES'(1 << best_state) : acs_decision[t];
+    end
+  end
 
   // LOSER RANKING
   // The three losing sources into each state are ranked by their difference, so the smallest
@@ -54,6 +81,7 @@ module mlse_exchange
           rank_hot[t][k][s] = (rank[s] == 2'(k));
           rank_delta[t][k] = rank_delta[t][k] | (delta[t][s] & {REL_W{rank_hot[t][k][s]}});
         end
+        rank_delta[t][k] = rank_delta[t][k] | {REL_W{final_step}};
       end
     end
   end
@@ -95,7 +123,7 @@ module mlse_exchange
           bit_next[t][p][b] = kept_bit;
           rel_next[t][p][b] = (other < kept_rel) ? other : kept_rel;
 
-          if (step == STEP_W'(p + WIN_HEAD)) begin
+          if (trellis_step && step == STEP_W'(p + WIN_HEAD)) begin
             bit_next[t][p][b] = state_bit(2'(t), 1'(b));
             rel_next[t][p][b] = '1;
           end
@@ -113,9 +141,9 @@ module mlse_exchange
   logic [STATES-1:0][COUNT_W-1:0]   wrap_next;
   logic [STATES-1:0][COUNT_W-1:0]   error_next;
 
-  assign first        = (step == STEP_W'(WIN_HEAD));
-  assign count_wraps  = (step >= STEP_W'(WIN_HEAD + 1)) && (step <= STEP_W'(WIN_HEAD + WIN_PAYLOAD));
-  assign count_errors = (step >= STEP_W'(WIN_HEAD)) && (step <= STEP_W'(WIN_HEAD + WIN_PAYLOAD - 1));
+  assign first        = trellis_step && (step == STEP_W'(WIN_HEAD));
+  assign count_wraps  = trellis_step && (step >= STEP_W'(WIN_HEAD + 1)) && (step <= STEP_W'(WIN_HEAD + WIN_PAYLOAD));
+  assign count_errors = trellis_step && (step >= STEP_W'(WIN_HEAD)) && (step <= STEP_W'(WIN_HEAD + WIN_PAYLOAD - 1));
 
   always_comb begin
     for (int t = 0; t < STATES; t++) begin

@@ -57,10 +57,11 @@ module mlse_tile
   end
 
   // ENGINES
-  logic [ENGINES_PER_TILE-1:0]                 engine_valid;
-  logic [ENGINES_PER_TILE-1:0][RES_LLR_W-1:0]  engine_llr;
-  logic [ENGINES_PER_TILE-1:0][COUNT_W-1:0]    engine_wraps;
-  logic [ENGINES_PER_TILE-1:0][COUNT_W-1:0]    engine_errors;
+  logic [ENGINES_PER_TILE-1:0]                                   engine_valid;
+  logic [ENGINES_PER_TILE-1:0][WIN_PAYLOAD-1:0][1:0]             engine_bits;
+  logic [ENGINES_PER_TILE-1:0][WIN_PAYLOAD-1:0][1:0][REL_W-1:0]  engine_reliability;
+  logic [ENGINES_PER_TILE-1:0][COUNT_W-1:0]                      engine_wraps;
+  logic [ENGINES_PER_TILE-1:0][COUNT_W-1:0]                      engine_errors;
 
   for (genvar e = 0; e < ENGINES_PER_TILE; e++) begin : g_engine
     mlse_engine u_engine (
@@ -72,7 +73,8 @@ module mlse_tile
       .capture_samples (win_in_samples),
       .busy            (engine_busy[e]),
       .res_valid       (engine_valid[e]),
-      .res_llr         (engine_llr[e]),
+      .res_bits        (engine_bits[e]),
+      .res_reliability (engine_reliability[e]),
       .res_wraps       (engine_wraps[e]),
       .res_errors      (engine_errors[e])
     );
@@ -102,7 +104,8 @@ module mlse_tile
     .res_out_wraps   (res_out_wraps),
     .res_out_errors  (res_out_errors),
     .engine_valid    (engine_valid),
-    .engine_llr      (engine_llr),
+    .engine_bits     (engine_bits),
+    .engine_reliability (engine_reliability),
     .engine_wraps    (engine_wraps),
     .engine_errors   (engine_errors)
   );
