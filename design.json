@@ -1,0 +1,61 @@
+{
+  "top": "mlse_top",
+  "files": [
+    "rtl/mlse_pkg.sv",
+    "rtl/sync_cell.sv",
+    "rtl/clock_gate.sv",
+    "rtl/handshake_send.sv",
+    "rtl/handshake_receive.sv",
+    "rtl/delay_line.sv",
+    "rtl/symbol_shifter.sv",
+    "rtl/mlse_branch_metric.sv",
+    "rtl/mlse_acs.sv",
+    "rtl/mlse_exchange.sv",
+    "rtl/mlse_slicer.sv",
+    "rtl/mlse_engine.sv",
+    "rtl/lane_stage.sv",
+    "rtl/mlse_tile.sv",
+    "rtl/smp_in.sv",
+    "rtl/win_dist.sv",
+    "rtl/llr_reasm.sv",
+    "rtl/ahb_regs.sv",
+    "rtl/cfg_cdc.sv",
+    "rtl/cnt_bank.sv",
+    "rtl/mlse_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "lane_clk", "period_ns": 0.941176, "target_ns": 0.941176},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "lane_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ahb_hresetn", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "mlse_tb",
+    "files": ["tb/mlse_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases/*.stim", "tests/cases/*.exp"],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=virus",
+      "+test=noise +seed=2",
+      "+test=gaps +seed=3",
+      "+test=drops +seed=4",
+      "+test=regs +seed=5",
+      "+test=cfgchange +seed=6",
+      "+test=lanereset +seed=7",
+      "+test=ahbreset +seed=8",
+      "+test=bothreset +seed=9 +verilator+rand+reset+2"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/mlse_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/mlse_top_func.sdc"]},
+  "goal": {"figure": "bench_sustained_symbols_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,1355 @@
+module mlse_tb;
+  import mlse_pkg::*;
+
+  // BENCH CONSTANTS
+  localparam realtime SKEW = 0.1;            // drive and sample point after each rising edge
+  localparam int LANE_RESET_CYCLES = 40;
+  localparam int AHB_RESET_CYCLES = 4;
+  localparam int LATENCY_LIMIT = 52;
+  localparam int CONFIG_SETTLE = 40;
+  localparam int RESET_GRACE = 4;            // lane cycles for the synchronizer before outputs must rest
+  localparam int SWEEP_LANE_CYCLES = 32;
+  localparam int SWEEP_HCLK_CYCLES = 12;
+  localparam int REPORT_LIMIT = 12;
+
+  localparam logic [11:0] ADDR_ID            = 12'h000;
+  localparam logic [11:0] ADDR_CONFIG        = 12'h004;
+  localparam logic [11:0] ADDR_ENABLE_SOUTH  = 12'h008;
+  localparam logic [11:0] ADDR_ENABLE_NORTH  = 12'h00C;
+  localparam logic [11:0] ADDR_STATUS        = 12'h010;
+  localparam logic [11:0] ADDR_COUNTER_CLEAR = 12'h014;
+  localparam logic [11:0] ADDR_WRAP_COUNT    = 12'h020;
+  localparam logic [11:0] ADDR_ERROR_COUNT   = 12'h024;
+  localparam logic [11:0] ADDR_OVERRUN_COUNT = 12'h028;
+
+  localparam logic [31:0] ID_VALUE     = 32'h4D4C5345;
+  localparam logic [31:0] CONFIG_RESET = 32'h0000_0800;
+  localparam logic [31:0] ENABLE_RESET = 32'h000F_FFFF;
+  localparam logic [31:0] CONFIG_MASK  = 32'h0000_0F7F;
+  localparam logic [31:0] ENABLE_MASK  = 32'h000F_FFFF;
+
+  // DESIGN PORTS
+  logic lane_clk = 1'b0;
+  logic lane_rst_n = 1'b0;
+  logic smp_valid = 1'b0;
+  logic [SMP_W-1:0] smp_data = '0;
+  logic llr_valid;
+  logic [LLR_BUS_W-1:0] llr_data;
+  logic hclk = 1'b0;
+  logic ahb_hresetn = 1'b0;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [SCAN_TOP_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_TOP_CHAINS-1:0] scan_out;
+
+  mlse_top dut (
+    .lane_clk      (lane_clk),
+    .lane_rst_n    (lane_rst_n),
+    .smp_valid     (smp_valid),
+    .smp_data      (smp_data),
+    .llr_valid     (llr_valid),
+    .llr_data      (llr_data),
+    .hclk          (hclk),
+    .ahb_hresetn   (ahb_hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // RUN STATE
+  string test_name = "";
+  int seed = 1;
+  int errors = 0;
+  int notes = 0;
+  real lane_period = 0.941176;
+  real hclk_period = 2.5;
+  real hclk_phase = 0.0;
+  longint lane_cycle = 0;
+  longint hclk_cycle = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= REPORT_LIMIT)
+      $display("ERROR at %.1f ns: %s", $realtime, message);
+    else if (errors == REPORT_LIMIT + 1)
+      $display("ERROR further errors are counted but not printed");
+  endfunction
+
+  function automatic void note(string message);
+    notes++;
+    $display("NOTE %s", message);
+  endfunction
+
+  // CLOCKS
+  // Edges are placed from absolute times so that the 1 ps rounding does not pile up into the period.
+  initial begin : lane_clock_source
+    real edge_time;
+    edge_time = 0.0;
+    wait (test_name != "");
+    forever begin
+      edge_time += lane_period / 2.0;
+      #(edge_time - $realtime);
+      lane_clk = ~lane_clk;
+      if (lane_clk)
+        lane_cycle++;
+    end
+  end
+
+  initial begin : hclk_source
+    real edge_time;
+    wait (test_name != "");
+    edge_time = hclk_phase;
+    forever begin
+      edge_time += hclk_period / 2.0;
+      #(edge_time - $realtime);
+      hclk = ~hclk;
+      if (hclk)
+        hclk_cycle++;
+    end
+  end
+
+  task automatic lane_step();
+    @(posedge lane_clk);
+    #(SKEW);
+  endtask
+
+  task automatic hclk_step();
+    @(posedge hclk);
+    #(SKEW);
+  endtask
+
+  // CASE FILES
+  typedef struct {
+    byte              kind;
+    bit               valid;
+    logic [SMP_W-1:0] data;
+    logic [6:0]       alpha;
+    logic [3:0]       scale;
+    logic [19:0]      enable_south;
+    logic [19:0]      enable_north;
+  } command_t;
+
+  typedef struct {
+    logic [6:0]  alpha;
+    logic [3:0]  scale;
+    logic [19:0] enable_south;
+    logic [19:0] enable_north;
+  } setting_t;
+
+  command_t stim[$];
+  logic [LLR_BUS_W-1:0] expected_beats[$];
+  int segment_first[$];
+  int segment_beats[$];
+  bit segment_has_counts[$];
+  logic [31:0] segment_wraps[$];
+  logic [31:0] segment_errors[$];
+  logic [31:0] segment_overruns[$];
+  int stim_resets = 0;
+
+  function automatic bit open_segment_counts(int index);
+    return segment_has_counts[index];
+  endfunction
+
+  task automatic load_cases(string name);
+    string path;
+    string line;
+    int fd;
+    int count;
+    int number;
+    command_t command;
+    logic [LLR_BUS_W-1:0] beat;
+    logic [31:0] wraps;
+    logic [31:0] error_count;
+    logic [31:0] overruns;
+
+    path = {"tests/cases/", name, ".stim"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    number = 0;
+    while ($fgets(line, fd)) begin
+      number++;
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n")
+        continue;
+      command = '{default: '0};
+      command.kind = line[0];
+      case (line[0])
+        "B": count = $sscanf(line, "B %h %h", command.valid, command.data) - 1;
+        "C": count = $sscanf(line, "C %h %h %h %h", command.alpha, command.scale, command.enable_south, command.enable_north) - 3;
+        "R": count = 1;
+        default: count = 0;
+      endcase
+      if (count != 1)
+        fail($sformatf("%s line %0d is not a command: %s", path, number, line));
+      else
+        stim.push_back(command);
+      if (line[0] == "R")
+        stim_resets++;
+    end
+    $fclose(fd);
+
+    path = {"tests/cases/", name, ".exp"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    segment_first.push_back(0);
+    segment_beats.push_back(0);
+    segment_has_counts.push_back(1'b0);
+    segment_wraps.push_back('0);
+    segment_errors.push_back('0);
+    segment_overruns.push_back('0);
+    number = 0;
+    while ($fgets(line, fd)) begin
+      number++;
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n")
+        continue;
+      if (line[0] == "R") begin
+        segment_first.push_back(expected_beats.size());
+        segment_beats.push_back(0);
+        segment_has_counts.push_back(1'b0);
+        segment_wraps.push_back('0);
+        segment_errors.push_back('0);
+        segment_overruns.push_back('0);
+      end else if (line[0] == "K") begin
+        if ($sscanf(line, "K %h %h %h", wraps, error_count, overruns) != 3)
+          fail($sformatf("%s line %0d is not a counter line: %s", path, number, line));
+        segment_has_counts[$] = 1'b1;
+        segment_wraps[$] = wraps;
+        segment_errors[$] = error_count;
+        segment_overruns[$] = overruns;
+      end else if ($sscanf(line, "%h", beat) == 1) begin
+        expected_beats.push_back(beat);
+        segment_beats[$]++;
+      end else begin
+        fail($sformatf("%s line %0d is not a beat: %s", path, number, line));
+      end
+    end
+    $fclose(fd);
+
+    if (stim.size() == 0)
+      fail($sformatf("tests/cases/%s.stim holds no command", name));
+    if (segment_first.size() != stim_resets + 1)
+      fail($sformatf("%s.stim has %0d resets but %s.exp has %0d", name, stim_resets, name, segment_first.size() - 1));
+  endtask
+
+  // LLR CHECKER
+  logic [LLR_BUS_W-1:0] expect_queue[$];
+  logic [LLR_BUS_W-1:0] next_expect[$];
+  int segment = 0;
+  int beats_seen = 0;
+  bit checking = 1'b0;
+  int reset_hold = 0;
+  longint input_cycles[$];
+  longint output_cycles[$];
+  bit segment_started = 1'b0;
+  bit segment_gap = 1'b0;
+  bit run_gap = 1'b0;
+  int worst_latency = -1;
+  int measured_beats = 0;
+  int mismatched_beats = 0;
+  int total_beats = 0;
+  int segments_checked = 0;
+  int counts_checked = 0;
+  int lane_resets = 0;
+  int ahb_resets = 0;
+  longint steady_first_cycle = 0;
+  longint steady_last_cycle = 0;
+  int steady_beats = 0;
+  string segment_name = "";
+
+  function automatic void start_segment(string name);
+    expect_queue = next_expect;
+    next_expect.delete();
+    segment_name = name;
+    beats_seen = 0;
+    input_cycles.delete();
+    output_cycles.delete();
+    segment_started = 1'b0;
+    segment_gap = 1'b0;
+  endfunction
+
+  function automatic void load_next_segment(int index);
+    next_expect.delete();
+    for (int i = 0; i < segment_beats[index]; i++)
+      next_expect.push_back(expected_beats[segment_first[index] + i]);
+  endfunction
+
+  function automatic string symbol_text(logic [9:0] symbol);
+    return $sformatf("(%0d, %0d)", $signed(symbol[9:5]), $signed(symbol[4:0]));
+  endfunction
+
+  function automatic void compare_beat(logic [LLR_BUS_W-1:0] got);
+    int index;
+    int first;
+    int differ;
+    logic [LLR_BUS_W-1:0] want;
+
+    index = beats_seen;
+    beats_seen++;
+    total_beats++;
+    output_cycles.push_back(lane_cycle);
+    if (index >= expect_queue.size()) begin
+      mismatched_beats++;
+      fail($sformatf("%s: beat %0d at lane cycle %0d is past the %0d expected", segment_name, index, lane_cycle, expect_queue.size()));
+      return;
+    end
+    want = expect_queue[index];
+    if (got !== want) begin
+      mismatched_beats++;
+      first = -1;
+      differ = 0;
+      for (int i = 0; i < BEAT_SAMPLES; i++) begin
+        if (got[10*i +: 10] !== want[10*i +: 10]) begin
+          differ++;
+          if (first < 0)
+            first = i;
+        end
+      end
+      fail($sformatf("%s: beat %0d (symbol %0d) at lane cycle %0d: LLR (b1, b0) %s, expected %s; %0d of %0d symbols differ",
+                     segment_name, index, BEAT_SAMPLES * index + first, lane_cycle, symbol_text(got[10*first +: 10]),
+                     symbol_text(want[10*first +: 10]), differ, BEAT_SAMPLES));
+    end
+    check_latency(index);
+  endfunction
+
+  // Idle input cycles before the latest sample an output beat can need (two beats on) are allowed on top of the limit.
+  function automatic void check_latency(int index);
+    int latency;
+    int last;
+    longint idle;
+
+    if (index >= input_cycles.size()) begin
+      fail($sformatf("%s: beat %0d came out before its samples went in", segment_name, index));
+      return;
+    end
+    latency = int'(lane_cycle - input_cycles[index]);
+    last = index + 2 < input_cycles.size() ? index + 2 : input_cycles.size() - 1;
+    idle = input_cycles[last] - input_cycles[index] - (last - index);
+    if (latency > LATENCY_LIMIT + idle)
+      fail($sformatf("%s: beat %0d took %0d cycles with %0d idle input cycles (limit %0d plus idle)", segment_name, index, latency, idle, LATENCY_LIMIT));
+    if (!segment_gap) begin
+      measured_beats++;
+      if (latency > worst_latency)
+        worst_latency = latency;
+    end
+  endfunction
+
+  initial begin : lane_monitor
+    wait (test_name != "");
+    forever begin
+      lane_step();
+      if (lane_rst_n === 1'b0)
+        reset_hold++;
+      else
+        reset_hold = 0;
+      if (checking) begin
+        if (llr_valid !== 1'b0 && llr_valid !== 1'b1)
+          fail($sformatf("llr_valid is unknown at lane cycle %0d", lane_cycle));
+        else if (reset_hold > RESET_GRACE && llr_valid)
+          fail($sformatf("llr_valid is high %0d cycles into a lane reset", reset_hold));
+        else if (llr_valid)
+          compare_beat(llr_data);
+      end
+    end
+  end
+
+  // LANE DRIVER
+  function automatic logic [SMP_W-1:0] junk_samples();
+    logic [SMP_W-1:0] value;
+    for (int i = 0; i < SMP_W; i += 32)
+      value[i +: 32] = $urandom;
+    return value;
+  endfunction
+
+  task automatic lane_idle(int cycles = 1);
+    repeat (cycles) begin
+      lane_step();
+      smp_valid = 1'b0;
+      smp_data = junk_samples();
+    end
+  endtask
+
+  task automatic lane_beat(logic valid, logic [SMP_W-1:0] data);
+    lane_step();
+    smp_valid = valid;
+    smp_data = valid ? data : junk_samples();
+    if (valid) begin
+      input_cycles.push_back(lane_cycle);
+      segment_started = 1'b1;
+    end else if (segment_started) begin
+      segment_gap = 1'b1;
+      run_gap = 1'b1;
+    end
+  endtask
+
+  // AHB MASTER
+  // Transfers to another slave stand in for the rest of the fabric: their wait states hold our address phase with hready low.
+  typedef struct {
+    bit          other;
+    int          waits;
+    bit          idle;
+    logic [11:0] addr;
+    bit          write;
+    logic [2:0]  size;
+    logic [31:0] wdata;
+    bit          expect_error;
+    bit          any_response;
+    logic [31:0] expect_data;
+    logic [31:0] expect_mask;
+    string       label;
+    logic [31:0] rdata;
+    bit          error;
+    int          stalls;
+    bit          done;
+  } transfer_t;
+
+  transfer_t bus[$];
+  bit bus_owned = 1'b0;
+  bit bus_quiet = 1'b0;        // in reset: responses are not judged
+  bit data_ours = 1'b0;
+  bit other_ready = 1'b1;
+
+  assign ahb_hready = data_ours ? ahb_hreadyout : other_ready;
+
+  task automatic bus_begin();
+    while (bus_owned)
+      @(posedge hclk);
+    bus_owned = 1'b1;
+    bus.delete();
+  endtask
+
+  function automatic void bus_end();
+    bus_owned = 1'b0;
+  endfunction
+
+  function automatic logic [31:0] lane_mask(logic [11:0] addr, logic [2:0] size);
+    case (size)
+      3'd0: return 32'hFF << (8 * addr[1:0]);
+      3'd1: return 32'hFFFF << (8 * {addr[1], 1'b0});
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic void bus_push(bit write, logic [11:0] addr, logic [31:0] data, logic [2:0] size, bit bad,
+                                   logic [31:0] expect_data, logic [31:0] expect_mask, string label);
+    transfer_t item;
+    item = '{default: '0};
+    item.write = write;
+    item.addr = addr;
+    item.wdata = data;
+    item.size = size;
+    item.expect_error = bad;
+    item.expect_data = expect_data;
+    item.expect_mask = write ? 32'h0 : expect_mask & lane_mask(addr, size);
+    item.label = label;
+    bus.push_back(item);
+  endfunction
+
+  function automatic void bus_write(logic [11:0] addr, logic [31:0] data, logic [2:0] size = 3'd2, bit bad = 1'b0);
+    bus_push(1'b1, addr, data, size, bad, '0, '0, $sformatf("write 0x%03h", addr));
+  endfunction
+
+  function automatic void bus_read(logic [11:0] addr, logic [31:0] expect_data = '0, logic [31:0] expect_mask = '0,
+                                   logic [2:0] size = 3'd2, bit bad = 1'b0);
+    bus_push(1'b0, addr, $urandom, size, bad, expect_data, expect_mask, $sformatf("read 0x%03h", addr));
+  endfunction
+
+  function automatic void bus_other(int waits);
+    transfer_t item;
+    item = '{default: '0};
+    item.other = 1'b1;
+    item.waits = waits;
+    item.addr = 12'($urandom);
+    item.write = $urandom_range(0, 1);
+    item.label = "other slave";
+    bus.push_back(item);
+  endfunction
+
+  function automatic void bus_idle(logic [11:0] addr);
+    transfer_t item;
+    item = '{default: '0};
+    item.idle = 1'b1;
+    item.addr = addr;
+    item.write = 1'b1;
+    item.wdata = $urandom;
+    item.label = "idle";
+    bus.push_back(item);
+  endfunction
+
+  function automatic void drive_address(int index);
+    if (index < 0) begin
+      ahb_hsel = $urandom_range(0, 1);
+      ahb_htrans = 2'b00;
+      ahb_haddr = 12'($urandom);
+      ahb_hwrite = $urandom_range(0, 1);
+      ahb_hsize = 3'd2;
+    end else begin
+      ahb_hsel = !bus[index].other;
+      ahb_htrans = bus[index].idle ? 2'b00 : 2'b10;
+      ahb_haddr = bus[index].addr;
+      ahb_hwrite = bus[index].write;
+      ahb_hsize = bus[index].size;
+    end
+  endfunction
+
+  function automatic void judge_transfer(int index);
+    transfer_t item;
+    item = bus[index];
+    if (bus_quiet || item.other)
+      return;
+    if (item.idle) begin
+      if (item.error || item.stalls != 0)
+        fail($sformatf("an IDLE transfer to 0x%03h got %s after %0d wait states", item.addr, item.error ? "ERROR" : "OKAY", item.stalls));
+      return;
+    end
+    if (item.error != item.expect_error && !item.any_response)
+      fail($sformatf("%s: response %s, expected %s", item.label, item.error ? "ERROR" : "OKAY", item.expect_error ? "ERROR" : "OKAY"));
+    else if (item.error && item.stalls != 1)
+      fail($sformatf("%s: ERROR response took %0d cycles, expected two", item.label, item.stalls + 1));
+    else if (!item.error && item.stalls != 0)
+      fail($sformatf("%s: %0d wait states on an OKAY response", item.label, item.stalls));
+    else if (!item.write && !item.error && ((item.rdata ^ item.expect_data) & item.expect_mask) != 0)
+      fail($sformatf("%s: read 0x%08h, expected 0x%08h under mask 0x%08h", item.label, item.rdata, item.expect_data, item.expect_mask));
+  endfunction
+
+  // Runs the queued transfers back to back, address phase of one over the data phase of the one before.
+  // With now set it starts in the current hclk cycle, for an access right after a reset.
+  task automatic bus_run(bit now = 1'b0);
+    int issue;
+    int data;
+    int left;
+
+    issue = 0;
+    data = -1;
+    left = 0;
+    if (!now)
+      hclk_step();
+    forever begin
+      drive_address(issue < bus.size() ? issue : -1);
+      if (data >= 0) begin
+        data_ours = !bus[data].other;
+        other_ready = bus[data].other ? left == 0 : 1'b1;
+        ahb_hwdata = bus[data].wdata;
+      end else begin
+        data_ours = 1'b0;
+        other_ready = 1'b1;
+      end
+      #(SKEW);
+      if (data >= 0 && !bus[data].other) begin
+        if (ahb_hreadyout !== 1'b1) begin
+          bus[data].stalls++;
+          if (ahb_hresp !== 1'b1 && !bus_quiet && bus[data].stalls == 1)
+            fail($sformatf("%s: hreadyout low without ERROR", bus[data].label));
+        end else begin
+          bus[data].rdata = ahb_hrdata;
+          bus[data].error = ahb_hresp;
+          bus[data].done = 1'b1;
+        end
+        if (bus[data].stalls > 8) begin
+          fail($sformatf("%s: no answer after %0d cycles", bus[data].label, bus[data].stalls));
+          bus[data].done = 1'b1;
+        end
+      end
+      if (ahb_hready || (data >= 0 && bus[data].done)) begin
+        if (data >= 0) begin
+          bus[data].done = 1'b1;
+          judge_transfer(data);
+        end
+        data = issue < bus.size() ? issue : -1;
+        if (issue < bus.size())
+          issue++;
+        if (data >= 0 && bus[data].other)
+          left = bus[data].waits;
+        if (data < 0)
+          break;
+      end else if (data >= 0 && bus[data].other && left > 0) begin
+        left--;
+      end
+      hclk_step();
+    end
+    hclk_step();
+    drive_address(-1);
+    data_ours = 1'b0;
+    other_ready = 1'b1;
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    bus_begin();
+    bus_write(addr, data);
+    bus_run();
+    bus_end();
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    bus_begin();
+    bus_read(addr);
+    bus_run();
+    data = bus[0].rdata;
+    bus_end();
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] value, logic [31:0] mask = 32'hFFFF_FFFF);
+    bus_begin();
+    bus_read(addr, value, mask);
+    bus_run();
+    bus_end();
+  endtask
+
+  // CONFIGURATION
+  setting_t setting = '{alpha: 7'd0, scale: 4'd8, enable_south: 20'hFFFFF, enable_north: 20'hFFFFF};
+
+  function automatic logic [31:0] config_word(setting_t value);
+    return {20'b0, value.scale, 1'b0, value.alpha};
+  endfunction
+
+  function automatic setting_t decoy_of(setting_t value);
+    setting_t decoy;
+    decoy.alpha = value.alpha ^ 7'h35;
+    decoy.scale = value.scale ^ 4'h5;
+    decoy.enable_south = value.enable_south ^ 20'h08421;
+    decoy.enable_north = value.enable_north ^ 20'h42108;
+    return decoy;
+  endfunction
+
+  function automatic void bus_setting(setting_t value);
+    bus_write(ADDR_CONFIG, config_word(value));
+    bus_write(ADDR_ENABLE_SOUTH, {12'b0, value.enable_south});
+    bus_write(ADDR_ENABLE_NORTH, {12'b0, value.enable_north});
+  endfunction
+
+  function automatic void bus_setting_check(setting_t value);
+    bus_read(ADDR_CONFIG, config_word(value), 32'hFFFF_FFFF);
+    bus_read(ADDR_ENABLE_SOUTH, {12'b0, value.enable_south}, 32'hFFFF_FFFF);
+    bus_read(ADDR_ENABLE_NORTH, {12'b0, value.enable_north}, 32'hFFFF_FFFF);
+  endfunction
+
+  task automatic write_setting(setting_t value);
+    bus_begin();
+    bus_setting(value);
+    bus_run();
+    bus_end();
+  endtask
+
+  task automatic wait_status(int bit_index, logic level, string what, int limit = 400);
+    logic [31:0] status;
+    for (int i = 0; i < limit; i++) begin
+      reg_read(ADDR_STATUS, status);
+      if (status[bit_index] === level)
+        return;
+    end
+    fail($sformatf("STATUS never showed %s within %0d reads", what, limit));
+  endtask
+
+  task automatic wait_lane_ready();
+    wait_status(0, 1'b1, "LANE_READY");
+  endtask
+
+  task automatic wait_config_done();
+    wait_status(1, 1'b0, "CONFIG_BUSY low");
+  endtask
+
+  task automatic settle_setting();
+    wait_config_done();
+    lane_idle(CONFIG_SETTLE);
+  endtask
+
+  task automatic apply_setting(setting_t value);
+    lane_idle();
+    if (segment_started) begin
+      segment_gap = 1'b1;
+      run_gap = 1'b1;
+    end
+    setting = value;
+    write_setting(value);
+    settle_setting();
+  endtask
+
+  // COUNTERS
+  logic [31:0] known_counts[3];
+  bit counts_known = 1'b0;
+
+  task automatic read_counts(output logic [31:0] counts[3]);
+    bus_begin();
+    bus_read(ADDR_WRAP_COUNT);
+    bus_read(ADDR_ERROR_COUNT);
+    bus_read(ADDR_OVERRUN_COUNT);
+    bus_run();
+    for (int i = 0; i < 3; i++)
+      counts[i] = bus[i].rdata;
+    bus_end();
+  endtask
+
+  task automatic expect_counts(logic [31:0] wraps, logic [31:0] error_count, logic [31:0] overruns, string where);
+    logic [31:0] counts[3];
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      read_counts(counts);
+      if (counts[0] == wraps && counts[1] == error_count && counts[2] == overruns) begin
+        counts_checked++;
+        known_counts = counts;
+        counts_known = 1'b1;
+        return;
+      end
+      repeat (4) hclk_step();
+    end
+    fail($sformatf("%s: counters read wraps %0d errors %0d overruns %0d, expected %0d %0d %0d",
+                   where, counts[0], counts[1], counts[2], wraps, error_count, overruns));
+    counts_known = 1'b0;
+  endtask
+
+  // SEGMENTS
+  task automatic drain_segment();
+    int waited;
+    waited = 0;
+    lane_idle();
+    while (beats_seen < expect_queue.size() && waited < 400) begin
+      lane_idle();
+      waited++;
+    end
+    if (beats_seen < expect_queue.size())
+      fail($sformatf("%s: %0d of %0d beats came out", segment_name, beats_seen, expect_queue.size()));
+    segments_checked++;
+    lane_idle(64);
+  endtask
+
+  task automatic close_segment(bit drain);
+    lane_idle();
+    if (drain) begin
+      drain_segment();
+      if (segment_has_counts[segment])
+        expect_counts(segment_wraps[segment], segment_errors[segment], segment_overruns[segment], segment_name);
+    end else begin
+      counts_known = 1'b0;
+      if (segment_has_counts[segment])
+        note($sformatf("%s: counters not compared, the lane reset comes mid-traffic", segment_name));
+    end
+  endtask
+
+  // RESETS
+  realtime lane_release_time = 0;
+  bit traffic_done = 1'b0;
+
+  // Called at the start of a lane cycle; both edges of lane_rst_n fall in the middle of a cycle, away from the sample point.
+  task automatic lane_reset_pulse(int cycles, bit garbage, bit switch_segment, string next_name);
+    bit held;
+    held = 1'b1;
+    #(lane_period * $urandom_range(30, 80) / 100.0);
+    lane_rst_n = 1'b0;
+    lane_resets++;
+    counts_known = 1'b0;
+    fork
+      begin
+        #(lane_period * cycles);
+        held = 1'b0;
+        smp_valid = 1'b0;
+        lane_rst_n = 1'b1;
+        lane_release_time = $realtime;
+        if (switch_segment)
+          start_segment(next_name);
+      end
+      if (garbage) begin
+        repeat (RESET_GRACE) lane_step();
+        while (held) begin
+          smp_valid = 1'b1;
+          smp_data = junk_samples();
+          lane_step();
+        end
+      end
+    join
+  endtask
+
+  // Called at the start of an hclk cycle with the bus owned. A write is offered during the reset and must be ignored.
+  task automatic ahb_reset_pulse(int cycles);
+    ahb_hresetn = 1'b0;
+    ahb_resets++;
+    bus_quiet = 1'b1;
+    for (int i = 0; i < cycles; i++) begin
+      if (i == cycles - 2) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = ADDR_ENABLE_SOUTH;
+        ahb_hwrite = 1'b1;
+        ahb_hsize = 3'd2;
+      end else begin
+        drive_address(-1);
+      end
+      ahb_hwdata = 32'h0000_1234;
+      #(SKEW);
+      if (i > 0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'h0))
+        fail($sformatf("in ahb_hresetn: hreadyout %b hresp %b hrdata 0x%08h", ahb_hreadyout, ahb_hresp, ahb_hrdata));
+      hclk_step();
+    end
+    drive_address(-1);
+    ahb_hresetn = 1'b1;
+    bus_quiet = 1'b0;
+  endtask
+
+  // A decoy setting goes out, and the lane reset lands offset lane cycles into its transfer. The real setting is written
+  // while the lane is held; with late_write a second decoy goes in then, and the real setting in the first hclk cycle after.
+  task automatic lane_reset_step(int offset, bit late_write, bit garbage, string next_name);
+    setting_t decoy;
+    setting_t held_value;
+    logic [31:0] held_counts[3];
+    bit check_counts;
+
+    decoy = decoy_of(setting);
+    held_value = late_write ? decoy_of(decoy) : setting;
+    check_counts = counts_known;
+    held_counts = known_counts;
+    if (offset >= 0) begin
+      write_setting(decoy);
+      repeat (offset) lane_step();
+    end else begin
+      lane_idle();
+    end
+    fork
+      lane_reset_pulse(LANE_RESET_CYCLES, garbage, 1'b1, next_name);
+      begin
+        hclk_step();
+        bus_begin();
+        if (check_counts) begin
+          bus_read(ADDR_WRAP_COUNT, held_counts[0], 32'hFFFF_FFFF);
+          bus_read(ADDR_ERROR_COUNT, held_counts[1], 32'hFFFF_FFFF);
+          bus_read(ADDR_OVERRUN_COUNT, held_counts[2], 32'hFFFF_FFFF);
+        end
+        bus_other(1);
+        bus_setting(held_value);
+        bus_read(ADDR_CONFIG, config_word(held_value), 32'hFFFF_FFFF);
+        bus_read(ADDR_STATUS, 32'h0, 32'h0000_0001);
+        bus_run();
+        bus_end();
+      end
+    join
+    bus_begin();
+    hclk_step();
+    if ($realtime - lane_release_time > hclk_period + SKEW)
+      note("the access after lane_rst_n came later than its first hclk cycle");
+    bus_setting(setting);
+    bus_setting_check(setting);
+    bus_run(1'b1);
+    bus_end();
+    wait_lane_ready();
+    settle_setting();
+    known_counts = '{default: '0};
+    counts_known = 1'b1;
+  endtask
+
+  // POLARITY CASE
+  // Noiseless levels at alpha 0 settle every reliability at 15, so the LLRs are known by hand:
+  // level -3 (bits 00) gives (+15, +15), -1 (01) gives (+15, -15), +1 (11) gives (-15, -15), +3 (10) gives (-15, +15).
+  localparam int POLARITY_BEATS = 12;
+  localparam int POLARITY_SPLIT = 6;
+
+  function automatic int polarity_symbol(int index);
+    return (index + index / 3 + index / 7) % 4;
+  endfunction
+
+  function automatic logic [5:0] level_sample(int symbol);
+    case (symbol)
+      0: return 6'(-24);
+      1: return 6'(-8);
+      2: return 6'(8);
+      default: return 6'(24);
+    endcase
+  endfunction
+
+  function automatic logic [4:0] scaled_llr(bit value, int scale);
+    int magnitude;
+    magnitude = (15 * scale + 4) >> 3;
+    if (magnitude > 15)
+      magnitude = 15;
+    return value ? 5'(-magnitude) : 5'(magnitude);
+  endfunction
+
+  task automatic polarity_case();
+    int symbols;
+    int windows;
+    int beats_out;
+    int first_late;
+    int window;
+    int scale;
+    int symbol;
+    logic [LLR_BUS_W-1:0] beat;
+    logic [SMP_W-1:0] samples;
+
+    apply_setting('{alpha: 7'd0, scale: 4'd8, enable_south: 20'hFFFFF, enable_north: 20'hFFFFF});
+    symbols = BEAT_SAMPLES * POLARITY_BEATS;
+    windows = (symbols - 30) / 24 + 1;
+    beats_out = 24 * windows / BEAT_SAMPLES;
+    next_expect.delete();
+    for (int k = 0; k < beats_out; k++) begin
+      for (int i = 0; i < BEAT_SAMPLES; i++) begin
+        symbol = BEAT_SAMPLES * k + i;
+        window = symbol / 24;
+        scale = 24 * window + 29 >= BEAT_SAMPLES * POLARITY_SPLIT ? 3 : 8;
+        beat[10*i +: 10] = {scaled_llr(polarity_symbol(symbol) >= 2, scale),
+                            scaled_llr(polarity_symbol(symbol) == 1 || polarity_symbol(symbol) == 2, scale)};
+      end
+      next_expect.push_back(beat);
+    end
+    lane_step();
+    lane_reset_pulse(LANE_RESET_CYCLES, 1'b0, 1'b1, "polarity case");
+    wait_lane_ready();
+    settle_setting();
+
+    for (int k = 0; k < POLARITY_BEATS; k++) begin
+      if (k == POLARITY_SPLIT)
+        apply_setting('{alpha: 7'd0, scale: 4'd3, enable_south: 20'hFFFFF, enable_north: 20'hFFFFF});
+      for (int i = 0; i < BEAT_SAMPLES; i++)
+        samples[6*i +: 6] = level_sample(polarity_symbol(BEAT_SAMPLES * k + i));
+      lane_beat(1'b1, samples);
+    end
+    drain_segment();
+    expect_counts(0, 0, 0, "polarity case");
+  endtask
+
+  // STIMULUS PLAYER
+  // What a lane reset line does depends on the run; the counters of a segment are compared only after it has drained.
+  task automatic play_reset(int index);
+    string next_name;
+    next_name = $sformatf("%s segment %0d", test_name, index + 1);
+    if (test_name == "lanereset" && index == 1) begin
+      close_segment(1'b1);
+      for (int k = 0; k < SWEEP_LANE_CYCLES; k++) begin
+        next_expect.delete();
+        if (k == SWEEP_LANE_CYCLES - 1)
+          load_next_segment(index + 1);
+        lane_reset_step(k, k % 2, 1'b0, k == SWEEP_LANE_CYCLES - 1 ? next_name : $sformatf("idle after reset %0d", k));
+      end
+    end else if (test_name == "lanereset") begin
+      close_segment(index % 2);
+      load_next_segment(index + 1);
+      lane_reset_step(index == 0 ? -1 : $urandom_range(0, SWEEP_LANE_CYCLES - 1), index % 2, 1'b1, next_name);
+    end else if (test_name == "bothreset") begin
+      close_segment(index % 2);
+      load_next_segment(index + 1);
+      both_reset(next_name);
+    end else begin
+      close_segment(1'b1);
+      load_next_segment(index + 1);
+      lane_reset_pulse(LANE_RESET_CYCLES, 1'b0, 1'b1, next_name);
+      wait_lane_ready();
+      settle_setting();
+    end
+    segment = index + 1;
+  endtask
+
+  task automatic play_case();
+    int resets;
+    setting_t value;
+    resets = 0;
+    segment = 0;
+    load_next_segment(0);
+    start_segment($sformatf("%s segment 0", test_name));
+    foreach (stim[i]) begin
+      case (stim[i].kind)
+        "B": lane_beat(stim[i].valid, stim[i].data);
+        "C": begin
+          value.alpha = stim[i].alpha;
+          value.scale = stim[i].scale;
+          value.enable_south = stim[i].enable_south;
+          value.enable_north = stim[i].enable_north;
+          apply_setting(value);
+        end
+        "R": begin
+          play_reset(resets);
+          resets++;
+        end
+        default: ;
+      endcase
+    end
+    close_segment(1'b1);
+  endtask
+
+  // RESET RUNS
+  // Both resets start in one instant. Each is held for its own minimum length, or in some draws both to the longer one.
+  task automatic both_reset(string next_name);
+    realtime lane_time;
+    int ahb_cycles;
+    lane_time = lane_period * LANE_RESET_CYCLES;
+    ahb_cycles = AHB_RESET_CYCLES;
+    if ($urandom_range(0, 1)) begin
+      if (hclk_period * ahb_cycles < lane_time)
+        ahb_cycles = int'($ceil(lane_time / hclk_period));
+      else
+        lane_time = hclk_period * ahb_cycles;
+    end
+    bus_begin();
+    hclk_step();
+    fork
+      begin
+        ahb_reset_pulse(ahb_cycles);
+        bus_setting(setting);
+        bus_setting_check(setting);
+        bus_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+        bus_run(1'b1);
+      end
+      begin
+        lane_rst_n = 1'b0;
+        lane_resets++;
+        counts_known = 1'b0;
+        #(lane_time);
+        lane_rst_n = 1'b1;
+        start_segment(next_name);
+      end
+    join
+    bus_end();
+    wait_lane_ready();
+    settle_setting();
+  endtask
+
+  // Resets the hclk side alone while the lane keeps playing, swept over the cycles after a write. The first transfers
+  // after each reset put the setting back, so the lane sees the reset values only where they equal the setting in force.
+  task automatic ahb_reset_injector();
+    int step;
+    step = 0;
+    repeat (20) hclk_step();
+    while (step < SWEEP_HCLK_CYCLES || !traffic_done) begin
+      bus_begin();
+      bus_write(ADDR_CONFIG, config_word(setting));
+      bus_run();
+      repeat (step % SWEEP_HCLK_CYCLES) hclk_step();
+      ahb_reset_pulse(AHB_RESET_CYCLES);
+      bus.delete();
+      bus_write(ADDR_CONFIG, config_word(setting));
+      bus_read(ADDR_CONFIG, config_word(setting), 32'hFFFF_FFFF);
+      bus_read(ADDR_ENABLE_SOUTH, ENABLE_RESET, 32'hFFFF_FFFF);
+      bus_write(ADDR_ENABLE_SOUTH, {12'b0, setting.enable_south});
+      bus_write(ADDR_ENABLE_NORTH, {12'b0, setting.enable_north});
+      bus_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+      bus_run(1'b1);
+      bus_end();
+      step++;
+      repeat ($urandom_range(2, 8)) hclk_step();
+    end
+    $display("ahb_hresetn pulsed %0d times", step);
+  endtask
+
+  // REGISTER TESTS
+  task automatic register_tests();
+    logic [31:0] status;
+    setting_t value;
+
+    // reset values
+    wait_status(2, 1'b1, "SNAPSHOT_VALID");
+    bus_begin();
+    bus_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    bus_read(ADDR_CONFIG, CONFIG_RESET, 32'hFFFF_FFFF);
+    bus_read(ADDR_ENABLE_SOUTH, ENABLE_RESET, 32'hFFFF_FFFF);
+    bus_read(ADDR_ENABLE_NORTH, ENABLE_RESET, 32'hFFFF_FFFF);
+    bus_read(ADDR_STATUS, 32'h0000_0005, 32'hFFFF_FFFF);
+    bus_read(ADDR_COUNTER_CLEAR, 32'h0, 32'hFFFF_FFFF);
+    bus_read(ADDR_WRAP_COUNT, 32'h0, 32'hFFFF_FFFF);
+    bus_read(ADDR_ERROR_COUNT, 32'h0, 32'hFFFF_FFFF);
+    bus_read(ADDR_OVERRUN_COUNT, 32'h0, 32'hFFFF_FFFF);
+    bus_run();
+    bus_end();
+
+    // read and write, unused bits
+    bus_begin();
+    bus_write(ADDR_CONFIG, 32'hFFFF_FFFF);
+    bus_read(ADDR_CONFIG, CONFIG_MASK, 32'hFFFF_FFFF);
+    bus_write(ADDR_ENABLE_SOUTH, 32'hFFFF_FFFF);
+    bus_write(ADDR_ENABLE_NORTH, 32'hFFF5_A5A5);
+    bus_read(ADDR_ENABLE_SOUTH, ENABLE_MASK, 32'hFFFF_FFFF);
+    bus_read(ADDR_ENABLE_NORTH, 32'h0005_A5A5, 32'hFFFF_FFFF);
+    bus_write(ADDR_CONFIG, 32'h0000_0000);
+    bus_write(ADDR_ENABLE_SOUTH, 32'h000A_5A5A);
+    bus_write(ADDR_ENABLE_NORTH, 32'h0000_0000);
+    bus_read(ADDR_CONFIG, 32'h0, 32'hFFFF_FFFF);
+    bus_read(ADDR_ENABLE_SOUTH, 32'h000A_5A5A, 32'hFFFF_FFFF);
+    bus_read(ADDR_ENABLE_NORTH, 32'h0, 32'hFFFF_FFFF);
+    bus_run();
+    bus_end();
+
+    // byte and halfword lanes, with junk in the lanes not addressed
+    bus_begin();
+    bus_write(ADDR_CONFIG, 32'h0000_0A12);
+    bus_write(ADDR_CONFIG + 12'd1, 32'hEEEE_0CEE, 3'd0);
+    bus_read(ADDR_CONFIG, 32'h0000_0C12, 32'hFFFF_FFFF);
+    bus_write(ADDR_CONFIG, 32'hEEEE_EEFF, 3'd0);
+    bus_read(ADDR_CONFIG, 32'h0000_0C7F, 32'hFFFF_FFFF);
+    bus_write(ADDR_CONFIG + 12'd2, 32'hFFFF_EEEE, 3'd1);
+    bus_write(ADDR_CONFIG + 12'd3, 32'hFF00_0000, 3'd0);
+    bus_read(ADDR_CONFIG, 32'h0000_0C7F, 32'hFFFF_FFFF);
+    bus_write(ADDR_ENABLE_SOUTH, 32'hEEEE_1234, 3'd1);
+    bus_read(ADDR_ENABLE_SOUTH, 32'h000A_1234, 32'hFFFF_FFFF);
+    bus_write(ADDR_ENABLE_SOUTH + 12'd2, 32'h0003_EEEE, 3'd1);
+    bus_read(ADDR_ENABLE_SOUTH, 32'h0003_1234, 32'hFFFF_FFFF);
+    bus_write(ADDR_ENABLE_NORTH + 12'd2, 32'hEE0F_EEEE, 3'd0);
+    bus_write(ADDR_ENABLE_NORTH + 12'd1, 32'hEEEE_C3EE, 3'd0);
+    bus_read(ADDR_ENABLE_NORTH, 32'h000F_C300, 32'hFFFF_FFFF);
+    bus_read(ADDR_ENABLE_NORTH + 12'd1, 32'h0000_C300, 32'h0000_FF00, 3'd0);
+    bus_read(ADDR_ENABLE_NORTH + 12'd2, 32'h000F_0000, 32'hFFFF_0000, 3'd1);
+    bus_run();
+    bus_end();
+
+    // read-only registers keep their values, write-only reads zero
+    bus_begin();
+    bus_write(ADDR_ID, 32'h0);
+    bus_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    bus_write(ADDR_WRAP_COUNT, 32'hFFFF_FFFF);
+    bus_write(ADDR_ERROR_COUNT, 32'hFFFF_FFFF);
+    bus_write(ADDR_OVERRUN_COUNT, 32'hFFFF_FFFF);
+    foreach (bus[i])
+      bus[i].any_response = 1'b1;
+    bus_write(ADDR_COUNTER_CLEAR, 32'h0);
+    bus_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    bus_read(ADDR_STATUS, 32'h0000_0001, 32'hFFFF_FFF9);
+    bus_read(ADDR_WRAP_COUNT, 32'h0, 32'hFFFF_FFFF);
+    bus_read(ADDR_ERROR_COUNT, 32'h0, 32'hFFFF_FFFF);
+    bus_read(ADDR_OVERRUN_COUNT, 32'h0, 32'hFFFF_FFFF);
+    bus_read(ADDR_COUNTER_CLEAR, 32'h0, 32'hFFFF_FFFF);
+    bus_run();
+    foreach (bus[i])
+      if (bus[i].write && bus[i].error)
+        note($sformatf("%s answered ERROR", bus[i].label));
+    bus_end();
+
+    // unmapped addresses and sizes over a word give the two-cycle ERROR, then a good transfer follows at once
+    bus_begin();
+    bus_read(12'h018, '0, '0, 3'd2, 1'b1);
+    bus_write(12'h01C, 32'hFFFF_FFFF, 3'd2, 1'b1);
+    bus_read(ADDR_CONFIG, 32'h0000_0C7F, 32'hFFFF_FFFF);
+    bus_write(12'h02C, 32'hFFFF_FFFF, 3'd2, 1'b1);
+    bus_write(ADDR_CONFIG, 32'h0000_0305);
+    bus_read(12'h030, '0, '0, 3'd2, 1'b1);
+    bus_read(12'h100, '0, '0, 3'd2, 1'b1);
+    bus_write(12'hFFC, 32'hFFFF_FFFF, 3'd2, 1'b1);
+    bus_write(12'h804, 32'hFFFF_FFFF, 3'd2, 1'b1);
+    bus_write(ADDR_CONFIG, 32'hFFFF_FFFF, 3'd3, 1'b1);
+    bus_read(ADDR_CONFIG, '0, '0, 3'd3, 1'b1);
+    bus_write(ADDR_ENABLE_SOUTH, 32'h0, 3'd4, 1'b1);
+    bus_write(ADDR_ENABLE_NORTH, 32'h0, 3'd7, 1'b1);
+    bus_read(ADDR_CONFIG, 32'h0000_0305, 32'hFFFF_FFFF);
+    bus_read(ADDR_ENABLE_SOUTH, 32'h0003_1234, 32'hFFFF_FFFF);
+    bus_read(ADDR_ENABLE_NORTH, 32'h000F_C300, 32'hFFFF_FFFF);
+    bus_run();
+    bus_end();
+
+    // idle transfers with hsel high, and our address phase held by another slave's wait states
+    bus_begin();
+    bus_idle(ADDR_CONFIG);
+    bus_idle(ADDR_ENABLE_SOUTH);
+    bus_read(ADDR_CONFIG, 32'h0000_0305, 32'hFFFF_FFFF);
+    bus_other(3);
+    bus_write(ADDR_CONFIG, 32'h0000_0477);
+    bus_other(1);
+    bus_read(ADDR_CONFIG, 32'h0000_0477, 32'hFFFF_FFFF);
+    bus_other(0);
+    bus_write(ADDR_ENABLE_SOUTH, 32'h0000_0001);
+    bus_read(ADDR_ENABLE_SOUTH, 32'h0000_0001, 32'hFFFF_FFFF);
+    bus_other(2);
+    bus_read(12'h040, '0, '0, 3'd2, 1'b1);
+    bus_other(4);
+    bus_write(ADDR_ENABLE_NORTH, 32'h0000_0002);
+    bus_idle(ADDR_ENABLE_NORTH);
+    bus_read(ADDR_ENABLE_NORTH, 32'h0000_0002, 32'hFFFF_FFFF);
+    bus_run();
+    bus_end();
+
+    // a write shows CONFIG_BUSY until the lane has taken it
+    bus_begin();
+    bus_write(ADDR_CONFIG, 32'h0000_0800);
+    bus_read(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002);
+    bus_run();
+    bus_end();
+    wait_config_done();
+
+    // random traffic against a register image
+    value = '{alpha: 7'h2A, scale: 4'h3, enable_south: 20'h5A5A5, enable_north: 20'hA5A5A};
+    write_setting(value);
+    for (int i = 0; i < 24; i++) begin
+      logic [11:0] addr;
+      logic [2:0] size;
+      logic [31:0] data;
+      logic [31:0] mask;
+      addr = 12'(4 * $urandom_range(1, 3));
+      size = 3'($urandom_range(0, 2));
+      addr = addr + (size == 0 ? 12'($urandom_range(0, 3)) : size == 1 ? 12'(2 * $urandom_range(0, 1)) : 12'd0);
+      data = $urandom;
+      mask = lane_mask(addr, size);
+      bus_begin();
+      if ($urandom_range(0, 2) == 0)
+        bus_other($urandom_range(0, 3));
+      bus_write(addr, data, size);
+      case (addr[3:2])
+        2'd1: begin
+          status = (config_word(value) & ~mask) | (data & mask);
+          value.alpha = status[6:0];
+          value.scale = status[11:8];
+        end
+        2'd2: value.enable_south = 20'(({12'b0, value.enable_south} & ~mask) | (data & mask));
+        default: value.enable_north = 20'(({12'b0, value.enable_north} & ~mask) | (data & mask));
+      endcase
+      bus_setting_check(value);
+      bus_run();
+      bus_end();
+    end
+    wait_config_done();
+  endtask
+
+  // Reads the counters while the lane counts: each must only rise, and end at the segment's figures.
+  task automatic poll_counts();
+    logic [31:0] counts[3];
+    logic [31:0] last[3];
+    int reads;
+    int last_segment;
+    last = '{default: '0};
+    reads = 0;
+    last_segment = segment;
+    while (!traffic_done) begin
+      read_counts(counts);
+      reads++;
+      if (segment != last_segment)
+        last = '{default: '0};
+      last_segment = segment;
+      for (int i = 0; i < 3; i++) begin
+        if (counts[i] < last[i])
+          fail($sformatf("counter %0d fell from %0d to %0d while counting", i, last[i], counts[i]));
+        last[i] = counts[i];
+      end
+      if (segment_has_counts[segment] && (counts[0] > segment_wraps[segment] || counts[1] > segment_errors[segment]
+                                          || counts[2] > segment_overruns[segment]))
+        fail($sformatf("counters read %0d %0d %0d, past the segment's final figures", counts[0], counts[1], counts[2]));
+      repeat ($urandom_range(0, 6)) hclk_step();
+    end
+    $display("counters read %0d times while counting, last %0d %0d %0d", reads, last[0], last[1], last[2]);
+  endtask
+
+  task automatic clear_counters();
+    bus_begin();
+    bus_write(ADDR_COUNTER_CLEAR, 32'h1);
+    bus_read(ADDR_COUNTER_CLEAR, 32'h0, 32'hFFFF_FFFF);
+    bus_run();
+    bus_end();
+    wait_config_done();
+    lane_idle(8);
+    expect_counts(0, 0, 0, "after COUNTER_CLEAR");
+  endtask
+
+  // RUNS
+  task automatic initial_reset();
+    repeat (AHB_RESET_CYCLES) hclk_step();
+    ahb_hresetn = 1'b1;
+    lane_step();
+    #(lane_period * (LANE_RESET_CYCLES + $urandom_range(0, 4)));
+    lane_rst_n = 1'b1;
+    checking = 1'b1;
+    wait_lane_ready();
+    wait_config_done();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload", "virus", "noise", "gaps", "drops", "cfgchange", "lanereset", "bothreset": play_case();
+      "regs": begin
+        register_tests();
+        polarity_case();
+        apply_setting('{alpha: 7'd0, scale: 4'd8, enable_south: 20'hFFFFF, enable_north: 20'hFFFFF});
+        lane_reset_pulse(LANE_RESET_CYCLES, 1'b0, 1'b0, "");
+        wait_lane_ready();
+        settle_setting();
+        fork
+          begin
+            play_case();
+            traffic_done = 1'b1;
+          end
+          poll_counts();
+        join
+        clear_counters();
+      end
+      "ahbreset": begin
+        fork
+          begin
+            play_case();
+            traffic_done = 1'b1;
+          end
+          ahb_reset_injector();
+        join
+      end
+      default: fail($sformatf("no run named '%s'", test_name));
+    endcase
+  endtask
+
+  function automatic void print_figures();
+    real rate;
+    if (test_name == "virus")
+      return;
+    if (test_name == "workload" && output_cycles.size() > 16) begin
+      steady_first_cycle = output_cycles[4];
+      steady_last_cycle = output_cycles[output_cycles.size() - 5];
+      steady_beats = output_cycles.size() - 9;
+      rate = real'(BEAT_SAMPLES * steady_beats) / real'(steady_last_cycle - steady_first_cycle);
+      $display("FIGURE sustained_symbols_per_cycle %.3f", rate);
+    end
+    if (!run_gap && measured_beats > 0)
+      $display("FIGURE latency_cycles %0d", worst_latency);
+  endfunction
+
+  initial begin : main
+    string name;
+    realtime limit;
+    if (!$value$plusargs("test=%s", name))
+      name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", lane_period))
+      lane_period = 0.941176;
+    void'($urandom(seed));
+    hclk_period = 2.5 * (1.0 + 0.001 * ($urandom_range(0, 8) - 4.0));
+    hclk_phase = hclk_period * $urandom_range(0, 999) / 1000.0;
+    $display("run %s, seed %0d, lane_clk %.6f ns, hclk %.4f ns from %.3f ns", name, seed, lane_period, hclk_period, hclk_phase);
+
+    load_cases(name);
+    limit = lane_period * (4 * stim.size() + 60000);
+    test_name = name;
+    if (errors == 0) begin
+      fork
+        begin
+          initial_reset();
+          run_test();
+        end
+        begin
+          #(limit);
+          fail($sformatf("watchdog: the run did not end within %.0f ns", limit));
+        end
+      join_any
+    end
+
+    $display("%s: %0d beats in %0d segments, %0d mismatched, %0d counter checks, %0d lane and %0d AHB resets, %0d notes",
+             test_name, total_beats, segments_checked, mismatched_beats, counts_checked, lane_resets, ahb_resets, notes);
+    if (errors == 0)
+      print_figures();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
