@@ -14,15 +14,16 @@ module cnt_bank
   output logic [31:0]                  count_overruns
 );
 
-  localparam int STEP_W = COUNT_W + $clog2(ROWS);
+  localparam int STEP_W    = COUNT_W + $clog2(ROWS);
+  localparam int OVERRUN_W = $clog2(ROWS + 1);
 
-  logic              clear_q;
-  logic [STEP_W-1:0] wrap_step;
-  logic [STEP_W-1:0] error_step;
-  logic [STEP_W-1:0] overrun_step;
-  logic [STEP_W-1:0] wrap_sum;
-  logic [STEP_W-1:0] error_sum;
-  logic [STEP_W-1:0] overrun_sum;
+  logic                 clear_q;
+  logic [STEP_W-1:0]    wrap_step;
+  logic [STEP_W-1:0]    error_step;
+  logic [OVERRUN_W-1:0] overrun_step;
+  logic [STEP_W-1:0]    wrap_sum;
+  logic [STEP_W-1:0]    error_sum;
+  logic [OVERRUN_W-1:0] overrun_sum;
 
   function automatic logic [31:0] saturating_add(input logic [31:0] count, input logic [STEP_W-1:0] step);
     logic [32:0] sum;
@@ -40,7 +41,7 @@ module cnt_bank
         wrap_sum = wrap_sum + STEP_W'(res_wraps[r]);
         error_sum = error_sum + STEP_W'(res_errors[r]);
       end
-      overrun_sum = overrun_sum + STEP_W'(drop[r]);
+      overrun_sum = overrun_sum + OVERRUN_W'(drop[r]);
     end
   end
 
@@ -69,7 +70,7 @@ module cnt_bank
     end else begin
       count_wraps <= saturating_add(count_wraps, wrap_step);
       count_errors <= saturating_add(count_errors, error_step);
-      count_overruns <= saturating_add(count_overruns, overrun_step);
+      count_overruns <= saturating_add(count_overruns, STEP_W'(overrun_step));
     end
   end
 
