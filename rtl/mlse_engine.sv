@@ -38,8 +38,9 @@ module mlse_engine
     end else if (capture) begin
       read_valid <= 1'b1;
       read_index <= '0;
+    end else if (read_last) begin
+      read_valid <= 1'b0;
     end else if (read_valid) begin
-      read_valid <= !read_last;
       read_index <= read_index + 1'b1;
     end
   end

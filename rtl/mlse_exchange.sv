@@ -18,6 +18,13 @@ module mlse_exchange
   output logic [COUNT_W-1:0]                                    result_errors
 );
 
+  localparam int LOSERS = STATES - 1;
+
+  // Gray bits of a state: b1 = u[1], b0 = u[1] ^ u[0].
+  function automatic logic state_bit(input logic [1:0] state, input logic b);
+    return b ? state[1] : (state[1] ^ state[0]);
+  endfunction
+
   // ROWS
   logic [STATES-1:0][WIN_PAYLOAD-1:0][1:0]            survivor_bit;   // [state][position][b1 b0]
   logic [STATES-1:0][WIN_PAYLOAD-1:0][1:0][REL_W-1:0] reliability;
@@ -28,13 +35,6 @@ module mlse_exchange
   assign result_reliability = reliability[0];
   assign result_wraps       = wrap_count[0];
   assign result_errors      = error_count[0];
-
-  localparam int LOSERS = STATES - 1;
-
-  // Gray bits of a state: b1 = u[1], b0 = u[1] ^ u[0].
-  function automatic logic state_bit(input logic [1:0] state, input logic b);
-    return b ? state[1] : (state[1] ^ state[0]);
-  endfunction
 
   // FINAL STEP
   // After the last trellis step every row copies the best state's row with no lowering, so
