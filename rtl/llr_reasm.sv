@@ -4,6 +4,7 @@ module llr_reasm
 (
   input  logic                             lane_clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
 
   input  logic [ROWS-1:0]                  res_valid,
   input  logic [ROWS-1:0][RES_LLR_W-1:0]   res_llr,
@@ -15,38 +16,35 @@ module llr_reasm
 );
 
   localparam int SLOTS     = 2 * ROWS;
-  localparam int LLRS      = 2 * WIN_PAYLOAD;
   localparam int SYMBOL_W  = 2 * LLR_W;
-  localparam int MAG_W     = LLR_W - 1;
-  localparam int PRODUCT_W = MAG_W + SCALE_W;
-  localparam int ROUNDED_W = PRODUCT_W - 3;
+  localparam int PRODUCT_W = LLR_W + SCALE_W;
 
-  // mag = min(15, (|raw| * scale + 4) >> 3), sign kept
+  // min(15, (|raw| * scale + 4) >> 3) with the sign of raw. Negative values round
+  // with 3 in place of 4, which gives the same magnitude without taking |raw|.
   function automatic logic [LLR_W-1:0] scale_llr(input logic [LLR_W-1:0] raw, input logic [SCALE_W-1:0] scale);
-    logic [MAG_W-1:0]     magnitude;
-    logic [ROUNDED_W-1:0] rounded;
-    logic [MAG_W-1:0]     scaled;
+    logic signed [PRODUCT_W-1:0] product;
+    logic signed [PRODUCT_W-4:0] rounded;
 
-    magnitude = raw[LLR_W-1] ? MAG_W'(-raw) : raw[MAG_W-1:0];
-    rounded   = ROUNDED_W'((PRODUCT_W'(magnitude) * PRODUCT_W'(scale) + PRODUCT_W'(4)) >> 3);
-    scaled    = (rounded > ROUNDED_W'(15)) ? MAG_W'(15) : MAG_W'(rounded);
-    return raw[LLR_W-1] ? -{1'b0, scaled} : {1'b0, scaled};
+    product = $signed(PRODUCT_W'(signed'(raw))) * $signed(PRODUCT_W'(scale));
+    rounded = (PRODUCT_W-3)'((product + PRODUCT_W'(4) - PRODUCT_W'(raw[LLR_W-1])) >>> 3);
+    if (rounded > 15) begin
+      return LLR_W'(15);
+    end
+    if (rounded < -15) begin
+      return LLR_W'(-15);
+    end
+    return LLR_W'(rounded);
   endfunction
 
   // WINDOW SLOTS
   // Window n lands in slot n mod 4, so each row alternates between its own two slots.
   logic [SLOTS-1:0][RES_LLR_W-1:0] slot;
+  logic [SLOTS-1:0][SCALE_W-1:0]   slot_scales;
   logic [ROWS-1:0]                 arrive;
   logic [ROWS-1:0]                 row_phase;
 
   for (genvar row = 0; row < ROWS; row++) begin : g_row
-    logic [RES_LLR_W-1:0] scaled;
-
     assign arrive[row] = res_valid[row] || slot_drop[row];
-
-    for (genvar index = 0; index < LLRS; index++) begin : g_llr
-      assign scaled[index*LLR_W +: LLR_W] = scale_llr(res_llr[row][index*LLR_W +: LLR_W], slot_scale);
-    end
 
     always_ff @(posedge lane_clk) begin
       if (!rst_n) begin
@@ -56,19 +54,33 @@ module llr_reasm
       end
     end
 
-    // dropped windows stored as zeros
     for (genvar phase = 0; phase < 2; phase++) begin : g_slot
-      always_ff @(posedge lane_clk) begin
-        if (arrive[row] && row_phase[row] == 1'(phase)) begin
-          slot[ROWS*phase+row] <= slot_drop[row] ? '0 : scaled;
-        end
+      logic                 slot_clk;
+      logic [RES_LLR_W-1:0] llrs;
+      logic [SCALE_W-1:0]   scale;
+
+      clock_gate u_slot_gate (
+        .clk         (lane_clk),
+        .enable      (arrive[row] && row_phase[row] == 1'(phase)),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      // A dropped window keeps whatever LLRs the slot held and takes scale 0,
+      // which puts out zeros.
+      always_ff @(posedge slot_clk) begin
+        llrs  <= res_llr[row];
+        scale <= slot_drop[row] ? '0 : slot_scale;
       end
+
+      assign slot[ROWS*phase+row]        = llrs;
+      assign slot_scales[ROWS*phase+row] = scale;
     end
   end
 
   // GEARBOX
-  // ahead counts windows in the slots from window n on; it reaches 3 at most,
-  // and 4 is the most that leaves window n and n+1 untouched.
+  // ahead counts the windows held from window n on. It reaches 3 at full rate,
+  // and up to 4 a landing window still misses windows n and n+1.
   logic [2:0]                 ahead;
   logic [1:0]                 first_slot;   // slot of window n
   logic [4:0]                 offset;       // first symbol of the beat within window n
@@ -78,12 +90,18 @@ module llr_reasm
   logic [1:0]                 arrived;
   logic [2*RES_LLR_W-1:0]     pair;
   logic [LLR_BUS_W-1:0]       beat;
+  logic [LLR_BUS_W-1:0]       scaled_beat;
+  logic [SCALE_W-1:0]         first_scale;
+  logic [SCALE_W-1:0]         second_scale;
 
   assign emit     = ahead >= 3'd2;
   assign last_use = offset == 5'(WIN_PAYLOAD - 1);
   assign consumed = !emit ? 2'd0 : (last_use ? 2'd2 : 2'd1);
   assign arrived  = 2'(arrive[0]) + 2'(arrive[1]);
   assign pair     = {slot[first_slot + 2'd1], slot[first_slot]};
+
+  assign first_scale  = slot_scales[first_slot];
+  assign second_scale = slot_scales[first_slot + 2'd1];
 
   symbol_shifter #(
     .SYMBOL_W (SYMBOL_W),
@@ -95,6 +113,16 @@ module llr_reasm
     .offset   (offset),
     .data_out (beat)
   );
+
+  // scale of each symbol's window
+  for (genvar index = 0; index < 2 * BEAT_SAMPLES; index++) begin : g_scale
+    localparam int SYMBOL = index / 2;
+
+    logic [SCALE_W-1:0] scale;
+
+    assign scale = (6'(SYMBOL) + 6'(offset) < 6'(WIN_PAYLOAD)) ? first_scale : second_scale;
+    assign scaled_beat[index*LLR_W +: LLR_W] = scale_llr(beat[index*LLR_W +: LLR_W], scale);
+  end
 
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
@@ -119,23 +147,31 @@ module llr_reasm
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (emit) begin
-      llr_data <= beat;
-    end
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (lane_clk),
+    .enable      (emit),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    llr_data <= scaled_beat;
   end
 
   // CHECKS
+  // The checks wait for a known reset, which a four-state simulation lacks in the first cycles.
   property no_slot_overrun;
-    @(posedge lane_clk) disable iff (!rst_n) ahead <= 3'd4;
+    @(posedge lane_clk) disable iff (rst_n !== 1'b1) ahead <= 3'd4;
   endproperty
 
   assert property (no_slot_overrun);
 
-  property results_in_empty_slots;
-    @(posedge lane_clk) disable iff (!rst_n) (res_valid & slot_drop) == '0;
+  property no_result_on_drop;
+    @(posedge lane_clk) disable iff (rst_n !== 1'b1) (res_valid & slot_drop) == '0;
   endproperty
 
-  assert property (results_in_empty_slots);
+  assert property (no_result_on_drop);
 
 endmodule

@@ -129,6 +129,7 @@ module mlse_top
   smp_in u_smp_in (
     .lane_clk   (lane_clk),
     .rst_n      (lane_reset_n),
+    .scan_en    (scan_en),
     .ready      (lane_ready),
     .smp_valid  (smp_valid),
     .smp_data   (smp_data),
@@ -150,6 +151,7 @@ module mlse_top
   win_dist u_win_dist (
     .lane_clk    (lane_clk),
     .rst_n       (lane_reset_n),
+    .scan_en     (scan_en),
     .beat_valid  (beat_valid),
     .beat_data   (beat_data),
     .newer_beat  (newer_beat),
@@ -265,6 +267,7 @@ module mlse_top
   llr_reasm u_llr_reasm (
     .lane_clk   (lane_clk),
     .rst_n      (lane_reset_n),
+    .scan_en    (scan_en),
     .res_valid  (row_valid),
     .res_llr    (row_llr),
     .slot_drop  (slot_drop),

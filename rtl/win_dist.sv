@@ -7,6 +7,7 @@ module win_dist
 (
   input  logic                                lane_clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   input  logic                                beat_valid,
   input  logic [SMP_W-1:0]                    beat_data,
@@ -95,6 +96,11 @@ module win_dist
     logic [ROW_ENGINES-1:0]            busy;
     logic [ROW_ENGINES-1:0][BUSY_W-1:0] busy_count;
     logic [INDEX_W-1:0]                target_index;
+    logic                              launch_clk;
+    logic [HOPS_W-1:0]                 hops;
+    logic [ENGINE_W-1:0]               engine;
+    logic [ALPHA_W-1:0]                alpha;
+    logic [WIN_SMP_W-1:0]              samples;
 
     assign want = (window_end && end_row == 1'(row)) || (window_pair && end_row != 1'(row));
 
@@ -155,14 +161,24 @@ module win_dist
       end
     end
 
-    always_ff @(posedge lane_clk) begin
-      if (launch) begin
-        win_hops[row]    <= target_index[HOPS_W-1:0];
-        win_engine[row]  <= target_index[HOPS_W +: ENGINE_W];
-        win_alpha[row]   <= lane_alpha;
-        win_samples[row] <= (end_row == 1'(row)) ? cut_window : tail_window;
-      end
+    clock_gate u_launch_gate (
+      .clk         (lane_clk),
+      .enable      (launch),
+      .test_enable (scan_en),
+      .gated_clk   (launch_clk)
+    );
+
+    always_ff @(posedge launch_clk) begin
+      hops    <= target_index[HOPS_W-1:0];
+      engine  <= target_index[HOPS_W +: ENGINE_W];
+      alpha   <= lane_alpha;
+      samples <= (end_row == 1'(row)) ? cut_window : tail_window;
     end
+
+    assign win_hops[row]    = hops;
+    assign win_engine[row]  = engine;
+    assign win_alpha[row]   = alpha;
+    assign win_samples[row] = samples;
   end
 
   // FLAGS TO THE REASSEMBLY
