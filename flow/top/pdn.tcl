@@ -1,0 +1,75 @@
+source [file dirname [info script]]/../common.tcl
+read_liberty $::env(TILE_LIB)
+read_db $results/4_pins.odb
+source [file dirname [info script]]/sizes.tcl
+
+set block [ord::get_db_block]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+
+# TAPS
+# Rows are cut around the tiles and their halo, and a tap every 25 um keeps every cell within
+# the kit's 30 um reach.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo -halo_width_y $halo
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# RAILS AND M7 STRAPS
+# M7 is the tiles' own pin layer, so the core grid's M7 straps stop at each tile and its halo
+# and remain only in the strips and channels.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
+
+# M8 STRAPS
+# The rails of the south strip and of the channel between the rows reach M8 only through
+# short M7 straps, so a VDD and VSS pair must run along the middle of each. The pitch divides
+# the distance between the two middles into whole pitches of at least 8.33 um, as on M9.
+# The gap inside a pair is 10 nm short of half the pitch on both layers, because the grid
+# generator wants it narrower than the gap between pairs.
+set south_middle [expr {$south_strip / 2}]
+set channel_middle [expr {[lindex $row_y 0] + $tile_height + $row_channel / 2}]
+set span [expr {$channel_middle - $south_middle}]
+set m8_pitch [expr {$span / floor($span / 8.333)}]
+set m8_width 1.6
+set m8_spacing [expr {$m8_pitch / 2 - $m8_width - 0.01}]
+set m8_offset [expr {fmod($south_middle - $m8_pitch / 4, $m8_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+    -offset $m8_offset -starts_with POWER
+
+# M9 STRAPS
+# The bumps stand on a 50 um checkerboard centred on the die, and six pairs of M9 straps to a
+# bump pitch put two straps of each net under every 16 um bump pad.
+set bump_pitch 50.0
+set bump_columns [expr {round($die_width / $bump_pitch)}]
+set first_bump [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+set m9_pitch [expr {$bump_pitch / 6}]
+set m9_width 1.6
+set m9_spacing [expr {$m9_pitch / 2 - $m9_width - 0.01}]
+set m9_offset [expr {fmod($first_bump - $m9_pitch / 4, $m9_pitch)}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
+    -offset $m9_offset -starts_with POWER
+
+# VIAS
+# The default via arrays between M8 and M9 break the cut spacing, so they get a wider pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# TILES
+# The M8 straps cross the tiles and meet their M7 supply pins.
+define_pdn_grid -macro -cells mlse_tile -name tiles -voltage_domains CORE -halo $halo
+add_pdn_connect -grid tiles -layers {M7 M8}
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $results/5_grid.odb
+write_def $results/5_grid.def
