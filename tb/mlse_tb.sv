@@ -8,9 +8,13 @@ module mlse_tb;
   localparam int LATENCY_LIMIT = 52;
   localparam int CONFIG_SETTLE = 40;
   localparam int RESET_GRACE = 4;            // lane cycles for the synchronizer before outputs must rest
+  localparam int JUNK_AFTER_RELEASE = 24;    // the lane side holds its handshake for 32 cycles, so it cannot be ready
   localparam int SWEEP_LANE_CYCLES = 32;
   localparam int SWEEP_HCLK_CYCLES = 12;
   localparam int REPORT_LIMIT = 12;
+  localparam real CONFIG_BUSY_BOUND = 55.0;  // ns, crossing bounds of the register interface
+  localparam real LANE_READY_BOUND = 60.0;
+  localparam real SNAPSHOT_BOUND = 40.0;
 
   localparam logic [11:0] ADDR_ID            = 12'h000;
   localparam logic [11:0] ADDR_CONFIG        = 12'h004;
@@ -86,7 +90,9 @@ module mlse_tb;
   real hclk_period = 2.5;
   real hclk_phase = 0.0;
   longint lane_cycle = 0;
-  longint hclk_cycle = 0;
+  realtime lane_release_time = 0;
+  realtime ahb_release_time = 0;
+  bit traffic_done = 1'b0;
 
   function automatic void fail(string message);
     errors++;
@@ -124,8 +130,6 @@ module mlse_tb;
       edge_time += hclk_period / 2.0;
       #(edge_time - $realtime);
       hclk = ~hclk;
-      if (hclk)
-        hclk_cycle++;
     end
   end
 
@@ -166,10 +170,6 @@ module mlse_tb;
   logic [31:0] segment_errors[$];
   logic [31:0] segment_overruns[$];
   int stim_resets = 0;
-
-  function automatic bit open_segment_counts(int index);
-    return segment_has_counts[index];
-  endfunction
 
   task automatic load_cases(string name);
     string path;
@@ -277,9 +277,6 @@ module mlse_tb;
   int counts_checked = 0;
   int lane_resets = 0;
   int ahb_resets = 0;
-  longint steady_first_cycle = 0;
-  longint steady_last_cycle = 0;
-  int steady_beats = 0;
   string segment_name = "";
 
   function automatic void start_segment(string name);
@@ -412,13 +409,13 @@ module mlse_tb;
   typedef struct {
     bit          other;
     int          waits;
+    logic [1:0]  trans;
     bit          idle;
     logic [11:0] addr;
     bit          write;
     logic [2:0]  size;
     logic [31:0] wdata;
     bit          expect_error;
-    bit          any_response;
     logic [31:0] expect_data;
     logic [31:0] expect_mask;
     string       label;
@@ -459,13 +456,14 @@ module mlse_tb;
                                    logic [31:0] expect_data, logic [31:0] expect_mask, string label);
     transfer_t item;
     item = '{default: '0};
+    item.trans = 2'b10;
     item.write = write;
     item.addr = addr;
     item.wdata = data;
     item.size = size;
     item.expect_error = bad;
     item.expect_data = expect_data;
-    item.expect_mask = write ? 32'h0 : expect_mask & lane_mask(addr, size);
+    item.expect_mask = write ? 32'h0 : expect_mask;
     item.label = label;
     bus.push_back(item);
   endfunction
@@ -483,6 +481,7 @@ module mlse_tb;
     transfer_t item;
     item = '{default: '0};
     item.other = 1'b1;
+    item.trans = 2'b10;
     item.waits = waits;
     item.addr = 12'($urandom);
     item.write = $urandom_range(0, 1);
@@ -490,15 +489,22 @@ module mlse_tb;
     bus.push_back(item);
   endfunction
 
-  function automatic void bus_idle(logic [11:0] addr);
+  // IDLE (trans 0) or BUSY (trans 1) with hsel high, which must be answered OKAY and change nothing.
+  function automatic void bus_idle(logic [11:0] addr, logic [1:0] trans = 2'b00);
     transfer_t item;
     item = '{default: '0};
     item.idle = 1'b1;
+    item.trans = trans;
     item.addr = addr;
     item.write = 1'b1;
     item.wdata = $urandom;
-    item.label = "idle";
+    item.label = trans == 2'b01 ? "BUSY" : "IDLE";
     bus.push_back(item);
+  endfunction
+
+  function automatic void bus_sequential_write(logic [11:0] addr, logic [31:0] data);
+    bus_write(addr, data);
+    bus[$].trans = 2'b11;
   endfunction
 
   function automatic void drive_address(int index);
@@ -510,7 +516,7 @@ module mlse_tb;
       ahb_hsize = 3'd2;
     end else begin
       ahb_hsel = !bus[index].other;
-      ahb_htrans = bus[index].idle ? 2'b00 : 2'b10;
+      ahb_htrans = bus[index].trans;
       ahb_haddr = bus[index].addr;
       ahb_hwrite = bus[index].write;
       ahb_hsize = bus[index].size;
@@ -524,10 +530,10 @@ module mlse_tb;
       return;
     if (item.idle) begin
       if (item.error || item.stalls != 0)
-        fail($sformatf("an IDLE transfer to 0x%03h got %s after %0d wait states", item.addr, item.error ? "ERROR" : "OKAY", item.stalls));
+        fail($sformatf("%s to 0x%03h got %s after %0d wait states", item.label, item.addr, item.error ? "ERROR" : "OKAY", item.stalls));
       return;
     end
-    if (item.error != item.expect_error && !item.any_response)
+    if (item.error != item.expect_error)
       fail($sformatf("%s: response %s, expected %s", item.label, item.error ? "ERROR" : "OKAY", item.expect_error ? "ERROR" : "OKAY"));
     else if (item.error && item.stalls != 1)
       fail($sformatf("%s: ERROR response took %0d cycles, expected two", item.label, item.stalls + 1));
@@ -560,6 +566,9 @@ module mlse_tb;
         other_ready = 1'b1;
       end
       #(SKEW);
+      if (!bus_quiet && !(data >= 0 && !bus[data].other && !bus[data].idle && !bus[data].write && ahb_hreadyout && !ahb_hresp)
+          && ahb_hrdata !== 32'h0)
+        fail($sformatf("hrdata is 0x%08h outside the data phase of an OKAY read", ahb_hrdata));
       if (data >= 0 && !bus[data].other) begin
         if (ahb_hreadyout !== 1'b1) begin
           bus[data].stalls++;
@@ -655,26 +664,30 @@ module mlse_tb;
     bus_end();
   endtask
 
-  task automatic wait_status(int bit_index, logic level, string what, int limit = 400);
+  // A bound is judged against the time since its cause, with four hclk cycles allowed for the polling.
+  task automatic wait_status(int bit_index, logic level, string what, realtime since = 0.0, real bound = 0.0);
     logic [31:0] status;
-    for (int i = 0; i < limit; i++) begin
+    for (int i = 0; i < 400; i++) begin
       reg_read(ADDR_STATUS, status);
-      if (status[bit_index] === level)
+      if (status[bit_index] === level) begin
+        if (bound > 0.0 && $realtime - since > bound + 4 * hclk_period)
+          fail($sformatf("STATUS showed %s %.1f ns after its cause, over the %.0f ns bound", what, $realtime - since, bound));
         return;
+      end
     end
-    fail($sformatf("STATUS never showed %s within %0d reads", what, limit));
+    fail($sformatf("STATUS never showed %s within 400 reads", what));
   endtask
 
   task automatic wait_lane_ready();
-    wait_status(0, 1'b1, "LANE_READY");
+    wait_status(0, 1'b1, "LANE_READY", lane_release_time, LANE_READY_BOUND);
   endtask
 
   task automatic wait_config_done();
     wait_status(1, 1'b0, "CONFIG_BUSY low");
   endtask
 
-  task automatic settle_setting();
-    wait_config_done();
+  task automatic settle_setting(realtime since = 0.0, real bound = 0.0);
+    wait_status(1, 1'b0, "CONFIG_BUSY low", since, bound);
     lane_idle(CONFIG_SETTLE);
   endtask
 
@@ -686,7 +699,7 @@ module mlse_tb;
     end
     setting = value;
     write_setting(value);
-    settle_setting();
+    settle_setting($realtime, CONFIG_BUSY_BOUND);
   endtask
 
   // COUNTERS
@@ -704,9 +717,12 @@ module mlse_tb;
     bus_end();
   endtask
 
+  // Only the ahbreset run retries, because its resets clear the snapshot for a while.
   task automatic expect_counts(logic [31:0] wraps, logic [31:0] error_count, logic [31:0] overruns, string where);
     logic [31:0] counts[3];
-    for (int attempt = 0; attempt < 40; attempt++) begin
+    int attempts;
+    attempts = test_name == "ahbreset" ? 40 : 1;
+    for (int attempt = 0; attempt < attempts; attempt++) begin
       read_counts(counts);
       if (counts[0] == wraps && counts[1] == error_count && counts[2] == overruns) begin
         counts_checked++;
@@ -733,7 +749,7 @@ module mlse_tb;
     if (beats_seen < expect_queue.size())
       fail($sformatf("%s: %0d of %0d beats came out", segment_name, beats_seen, expect_queue.size()));
     segments_checked++;
-    lane_idle(64);
+    lane_idle(80);
   endtask
 
   task automatic close_segment(bit drain);
@@ -750,10 +766,9 @@ module mlse_tb;
   endtask
 
   // RESETS
-  realtime lane_release_time = 0;
-  bit traffic_done = 1'b0;
 
-  // Called at the start of a lane cycle; both edges of lane_rst_n fall in the middle of a cycle, away from the sample point.
+  // Both edges of lane_rst_n fall in the middle of a lane cycle, away from the sample point. With garbage, valid junk
+  // samples are offered while the lane is held and for a few cycles after, when it cannot yet be ready.
   task automatic lane_reset_pulse(int cycles, bit garbage, bit switch_segment, string next_name);
     bit held;
     held = 1'b1;
@@ -765,7 +780,6 @@ module mlse_tb;
       begin
         #(lane_period * cycles);
         held = 1'b0;
-        smp_valid = 1'b0;
         lane_rst_n = 1'b1;
         lane_release_time = $realtime;
         if (switch_segment)
@@ -778,6 +792,12 @@ module mlse_tb;
           smp_data = junk_samples();
           lane_step();
         end
+        repeat (JUNK_AFTER_RELEASE) begin
+          smp_valid = 1'b1;
+          smp_data = junk_samples();
+          lane_step();
+        end
+        smp_valid = 1'b0;
       end
     join
   endtask
@@ -805,6 +825,7 @@ module mlse_tb;
     end
     drive_address(-1);
     ahb_hresetn = 1'b1;
+    ahb_release_time = $realtime;
     bus_quiet = 1'b0;
   endtask
 
@@ -829,6 +850,7 @@ module mlse_tb;
     fork
       lane_reset_pulse(LANE_RESET_CYCLES, garbage, 1'b1, next_name);
       begin
+        wait (lane_rst_n == 1'b0);
         hclk_step();
         bus_begin();
         if (check_counts) begin
@@ -839,19 +861,19 @@ module mlse_tb;
         bus_other(1);
         bus_setting(held_value);
         bus_read(ADDR_CONFIG, config_word(held_value), 32'hFFFF_FFFF);
-        bus_read(ADDR_STATUS, 32'h0, 32'h0000_0001);
+        bus_read(ADDR_STATUS, 32'h2, 32'h3);
         bus_run();
+        if (lane_rst_n == 1'b1)
+          note("the transfers meant for the lane reset outlasted it");
+        wait (lane_rst_n == 1'b1);
+        hclk_step();
+        bus.delete();
+        bus_setting(setting);
+        bus_setting_check(setting);
+        bus_run(1'b1);
         bus_end();
       end
     join
-    bus_begin();
-    hclk_step();
-    if ($realtime - lane_release_time > hclk_period + SKEW)
-      note("the access after lane_rst_n came later than its first hclk cycle");
-    bus_setting(setting);
-    bus_setting_check(setting);
-    bus_run(1'b1);
-    bus_end();
     wait_lane_ready();
     settle_setting();
     known_counts = '{default: '0};
@@ -1004,6 +1026,10 @@ module mlse_tb;
       begin
         ahb_reset_pulse(ahb_cycles);
         bus_setting(setting);
+        bus_read(ADDR_STATUS, 32'h2, 32'h7);
+        bus_read(ADDR_WRAP_COUNT, 32'h0, 32'hFFFF_FFFF);
+        bus_read(ADDR_ERROR_COUNT, 32'h0, 32'hFFFF_FFFF);
+        bus_read(ADDR_OVERRUN_COUNT, 32'h0, 32'hFFFF_FFFF);
         bus_setting_check(setting);
         bus_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
         bus_run(1'b1);
@@ -1014,6 +1040,7 @@ module mlse_tb;
         counts_known = 1'b0;
         #(lane_time);
         lane_rst_n = 1'b1;
+        lane_release_time = $realtime;
         start_segment(next_name);
       end
     join
@@ -1036,6 +1063,10 @@ module mlse_tb;
       ahb_reset_pulse(AHB_RESET_CYCLES);
       bus.delete();
       bus_write(ADDR_CONFIG, config_word(setting));
+      bus_read(ADDR_STATUS, 32'h2, 32'h6);
+      bus_read(ADDR_WRAP_COUNT, 32'h0, 32'hFFFF_FFFF);
+      bus_read(ADDR_ERROR_COUNT, 32'h0, 32'hFFFF_FFFF);
+      bus_read(ADDR_OVERRUN_COUNT, 32'h0, 32'hFFFF_FFFF);
       bus_read(ADDR_CONFIG, config_word(setting), 32'hFFFF_FFFF);
       bus_read(ADDR_ENABLE_SOUTH, ENABLE_RESET, 32'hFFFF_FFFF);
       bus_write(ADDR_ENABLE_SOUTH, {12'b0, setting.enable_south});
@@ -1043,6 +1074,7 @@ module mlse_tb;
       bus_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
       bus_run(1'b1);
       bus_end();
+      wait_status(2, 1'b1, "SNAPSHOT_VALID", ahb_release_time, SNAPSHOT_BOUND);
       step++;
       repeat ($urandom_range(2, 8)) hclk_step();
     end
@@ -1103,8 +1135,9 @@ module mlse_tb;
     bus_write(ADDR_ENABLE_NORTH + 12'd2, 32'hEE0F_EEEE, 3'd0);
     bus_write(ADDR_ENABLE_NORTH + 12'd1, 32'hEEEE_C3EE, 3'd0);
     bus_read(ADDR_ENABLE_NORTH, 32'h000F_C300, 32'hFFFF_FFFF);
-    bus_read(ADDR_ENABLE_NORTH + 12'd1, 32'h0000_C300, 32'h0000_FF00, 3'd0);
-    bus_read(ADDR_ENABLE_NORTH + 12'd2, 32'h000F_0000, 32'hFFFF_0000, 3'd1);
+    bus_read(ADDR_ENABLE_NORTH + 12'd1, 32'h000F_C300, 32'hFFFF_FFFF, 3'd0);
+    bus_read(ADDR_ENABLE_NORTH + 12'd2, 32'h000F_C300, 32'hFFFF_FFFF, 3'd1);
+    bus_read(ADDR_CONFIG + 12'd3, 32'h0000_0C7F, 32'hFFFF_FFFF, 3'd0);
     bus_run();
     bus_end();
 
@@ -1115,8 +1148,6 @@ module mlse_tb;
     bus_write(ADDR_WRAP_COUNT, 32'hFFFF_FFFF);
     bus_write(ADDR_ERROR_COUNT, 32'hFFFF_FFFF);
     bus_write(ADDR_OVERRUN_COUNT, 32'hFFFF_FFFF);
-    foreach (bus[i])
-      bus[i].any_response = 1'b1;
     bus_write(ADDR_COUNTER_CLEAR, 32'h0);
     bus_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
     bus_read(ADDR_STATUS, 32'h0000_0001, 32'hFFFF_FFF9);
@@ -1125,9 +1156,6 @@ module mlse_tb;
     bus_read(ADDR_OVERRUN_COUNT, 32'h0, 32'hFFFF_FFFF);
     bus_read(ADDR_COUNTER_CLEAR, 32'h0, 32'hFFFF_FFFF);
     bus_run();
-    foreach (bus[i])
-      if (bus[i].write && bus[i].error)
-        note($sformatf("%s answered ERROR", bus[i].label));
     bus_end();
 
     // unmapped addresses and sizes over a word give the two-cycle ERROR, then a good transfer follows at once
@@ -1145,6 +1173,9 @@ module mlse_tb;
     bus_read(ADDR_CONFIG, '0, '0, 3'd3, 1'b1);
     bus_write(ADDR_ENABLE_SOUTH, 32'h0, 3'd4, 1'b1);
     bus_write(ADDR_ENABLE_NORTH, 32'h0, 3'd7, 1'b1);
+    bus_write(ADDR_CONFIG + 12'd1, 32'hFFFF_FFFF, 3'd1, 1'b1);
+    bus_write(ADDR_CONFIG + 12'd2, 32'hFFFF_FFFF, 3'd2, 1'b1);
+    bus_read(ADDR_ENABLE_SOUTH + 12'd3, '0, '0, 3'd1, 1'b1);
     bus_read(ADDR_CONFIG, 32'h0000_0305, 32'hFFFF_FFFF);
     bus_read(ADDR_ENABLE_SOUTH, 32'h0003_1234, 32'hFFFF_FFFF);
     bus_read(ADDR_ENABLE_NORTH, 32'h000F_C300, 32'hFFFF_FFFF);
@@ -1169,6 +1200,11 @@ module mlse_tb;
     bus_write(ADDR_ENABLE_NORTH, 32'h0000_0002);
     bus_idle(ADDR_ENABLE_NORTH);
     bus_read(ADDR_ENABLE_NORTH, 32'h0000_0002, 32'hFFFF_FFFF);
+    bus_write(ADDR_CONFIG, 32'h0000_0111);
+    bus_idle(ADDR_CONFIG, 2'b01);
+    bus_sequential_write(ADDR_CONFIG, 32'h0000_0222);
+    bus_idle(ADDR_CONFIG, 2'b01);
+    bus_read(ADDR_CONFIG, 32'h0000_0222, 32'hFFFF_FFFF);
     bus_run();
     bus_end();
 
@@ -1248,7 +1284,7 @@ module mlse_tb;
     bus_run();
     bus_end();
     wait_config_done();
-    lane_idle(8);
+    lane_idle(64);
     expect_counts(0, 0, 0, "after COUNTER_CLEAR");
   endtask
 
@@ -1259,6 +1295,7 @@ module mlse_tb;
     lane_step();
     #(lane_period * (LANE_RESET_CYCLES + $urandom_range(0, 4)));
     lane_rst_n = 1'b1;
+    lane_release_time = $realtime;
     checking = 1'b1;
     wait_lane_ready();
     wait_config_done();
@@ -1281,6 +1318,9 @@ module mlse_tb;
           end
           poll_counts();
         join
+        reg_write(ADDR_COUNTER_CLEAR, 32'hFFFF_FFFE);
+        lane_idle(64);
+        expect_counts(segment_wraps[segment], segment_errors[segment], segment_overruns[segment], "after COUNTER_CLEAR of 0");
         clear_counters();
       end
       "ahbreset": begin
@@ -1298,13 +1338,14 @@ module mlse_tb;
 
   function automatic void print_figures();
     real rate;
+    int first;
+    int last;
     if (test_name == "virus")
       return;
     if (test_name == "workload" && output_cycles.size() > 16) begin
-      steady_first_cycle = output_cycles[4];
-      steady_last_cycle = output_cycles[output_cycles.size() - 5];
-      steady_beats = output_cycles.size() - 9;
-      rate = real'(BEAT_SAMPLES * steady_beats) / real'(steady_last_cycle - steady_first_cycle);
+      first = 4;
+      last = output_cycles.size() - 5;
+      rate = real'(BEAT_SAMPLES * (last - first)) / real'(output_cycles[last] - output_cycles[first]);
       $display("FIGURE sustained_symbols_per_cycle %.3f", rate);
     end
     if (!run_gap && measured_beats > 0)
