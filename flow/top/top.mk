@@ -1,6 +1,6 @@
 # TILE VIEWS
-# The top is laid out against the placed tile's abstract and its timing views at SS and FF,
-# each corner in a session of its own.
+# The top is laid out against the placed tile's abstract and its timing views at SS, TT and
+# FF, each corner in a session of its own.
 TILE_VIEWS := $(TOP)/tile
 TILE_LEF := $(TILE_VIEWS)/mlse_tile.lef
 TILE_LIB := $(TILE_VIEWS)/mlse_tile_ss.lib
@@ -11,6 +11,9 @@ $(TILE_VIEWS)/views.stamp: $(TILE)/7_placed.odb flow/top/abstract.tcl $(TILE_SDC
 $(TILE_LEF) $(TILE_LIB) &: $(TILE_VIEWS)/views.stamp
 	@mkdir -p $(TOP)/logs
 	CORNER=SS $(VIEW_ENV) $(call place_and_route,flow/top/abstract.tcl,$(TOP)/logs/abstract_ss.log)
+$(TILE_VIEWS)/mlse_tile_tt.lib: $(TILE_VIEWS)/views.stamp
+	@mkdir -p $(TOP)/logs
+	CORNER=TT $(VIEW_ENV) $(call place_and_route,flow/top/abstract.tcl,$(TOP)/logs/abstract_tt.log)
 $(TILE_VIEWS)/mlse_tile_ff.lib: $(TILE_VIEWS)/views.stamp
 	@mkdir -p $(TOP)/logs
 	CORNER=FF $(VIEW_ENV) $(call place_and_route,flow/top/abstract.tcl,$(TOP)/logs/abstract_ff.log)
@@ -75,10 +78,10 @@ doc/img/mlse_top_placed.png: $(TOP)/8_placed.odb flow/top/picture.py
 	@mkdir -p $(@D)
 	python3 flow/top/picture.py $(TOP)/8_placed.def $@ $(TILE_LEF) $(CELL_LEFS)
 
-early-top-placed: $(TOP)/8_placed.odb $(TILE_VIEWS)/mlse_tile_ff.lib
+early-top-placed: $(TOP)/8_placed.odb tile-views
 	signoff run signoff/mlse_top.toml --early $(TOP)/8_placed.def
 
 .PHONY: tile-views place-top picture-top early-top-placed bumps
-tile-views: $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS)/mlse_tile_ff.lib
+tile-views: $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS)/mlse_tile_tt.lib $(TILE_VIEWS)/mlse_tile_ff.lib
 place-top: $(TOP)/8_placed.odb
 picture-top: doc/img/mlse_top_placed.png
