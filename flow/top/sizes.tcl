@@ -14,10 +14,13 @@ set east_strip 10.8
 set south_strip 10.8
 
 # CHANNELS
-# Columns are 150 sites apart. The channel between the rows is 7.938 um, the width nearest to
-# 8 um that puts the north row on a row boundary, because the tile is 761.6 rows high.
-set column_channel [expr {150 * $site_width}]
-set row_channel 7.938
+# A tile must sit on the site grid and keep its pins on the routing tracks of the top, or the
+# macro placer shifts it. Both grids meet every 0.432 um across and every 2.16 um up, and the
+# mirrored north row, 761.6 rows high, lands on its tracks only 1.08 um above such a line.
+# The channels nearest 8 um that allow this are 8.208 um between columns and 7.128 um between
+# the rows.
+set column_channel 8.208
+set row_channel 7.128
 
 # HALO
 # No cell, rail or strap of the top comes within 0.54 um of a tile, which keeps the lane pins

@@ -78,10 +78,17 @@ doc/img/mlse_top_placed.png: $(TOP)/8_placed.odb flow/top/picture.py
 	@mkdir -p $(@D)
 	python3 flow/top/picture.py $(TOP)/8_placed.def $@ $(TILE_LEF) $(CELL_LEFS)
 
+# CHECKS
+$(TOP)/floorplan.check: $(TOP)/8_placed.odb flow/top/check_floorplan.tcl flow/top/sizes.tcl
+	DEF=$(TOP)/8_placed.def TILE_LEF=$(TILE_LEF) openroad -no_splash -exit flow/top/check_floorplan.tcl 2>&1 \
+		| grep -v '^\[INFO' | tee $@.log
+	@mv $@.log $@
+
 early-top-placed: $(TOP)/8_placed.odb tile-views
 	signoff run signoff/mlse_top.toml --early $(TOP)/8_placed.def
 
-.PHONY: tile-views place-top picture-top early-top-placed bumps
+.PHONY: tile-views place-top picture-top check-top early-top-placed bumps
 tile-views: $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS)/mlse_tile_tt.lib $(TILE_VIEWS)/mlse_tile_ff.lib
 place-top: $(TOP)/8_placed.odb
 picture-top: doc/img/mlse_top_placed.png
+check-top: $(TOP)/floorplan.check
