@@ -13,12 +13,12 @@ Floorplan
 =====================  ====================================================
 figure                 value
 =====================  ====================================================
-die                    457.164 x 430.110 um
+die                    457.488 x 429.300 um
 tile                   102.816 x 205.632 um, north row mirrored about x
 strips                 10.8 um on the west, east and south edges
-channels               8.1 um between columns, 7.938 um between the rows
-top cells              21,887 cells, 3,066 um2, 12.3% of the free rows
-strip utilization      west 21.9%, east 36.0%, south 6.6%
+channels               8.208 um between columns, 7.128 um between the rows
+top cells              21,927 cells, 3,128 um2, 12.7% of the free rows
+strip utilization      west 21.9%, east 37.3%, south 6.8%
 scan chains            32 and 33: 1,449 and 1,450 flops, 34: 230 flops
 bumps                  81 on a 50 um checkerboard, 648 feed points on M9
 =====================  ====================================================
@@ -26,7 +26,8 @@ bumps                  81 on a 50 um checkerboard, 648 feed points on M9
 First run: free placement
 -------------------------
 
-In the first run the placer was free to put the top's logic anywhere in the strips and
+The first two runs used 8.1 um and 7.938 um channels and a die of 457.164 x 430.110 um. In
+the first run the placer was free to put the top's logic anywhere in the strips and
 channels. It pulled the counters to the west end of the south strip, next to the crossings
 that take their snapshots, and left a third of the reassembly registers in the channel between
 the rows. The counter increments then crossed the block from the result lanes in the east:
@@ -50,28 +51,43 @@ cells out, which pushed the unnamed logic into the channels and left the worst s
 -7.2 ns in global placement. The regions are removed after global placement, so repair
 buffers can sit next to the cells they serve.
 
-The counts below are of the registers and clock gates of each unit.
+The counts below are of the registers and clock gates of each unit. The last column is the
+final geometry, described next.
 
-=================================  ===================  ===================
-figure                             free placement       strips
-=================================  ===================  ===================
-placed WNS at SS                   -23.9 ps             +9.5 ps
-placed TNS at SS                   -605.5 ps            0.0 ps
-counters in the east strip         0 of 111             106 of 111
-reassembly in the east strip       910 of 1,244         1,237 of 1,244
-distributor in the west strip      481 of 1,022         1,021 of 1,022
-=================================  ===================  ===================
+==============================  ================  ================  ================
+figure                          free              strips            strips, final
+==============================  ================  ================  ================
+placed WNS at SS                -23.9 ps          +9.5 ps           +22.3 ps
+placed TNS at SS                -605.5 ps         0.0 ps            0.0 ps
+counters in the east strip      0 of 111          106 of 111        111 of 111
+reassembly in the east strip    910 of 1,244      1,237 of 1,244    1,243 of 1,244
+distributor in the west strip   481 of 1,022      1,021 of 1,022    1,022 of 1,022
+==============================  ================  ================  ================
 
-The worst path now runs from the north row's alpha register in the distributor to the window
-lane pin of tile 4, which lies near the top of the block:
+Tile positions
+--------------
+
+The floorplan check then showed that the macro placer had moved every tile but the first by
+12 nm across and the north row by 6 nm up, off the site grid, to bring their pins onto the
+routing tracks. The site and track grids meet every 0.432 um across and every 2.16 um up, and
+the mirrored north row lands on its tracks 1.08 um above such a line. The channels became
+8.208 um between columns and 7.128 um between the rows, and the tiles now stay exactly where
+the floorplan puts them.
+
+Worst path
+----------
+
+The worst path lies inside the reassembly, from the slot pointer through the output select,
+the scaling adder and the saturation to the LLR output register, about 25 cells deep. The
+placement adds little to it:
 
 .. code-block:: text
 
-   u_win_dist.g_row[1].alpha[0]$_DFF_P_/CLK   (x 8.5, y 99.4)
-   ... 8 buffers up the west strip ...
-   g_tile[4].u_tile/win_in_alpha[0]           (x 10.8, y 426.4)   572.2 arrival
-   library setup time                         -331.2
-   slack (MET)                                   9.5
+   u_llr_reasm.first_slot[1]$_SDFFE_PP0P_/CLK            0.0
+   ... AO22, AO221, XOR2, FAx1, OR2, XNOR2 ...
+   u_llr_reasm.llr_data[172]$_DFF_P_/D                 847.9 arrival
+   library setup time                                  -42.6
+   slack (MET)                                          22.3
 
 Not checked
 -----------
