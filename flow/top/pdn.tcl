@@ -40,7 +40,7 @@ set m8_width 1.6
 set m8_spacing [expr {$m8_pitch / 2 - $m8_width - 0.01}]
 set m8_offset [expr {fmod($south_middle - $m8_pitch / 4, $m8_pitch)}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
-    -offset $m8_offset -starts_with POWER
+    -offset $m8_offset -starts_with POWER -extend_to_boundary
 
 # M9 STRAPS
 # The bumps stand on a 50 um checkerboard centred on the die, and six pairs of M9 straps to a
@@ -53,7 +53,7 @@ set m9_width 1.6
 set m9_spacing [expr {$m9_pitch / 2 - $m9_width - 0.01}]
 set m9_offset [expr {fmod($first_bump - $m9_pitch / 4, $m9_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
-    -offset $m9_offset -starts_with POWER
+    -offset $m9_offset -starts_with POWER -extend_to_boundary
 
 # VIAS
 # The default via arrays between M8 and M9 break the cut spacing, so they get a wider pitch.
