@@ -53,7 +53,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/mlse_model.py",
-  "macros": [],
+  "macros": ["mlse_tile"],
   "platform": "asap7",
   "flow": {"config": null, "sdc": ["constraints/mlse_top_func.sdc"]},
   "goal": {"figure": "bench_sustained_symbols_per_cycle", "claimed": null},
