@@ -8,6 +8,7 @@
     "rtl/handshake_receive.sv",
     "rtl/delay_line.sv",
     "rtl/symbol_shifter.sv",
+    "rtl/symbol_rotator.sv",
     "rtl/mlse_branch_metric.sv",
     "rtl/mlse_acs.sv",
     "rtl/mlse_exchange.sv",

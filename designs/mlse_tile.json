@@ -25,6 +25,7 @@
       "rtl/handshake_receive.sv",
       "rtl/delay_line.sv",
       "rtl/symbol_shifter.sv",
+      "rtl/symbol_rotator.sv",
       "rtl/smp_in.sv",
       "rtl/win_dist.sv",
       "rtl/llr_reasm.sv",
