@@ -1,3 +1,4 @@
+import math
 import re
 import sys
 
@@ -30,8 +31,8 @@ def read_grid(path):
 def checkerboard(die):
     """Bump centres and nets, centred on the die, VDD at the southwest bump."""
     x0, y0, x1, y1 = die
-    columns = round((x1 - x0) / BUMP_PITCH)
-    rows = round((y1 - y0) / BUMP_PITCH)
+    columns = math.ceil((x1 - x0) / BUMP_PITCH)
+    rows = math.ceil((y1 - y0) / BUMP_PITCH)
     first_x = x0 + ((x1 - x0) - (columns - 1) * BUMP_PITCH) / 2
     first_y = y0 + ((y1 - y0) - (rows - 1) * BUMP_PITCH) / 2
     for row in range(rows):

@@ -20,36 +20,43 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # RAILS AND M7 STRAPS
 # M7 is the tiles' own pin layer, so the core grid's M7 straps stop at each tile and its halo
-# and remain only in the strips and channels.
+# and remain only in the strips and channels. The rails are too narrow to carry current far,
+# so the straps come every 2.7 um and are set symmetrically about the middle of the die,
+# which gives the west and east strips the same four pairs.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
+set m7_pitch 2.7
+set m7_width 0.544
+set m7_offset [expr {fmod($die_width - $m7_pitch / 2, $m7_pitch) / 2}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+    -pitch $m7_pitch -offset $m7_offset
 
 # M8 STRAPS
 # The rails of the south strip and of the channel between the rows reach M8 only through
 # short M7 straps, so a VDD and VSS pair must run along the middle of each. The pitch divides
-# the distance between the two middles into whole pitches of at least 8.33 um, as on M9.
-# The gap inside a pair is 10 nm short of half the pitch on both layers, because the grid
-# generator wants it narrower than the gap between pairs.
+# the distance between the two middles into whole pitches of at least 6 um, which leaves the
+# 1 um that 2 um straps need between them. The gap inside a pair is 10 nm short of half the
+# pitch on M8 and M9, because the grid generator wants it narrower than the gap between pairs.
 set south_middle [expr {$south_strip / 2}]
 set channel_middle [expr {[lindex $row_y 0] + $tile_height + $row_channel / 2}]
 set span [expr {$channel_middle - $south_middle}]
-set m8_pitch [expr {$span / floor($span / 8.333)}]
-set m8_width 1.6
+set m8_pitch [expr {$span / floor($span / 6.0)}]
+set m8_width 2.0
 set m8_spacing [expr {$m8_pitch / 2 - $m8_width - 0.01}]
 set m8_offset [expr {fmod($south_middle - $m8_pitch / 4, $m8_pitch)}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
     -offset $m8_offset -starts_with POWER -extend_to_boundary
 
 # M9 STRAPS
-# The bumps stand on a 50 um checkerboard centred on the die, and six pairs of M9 straps to a
-# bump pitch put two straps of each net under every 16 um bump pad.
+# The bumps stand on a 50 um checkerboard centred on the die, with a column over each of the
+# west and east strips. Eight pairs of M9 straps to a bump pitch put two straps of each net
+# under every 16 um bump pad.
 set bump_pitch 50.0
-set bump_columns [expr {round($die_width / $bump_pitch)}]
+set bump_columns [expr {int(ceil($die_width / $bump_pitch))}]
 set first_bump [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
-set m9_pitch [expr {$bump_pitch / 6}]
-set m9_width 1.6
+set m9_pitch [expr {$bump_pitch / 8}]
+set m9_width 2.0
 set m9_spacing [expr {$m9_pitch / 2 - $m9_width - 0.01}]
 set m9_offset [expr {fmod($first_bump - $m9_pitch / 4, $m9_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
