@@ -87,6 +87,9 @@ $(TOP)/floorplan.check: $(TOP)/8_placed.odb flow/top/check_floorplan.tcl flow/to
 early-top-placed: $(TOP)/8_placed.odb tile-views
 	signoff run signoff/mlse_top.toml --early $(TOP)/8_placed.def
 
+# The top's placement and its floorplan check run in CI with the tile's.
+CI_CHECKS += check-top
+
 .PHONY: tile-views place-top picture-top check-top early-top-placed bumps
 tile-views: $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS)/mlse_tile_tt.lib $(TILE_VIEWS)/mlse_tile_ff.lib
 place-top: $(TOP)/8_placed.odb
