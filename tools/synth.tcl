@@ -1,8 +1,8 @@
-# gatesyn tools/synth.tcl -top NAME -out DIR -sdc FILE [-blackbox NAME] [-vt "L R"] [-threads N] [-units] FILE..
 set top ""
 set out ""
 set sdc ""
 set blackboxes {}
+set kept {}
 set flavors {L R}
 set threads 8
 set by_unit 0
@@ -14,6 +14,7 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
         -out      { set out [lindex $argv [incr i]] }
         -sdc      { set sdc [lindex $argv [incr i]] }
         -blackbox { lappend blackboxes [lindex $argv [incr i]] }
+        -keep     { lappend kept [lindex $argv [incr i]] }
         -vt       { set flavors [lindex $argv [incr i]] }
         -threads  { set threads [lindex $argv [incr i]] }
         -units    { set by_unit 1 }
@@ -69,6 +70,8 @@ set_keep_registers
 set_design_rules -same_polarity
 if {$by_unit} {
     set_keep_hierarchy -all
+} elseif {[llength $kept]} {
+    set_keep_hierarchy {*}$kept
 }
 set read_options [list -top $top]
 foreach box $blackboxes {
@@ -88,4 +91,4 @@ report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
 report_checks -path_count 20 -group_path_count 20 > $out/synth_timing.txt
 write_register_record $out/synth_registers.tsv
-write_netlist $out/synth.v
+write_netlist -flat -paths $out/synth.v
