@@ -1,0 +1,142 @@
+include tools/flow.mk
+-include tools/sim.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := ci
+.DELETE_ON_ERROR:
+
+# SOURCES
+PACKAGE := rtl/mlse_pkg.sv
+TILE_RTL := $(PACKAGE) rtl/clock_gate.sv rtl/mlse_branch_metric.sv rtl/mlse_acs.sv \
+	rtl/mlse_slicer.sv rtl/mlse_exchange.sv rtl/mlse_engine.sv rtl/lane_stage.sv rtl/mlse_tile.sv
+TOP_RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+
+TILE := build/mlse_tile
+TOP := build/mlse_top
+TILE_SDC := constraints/mlse_tile_func.sdc
+TOP_SDC := constraints/mlse_top_func.sdc
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, so a stage runs again after
+# an edit, and not after a checkout or a touch that leaves the content as it was.
+define stamp
+	@mkdir -p $(@D)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# SYNTHESIS
+$(TILE)/synth.stamp: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/flow.mk FORCE
+	$(stamp)
+
+$(TILE)/synth.v: $(TILE)/synth.stamp
+	$(call synthesize,mlse_tile,$(TILE),$(TILE_SDC),$(TILE_RTL),-keep mlse_engine)
+
+$(TOP)/synth.stamp: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/flow.mk FORCE
+	$(stamp)
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(call synthesize,mlse_top,$(TOP),$(TOP_SDC),$(TOP_RTL),-blackbox mlse_tile)
+
+# Cells of each unit, from a build that keeps the hierarchy.
+$(TILE)/units/synth.v: $(TILE)/synth.stamp
+	@mkdir -p $(@D)
+	$(call synthesize,mlse_tile,$(@D),$(TILE_SDC),$(TILE_RTL),-units)
+
+$(TOP)/units/synth.v: $(TOP)/synth.stamp
+	@mkdir -p $(@D)
+	$(call synthesize,mlse_top,$(@D),$(TOP_SDC),$(TOP_RTL),-blackbox mlse_tile -units)
+
+# TILE LAYOUT
+TILE_ENV := RESULTS=$(TILE) NETLIST=$(TILE)/synth.v SDC=$(TILE_SDC)
+tile_stage = $(TILE_ENV) $(call place_and_route,flow/tile/$(1).tcl,$(TILE)/logs/$(1).log)
+
+$(TILE)/1_floorplan.stamp: $(TILE)/synth.v flow/common.tcl flow/tile/floorplan.tcl $(TILE_SDC) FORCE
+	$(stamp)
+$(TILE)/1_floorplan.odb: $(TILE)/1_floorplan.stamp
+	@mkdir -p $(TILE)/logs
+	$(call tile_stage,floorplan)
+
+$(TILE)/2_scan.stamp: $(TILE)/1_floorplan.odb flow/tile/scan_swap.tcl FORCE
+	$(stamp)
+$(TILE)/2_scan.odb: $(TILE)/2_scan.stamp
+	$(call tile_stage,scan_swap)
+
+$(TILE)/3_pins.stamp: $(TILE)/2_scan.odb flow/tile/pins.tcl FORCE
+	$(stamp)
+$(TILE)/3_pins.odb: $(TILE)/3_pins.stamp
+	$(call tile_stage,pins)
+
+$(TILE)/4_grid.stamp: $(TILE)/3_pins.odb flow/tile/pdn.tcl FORCE
+	$(stamp)
+$(TILE)/4_grid.odb: $(TILE)/4_grid.stamp
+	$(call tile_stage,pdn)
+
+$(TILE)/5_global.stamp: $(TILE)/4_grid.odb flow/tile/global_place.tcl $(TILE_SDC) FORCE
+	$(stamp)
+$(TILE)/5_global.odb: $(TILE)/5_global.stamp
+	$(call tile_stage,global_place)
+
+$(TILE)/6_stitched.stamp: $(TILE)/5_global.odb flow/tile/scan_stitch.tcl FORCE
+	$(stamp)
+$(TILE)/6_stitched.odb: $(TILE)/6_stitched.stamp
+	$(call tile_stage,scan_stitch)
+
+$(TILE)/7_placed.stamp: $(TILE)/6_stitched.odb flow/tile/place.tcl $(TILE_SDC) FORCE
+	$(stamp)
+$(TILE)/7_placed.odb: $(TILE)/7_placed.stamp
+	$(call tile_stage,place)
+	@grep -E "^(worst slack|tns)" $(TILE)/logs/place.log
+
+doc/img/mlse_tile_placed.png: $(TILE)/7_placed.odb scripts/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(TILE)/7_placed.def IMAGE=$@ openroad -no_splash -exit scripts/picture.tcl > $(TILE)/logs/picture.log 2>&1
+
+# CHECKS
+$(TILE)/floorplan.check: $(TILE)/7_placed.odb scripts/check_floorplan.tcl
+	DEF=$(TILE)/7_placed.def openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $@.log
+	@mv $@.log $@
+
+$(TILE)/equiv.stamp: $(TILE)/7_placed.odb $(TILE_RTL) tools/prove.sh FORCE
+	$(stamp)
+$(TILE)/equiv.pass: $(TILE)/equiv.stamp
+	$(call prove,mlse_tile,$(TILE)/7_placed.v,$(TILE)/stages,$(TILE)/equiv,$(TILE_RTL))
+	@touch $@
+
+early-tile: $(TILE)/7_placed.odb
+	signoff run signoff/mlse_tile.toml --early $(TILE)/7_placed.def
+
+early-top: $(TOP)/synth.v
+	signoff run signoff/mlse_top.toml --early $(TOP)/synth.v
+
+# TARGETS
+.PHONY: synth-tile synth-top units place-tile picture early early-tile early-top check-floorplan \
+	eqcheck-tile ci test signoff clean-flow
+
+synth-tile: $(TILE)/synth.v
+synth-top: $(TOP)/synth.v
+units: $(TILE)/units/synth.v $(TOP)/units/synth.v
+place-tile: $(TILE)/7_placed.odb
+picture: doc/img/mlse_tile_placed.png
+early: early-tile early-top
+check-floorplan: $(TILE)/floorplan.check
+eqcheck-tile: $(TILE)/equiv.pass
+
+# CI runs the tile through global placement and its checks, the early sign-off of both
+# levels, and the equivalence of the placed tile. Other checks join through CI_CHECKS.
+ci: place-tile check-floorplan early eqcheck-tile $(CI_CHECKS)
+
+test: ci
+
+# Every level from a clean build to sign-off; the stages after placement join as they land.
+signoff:
+	rm -rf $(TILE) $(TOP)
+	$(MAKE) place-tile synth-top
+	signoff run signoff/mlse_tile.toml
+	signoff run signoff/mlse_top.toml
+
+clean-flow:
+	rm -rf $(TILE) $(TOP)

@@ -1,0 +1,76 @@
+include = "signoff/mlse_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mlse_top/synth.v"
+
+[[macro]]
+name = "mlse_tile"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlse_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlse_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and chains of the top's own registers are added in its layout, and the tiles' chains are joined to the top's ports there"
+
+# PORT BUDGETS
+# The specification's budgets stand in the limits. These add the scan ports, the shift mode
+# and the drivers and loads that the constraints state.
+[[timing.port]]
+name = "lane_clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "hclk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in[34]"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out[34]"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.188]
+output_ns = [0.0, 0.188]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
