@@ -95,6 +95,8 @@ doc/img/mlse_tile_placed.png: $(TILE)/7_placed.odb scripts/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF=$(TILE)/7_placed.def IMAGE=$@ openroad -no_splash -exit scripts/picture.tcl > $(TILE)/logs/picture.log 2>&1
 
+include flow/top/top.mk
+
 # CHECKS
 $(TILE)/floorplan.check: $(TILE)/7_placed.odb scripts/check_floorplan.tcl
 	DEF=$(TILE)/7_placed.def openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $@.log
