@@ -1,0 +1,71 @@
+Runs
+====
+
+Every run of the tile and the top that decided something, in order. Slacks are at SS with 5%
+OCV and the setup uncertainty of the constraints, with ideal clocks before the clock tree.
+Areas are standard-cell areas. Runs after placement have no routing yet, so overflow is the
+global placement's density overflow and no DRC count exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - First synthesis
+     - tile
+     - synthesis
+     - -56 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,784
+     - ``synthesis.rst``
+   * - First synthesis
+     - top
+     - synthesis
+     - +5 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,181
+     - ``synthesis.rst``
+   * - Unfenced, no setup repair
+     - tile
+     - detailed placement
+     - -46.8
+     - -735.7
+     - not reported
+     - 0.099
+     - n/a
+     - not kept
+     - ``tile_placement.rst``
+   * - Unfenced, setup repair
+     - tile
+     - detailed placement
+     - +12.7
+     - 0
+     - not reported
+     - 0.099
+     - n/a
+     - 12,229
+     - ``tile_placement.rst``
+   * - Engines fenced north to south
+     - tile
+     - detailed placement
+     - +15.8
+     - 0
+     - +7.3
+     - 0.097
+     - n/a
+     - 12,196
+     - ``tile_placement.rst``
