@@ -107,4 +107,6 @@ What was not checked
   after the clock tree.
 - The grid has not been analysed for IR drop yet, so the dense column is placed by the
   exchange registers' spread, not by a drop map.
-- Routing congestion was not measured beyond the global placement's estimate.
+- Routing was tried only as a global route of the placed tile on M2 to M6, outside the flow:
+  no overflow, 28.6% of the resources used and 767 mm of wire (the free placement used 27.7%
+  and 753 mm).
