@@ -15,7 +15,7 @@ source [file dirname [info script]]/sizes.tcl
 # OUTLINE
 set die_width [expr {$west_strip + 4 * $tile_width + 3 * $column_channel + $east_strip}]
 set die_width [expr {round($die_width * 1000) / 1000.0}]
-set rows [expr {int(ceil(($south_strip + 2 * $tile_height + $row_channel) / $row_height))}]
+set rows [expr {int(ceil(($south_strip + 2 * $tile_height + $row_channel) / $row_height - 1e-6))}]
 set die_height [expr {$rows * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

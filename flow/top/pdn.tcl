@@ -51,7 +51,7 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch
 # M9 STRAPS
 # The bumps stand on a 50 um checkerboard centred on the die, with a column over each of the
 # west and east strips. Eight pairs of M9 straps to a bump pitch put two straps of each net
-# under every 16 um bump pad.
+# under every 16 um bump pad, or one where the pad overhangs the die edge.
 set bump_pitch 50.0
 set bump_columns [expr {int(ceil($die_width / $bump_pitch))}]
 set first_bump [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]

@@ -13,27 +13,41 @@ set west_strip 10.8
 set east_strip 10.8
 set south_strip 10.8
 
-# CHANNELS
-# A tile must sit on the site grid and keep its pins on the routing tracks of the top, or the
-# macro placer shifts it. Both grids meet every 0.432 um across and every 2.16 um up, and the
-# mirrored north row, 761.6 rows high, lands on its tracks only 1.08 um above such a line.
-# The channels nearest 8 um that allow this are 8.208 um between columns and 7.128 um between
-# the rows.
-set column_channel 8.208
-set row_channel 7.128
-
 # HALO
 # No cell, rail or strap of the top comes within 0.54 um of a tile, which keeps the lane pins
 # on the tile edges free to reach.
 set halo 0.54
 
-# TILE GRID
+# TILE
 set tile [[ord::get_db] findMaster mlse_tile]
 set tile_width [ord::dbu_to_microns [$tile getWidth]]
 set tile_height [ord::dbu_to_microns [$tile getHeight]]
+
+# CHANNELS
+# A tile must sit on the site grid with its pins on the top's routing tracks, or the macro
+# placer shifts it. Across, both grids meet every 0.432 um, so the column pitch is the multiple
+# of 0.432 um nearest to the tile width and 8 um. Up, the mirrored north row must start on a
+# row boundary at which its lane pins land on the M4 tracks (48 nm apart, 12 nm up), and the
+# channel between the rows is the width of at most 10 um nearest to 8 um that allows this.
+set column_pitch [expr {round(($tile_width + 8.0) / 0.432) * 0.432}]
+set column_channel [expr {$column_pitch - $tile_width}]
+set south_top [expr {$south_strip + $tile_height}]
+set height_nm [expr {round($tile_height * 1000)}]
+set row_channel ""
+for {set rows [expr {int(ceil($south_top / $row_height))}]} {$rows * $row_height - $south_top <= 10.0} {incr rows} {
+    set gap [expr {$rows * $row_height - $south_top}]
+    if {($rows * 270 + $height_nm - 24) % 48 == 0 && ($row_channel eq "" || abs($gap - 8.0) < abs($row_channel - 8.0))} {
+        set row_channel $gap
+    }
+}
+if {$row_channel eq ""} {
+    error "sizes: no channel of at most 10 um puts the north row on its tracks"
+}
+
+# TILE GRID
 set column_x {}
 for {set column 0} {$column < 4} {incr column} {
-    lappend column_x [expr {$west_strip + $column * ($tile_width + $column_channel)}]
+    lappend column_x [expr {$west_strip + $column * $column_pitch}]
 }
-set row_y [list $south_strip [expr {$south_strip + $tile_height + $row_channel}]]
+set row_y [list $south_strip [expr {$south_top + $row_channel}]]
 set tiles_top [expr {[lindex $row_y 1] + $tile_height}]
