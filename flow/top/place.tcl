@@ -1,6 +1,19 @@
 source [file dirname [info script]]/../common.tcl
 read_liberty $::env(TILE_LIB)
 read_db $results/7_stitched.odb
+
+# SLVT FOR REPAIR
+# The reassembly's output select and scaling miss the clock by 53 ps already in synthesis, and
+# repair with LVT and RVT alone ended anywhere between +7 ps and -110 ps on it. Repair at the
+# top may therefore use SLVT cells, within the 25% cap. The cells barred in the other
+# libraries are barred here as well.
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach file {INVBUF_SLVT_SS_nldm_220122.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+        AO_SLVT_SS_nldm_211120.lib.gz OA_SLVT_SS_nldm_211120.lib.gz SEQ_SLVT_SS_nldm_220123.lib} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_$file
+}
+set_dont_use {DFFHQx4* DFFLQ* DFFASR* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl

@@ -72,8 +72,7 @@ bumps: $(TOP)/5_grid.odb scripts/bumps.py
 	python3 scripts/bumps.py $(TOP)/5_grid.def signoff/mlse_top.bumps.toml
 
 # PICTURE
-CELL_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+CELL_LEFS := $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 doc/img/mlse_top_placed.png: $(TOP)/8_placed.odb flow/top/picture.py
 	@mkdir -p $(@D)
 	python3 flow/top/picture.py $(TOP)/8_placed.def $@ $(TILE_LEF) $(CELL_LEFS)
