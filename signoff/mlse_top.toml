@@ -1,4 +1,4 @@
-include = "signoff/mlse_top.limits.toml"
+include = ["signoff/mlse_top.limits.toml", "signoff/mlse_top.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -6,6 +6,8 @@ synth = "build/mlse_top/synth.v"
 
 [[macro]]
 name = "mlse_tile"
+lef = "build/mlse_top/tile/mlse_tile.lef"
+lib = { slow = "build/mlse_top/tile/mlse_tile_ss.lib", typical = "build/mlse_top/tile/mlse_tile_tt.lib", fast = "build/mlse_top/tile/mlse_tile_ff.lib" }
 
 [[mode]]
 name = "func"
