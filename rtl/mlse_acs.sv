@@ -3,16 +3,18 @@ module mlse_acs
   import mlse_pkg::*;
 #(
   localparam int METRIC_W = 9,
-  localparam int PATH_W   = 11
+  localparam int PATH_W   = 11,
+  localparam int LOSERS   = STATES - 1
 ) (
   input  logic                                        clk,
   input  logic                                        first,
+  input  logic                                        last,            // the cycle after the last step
   input  logic [STATES-1:0][STATES-1:0][METRIC_W-1:0] branch_metric,   // [source][target]
   input  logic [STATES-1:0][STATES-1:0]               branch_wrap,     // [source][target]
   output logic [STATES-1:0][STATES-1:0]               decision,        // [target][source], one-hot
-  output logic [STATES-1:0][STATES-1:0][REL_W-1:0]    delta,           // [target][source]
-  output logic [STATES-1:0]                           survivor_wrap,   // [target]
-  output logic [1:0]                                  best_state
+  output logic [STATES-1:0][LOSERS-1:0][STATES-1:0]   loser,           // [target][rank][source], one-hot
+  output logic [STATES-1:0][LOSERS-1:0][REL_W-1:0]    loser_delta,     // [target][rank]
+  output logic [STATES-1:0]                           survivor_wrap    // [target]
 );
 
   // Path metrics wrap modulo 2^PATH_W. Their spread stays within 256 and a candidate's within
@@ -53,10 +55,9 @@ module mlse_acs
   end
 
   // SELECT
-  logic [STATES-1:0][STATES-1:0]            decision_next;
-  logic [STATES-1:0][PATH_W-1:0]            path_next;
-  logic [STATES-1:0][STATES-1:0][REL_W-1:0] delta_next;
-  logic [STATES-1:0]                        wrap_next;
+  logic [STATES-1:0][STATES-1:0] decision_next;
+  logic [STATES-1:0][PATH_W-1:0] path_next;
+  logic [STATES-1:0]             wrap_next;
 
   always_comb begin
     for (int t = 0; t < STATES; t++) begin
@@ -77,26 +78,48 @@ module mlse_acs
         path_next[t] = path_next[t] | (candidate[t][s] & {PATH_W{decision_next[t][s]}});
         wrap_next[t] = wrap_next[t] | (branch_wrap[s][t] & decision_next[t][s]);
       end
-
-      // The survivor's own entry stays zero and is never read.
-      for (int s = 0; s < STATES; s++) begin
-        delta_next[t][s] = '0;
-        for (int w = 0; w < STATES; w++) begin
-          if (w < s) begin
-            delta_next[t][s] = delta_next[t][s] | (quarter[t][w][s] & {REL_W{decision_next[t][w]}});
-          end else if (w > s) begin
-            delta_next[t][s] = delta_next[t][s] | (quarter[t][s][w] & {REL_W{decision_next[t][w]}});
-          end
-        end
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     path_metric   <= path_next;
-    decision      <= decision_next;
-    delta         <= delta_next;
     survivor_wrap <= wrap_next;
+  end
+
+  // LOSER RANKING
+  // The losers into each state are ranked by their candidates, ties to the lower source. Their
+  // differences rise with the rank, so the exchange takes the first loser with the other bit.
+  logic [STATES-1:0][LOSERS-1:0][STATES-1:0] loser_next;
+  logic [STATES-1:0][LOSERS-1:0][REL_W-1:0]  loser_delta_next;
+
+  always_comb begin
+    for (int t = 0; t < STATES; t++) begin
+      for (int s = 0; s < STATES; s++) begin
+        logic [1:0] place;
+        place = '0;
+        for (int o = 0; o < STATES; o++) begin
+          if (o < s) begin
+            place = place + 2'(beats[t][o][s]);
+          end else if (o > s) begin
+            place = place + 2'(!beats[t][s][o]);
+          end
+        end
+        for (int k = 0; k < LOSERS; k++) begin
+          loser_next[t][k][s] = (place == 2'(k + 1));
+        end
+      end
+
+      for (int k = 0; k < LOSERS; k++) begin
+        loser_delta_next[t][k] = '0;
+        for (int a = 0; a < STATES; a++) begin
+          for (int b = a + 1; b < STATES; b++) begin
+            logic pair;
+            pair = (decision_next[t][a] && loser_next[t][k][b]) || (decision_next[t][b] && loser_next[t][k][a]);
+            loser_delta_next[t][k] = loser_delta_next[t][k] | (quarter[t][a][b] & {REL_W{pair}});
+          end
+        end
+      end
+    end
   end
 
   // BEST STATE
@@ -113,8 +136,24 @@ module mlse_acs
     end
   end
 
+  // EXCHANGE SELECTS
+  // In the cycle after the last step every state selects the best state's row, and so does
+  // every rank, so no loser holds the other bit and nothing is lowered. This is the
+  // exchange's final copy. The next window may already be in its first step here, but the
+  // exchange ignores the selects of head steps.
   always_ff @(posedge clk) begin
-    best_state <= best_next;
+    for (int t = 0; t < STATES; t++) begin
+      if (last) begin
+        decision[t] <= STATES'(1 << best_next);
+        for (int k = 0; k < LOSERS; k++) begin
+          loser[t][k] <= STATES'(1 << best_next);
+        end
+      end else begin
+        decision[t] <= decision_next[t];
+        loser[t]    <= loser_next[t];
+      end
+    end
+    loser_delta <= loser_delta_next;
   end
 
 endmodule

@@ -3,7 +3,8 @@ module mlse_engine
   import mlse_pkg::*;
 #(
   localparam int STEP_W   = $clog2(WIN_LEN),
-  localparam int METRIC_W = 9
+  localparam int METRIC_W = 9,
+  localparam int LOSERS   = STATES - 1
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -151,20 +152,21 @@ module mlse_engine
   end
 
   // ADD COMPARE SELECT
-  logic [STATES-1:0][STATES-1:0]            decision;
-  logic [STATES-1:0][STATES-1:0][REL_W-1:0] delta;
-  logic [STATES-1:0]                        survivor_wrap;
-  logic [1:0]                               best_state;
+  logic [STATES-1:0][STATES-1:0]              decision;
+  logic [STATES-1:0][LOSERS-1:0][STATES-1:0]  loser;
+  logic [STATES-1:0][LOSERS-1:0][REL_W-1:0]   loser_delta;
+  logic [STATES-1:0]                          survivor_wrap;
 
   mlse_acs u_acs (
     .clk           (engine_clk),
     .first         (acs_first),
+    .last          (exchange_last),
     .branch_metric (branch_metric),
     .branch_wrap   (branch_wrap),
     .decision      (decision),
-    .delta         (delta),
-    .survivor_wrap (survivor_wrap),
-    .best_state    (best_state)
+    .loser         (loser),
+    .loser_delta   (loser_delta),
+    .survivor_wrap (survivor_wrap)
   );
 
   // SLICER
@@ -190,9 +192,9 @@ module mlse_engine
     .clk                (rows_clk),
     .step               (exchange_index),
     .final_step         (result_ready),
-    .best_state         (best_state),
-    .acs_decision       (decision),
-    .delta              (delta),
+    .decision           (decision),
+    .loser              (loser),
+    .loser_delta        (loser_delta),
     .survivor_wrap      (survivor_wrap),
     .slicer             (slicer),
     .result_bits        (res_bits),

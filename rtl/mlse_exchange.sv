@@ -2,14 +2,15 @@
 module mlse_exchange
   import mlse_pkg::*;
 #(
-  localparam int STEP_W = $clog2(WIN_LEN)
+  localparam int STEP_W = $clog2(WIN_LEN),
+  localparam int LOSERS = STATES - 1
 ) (
   input  logic                                                  clk,
   input  logic [STEP_W-1:0]                                     step,
   input  logic                                                  final_step,
-  input  logic [1:0]                                            best_state,
-  input  logic [STATES-1:0][STATES-1:0]                         acs_decision,    // [target][source], one-hot
-  input  logic [STATES-1:0][STATES-1:0][REL_W-1:0]              delta,           // [target][source]
+  input  logic [STATES-1:0][STATES-1:0]                         decision,        // [target][source], one-hot
+  input  logic [STATES-1:0][LOSERS-1:0][STATES-1:0]             loser,           // [target][rank][source], one-hot
+  input  logic [STATES-1:0][LOSERS-1:0][REL_W-1:0]              loser_delta,     // [target][rank]
   input  logic [STATES-1:0]                                     survivor_wrap,   // [target]
   input  logic [1:0]                                            slicer,
   output logic [WIN_PAYLOAD-1:0][1:0]                           result_bits,     // [position][b1 b0]
@@ -17,8 +18,6 @@ module mlse_exchange
   output logic [COUNT_W-1:0]                                    result_wraps,
   output logic [COUNT_W-1:0]                                    result_errors
 );
-
-  localparam int LOSERS = STATES - 1;
 
   // Gray bits of a state: b1 = u[1], b0 = u[1] ^ u[0].
   function automatic logic state_bit(input logic [1:0] state, input logic b);
@@ -37,54 +36,12 @@ module mlse_exchange
   assign result_errors      = error_count[0];
 
   // FINAL STEP
-  // After the last trellis step every row copies the best state's row with no lowering, so
-  // the result is read from row 0 and needs no wide select.
-  logic [STATES-1:0][STATES-1:0] decision;   // [target][source]
-  logic                          trellis_step;
+  // After the last trellis step the selects copy the best state's row into every row with no
+  // lowering, so the result is read from row 0 and needs no wide select. Only the payload
+  // write and the counts need to know.
+  logic trellis_step;
 
   assign trellis_step = !final_step;
-
-  always_comb begin
-    for (int t = 0; t < STATES; t++) begin
-      decision[t] = final_step ? STATES'(1 << best_state) : acs_decision[t];
-    end
-  end
-
-  // LOSER RANKING
-  // The three losing sources into each state are ranked by their difference, so the smallest
-  // difference among sources with the other bit is the first such source in rank order. The
-  // survivor is keyed above every difference and takes the last rank.
-  logic [STATES-1:0][LOSERS-1:0][STATES-1:0] rank_hot;    // [target][rank][source]
-  logic [STATES-1:0][LOSERS-1:0][REL_W-1:0]  rank_delta;  // [target][rank]
-
-  always_comb begin
-    for (int t = 0; t < STATES; t++) begin
-      logic [STATES-1:0][REL_W:0] key;
-      logic [STATES-1:0][1:0]     rank;
-
-      for (int s = 0; s < STATES; s++) begin
-        key[s] = decision[t][s] ? (REL_W+1)'(1 << REL_W) : (REL_W+1)'(delta[t][s]);
-      end
-
-      for (int s = 0; s < STATES; s++) begin
-        rank[s] = '0;
-        for (int o = 0; o < STATES; o++) begin
-          if ((o < s && key[o] <= key[s]) || (o > s && key[o] < key[s])) begin
-            rank[s] = rank[s] + 1'b1;
-          end
-        end
-      end
-
-      for (int k = 0; k < LOSERS; k++) begin
-        rank_delta[t][k] = '0;
-        for (int s = 0; s < STATES; s++) begin
-          rank_hot[t][k][s] = (rank[s] == 2'(k));
-          rank_delta[t][k] = rank_delta[t][k] | (delta[t][s] & {REL_W{rank_hot[t][k][s]}});
-        end
-        rank_delta[t][k] = rank_delta[t][k] | {REL_W{final_step}};
-      end
-    end
-  end
 
   // EXCHANGE AND PAYLOAD WRITE
   logic [STATES-1:0][WIN_PAYLOAD-1:0][1:0]            bit_next;
@@ -111,12 +68,12 @@ module mlse_exchange
           end
 
           for (int k = 0; k < LOSERS; k++) begin
-            differs[k] = (|(rank_hot[t][k] & column)) ^ kept_bit;
+            differs[k] = (|(loser[t][k] & column)) ^ kept_bit;
           end
           other = '1;
           for (int k = LOSERS - 1; k >= 0; k--) begin
             if (differs[k]) begin
-              other = rank_delta[t][k];
+              other = loser_delta[t][k];
             end
           end
 
