@@ -1,6 +1,8 @@
 include tools/flow.mk
 -include tools/sim.mk
 
+export FLOW_HOME ?= /opt/orfs/flow
+
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := ci
