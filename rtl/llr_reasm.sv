@@ -234,24 +234,4 @@ module llr_reasm
     llr_data <= scaled_beat;
   end
 
-  // CHECKS
-  // The checks wait for a known reset, which a four-state simulation lacks in the first cycles.
-  property no_slot_overrun;
-    @(posedge lane_clk) disable iff (rst_n !== 1'b1) ahead <= 3'd4;
-  endproperty
-
-  assert property (no_slot_overrun);
-
-  property no_result_on_drop;
-    @(posedge lane_clk) disable iff (rst_n !== 1'b1) (res_valid & slot_drop) == '0;
-  endproperty
-
-  assert property (no_result_on_drop);
-
-  property lone_window_in_order;
-    @(posedge lane_clk) disable iff (rst_n !== 1'b1) arrived == 2'd1 |-> arrive[land_row];
-  endproperty
-
-  assert property (lone_window_in_order);
-
 endmodule

@@ -276,6 +276,15 @@ module mlse_top
     .llr_data   (llr_data)
   );
 
+  // A result and a drop flag never reach the reassembly on one row in one cycle.
+  // The check also waits on the reset port, because the synchronizer holds
+  // no known value in the first cycles of a random start.
+  property no_result_on_drop;
+    @(posedge lane_clk) disable iff (!lane_rst_n || !lane_reset_n) (row_valid & slot_drop) == '0;
+  endproperty
+
+  assert property (no_result_on_drop);
+
   // COUNTERS
   cnt_bank u_cnt_bank (
     .lane_clk       (lane_clk),
