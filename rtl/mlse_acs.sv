@@ -34,6 +34,8 @@ module mlse_acs
 
   // PAIRWISE COMPARE
   // beats[t][a][b] for a < b: source a is at most source b, so ties go to the lower source.
+  // The compare forms a - b - 1, whose sign alone is that decision. The size of a - b is then
+  // the complement on a negative side and one more on the other, which saves the negation.
   logic [STATES-1:0][STATES-1:0][STATES-1:0]            beats;
   logic [STATES-1:0][STATES-1:0][STATES-1:0][REL_W-1:0] quarter;
 
@@ -43,12 +45,14 @@ module mlse_acs
     for (int t = 0; t < STATES; t++) begin
       for (int a = 0; a < STATES; a++) begin
         for (int b = a + 1; b < STATES; b++) begin
-          logic signed [PATH_W-1:0] difference;
-          logic [PATH_W-1:0]        magnitude;
-          difference = signed'(candidate[t][a] - candidate[t][b]);
-          magnitude = (difference < 0) ? PATH_W'(-difference) : PATH_W'(difference);
-          beats[t][a][b] = (difference <= 0);
-          quarter[t][a][b] = ((magnitude >> 2) > 15) ? '1 : REL_W'(magnitude >> 2);
+          logic [PATH_W-1:0] less;
+          logic [PATH_W-1:0] folded;
+          logic [REL_W:0]    rounded;
+          less = candidate[t][a] + ~candidate[t][b];
+          folded = less ^ {PATH_W{less[PATH_W-1]}};
+          rounded = (REL_W+1)'(folded[REL_W+1:2]) + (REL_W+1)'(!less[PATH_W-1] && less[1:0] == 2'b11);
+          beats[t][a][b] = less[PATH_W-1];
+          quarter[t][a][b] = (folded[PATH_W-1:REL_W+2] != '0 || rounded[REL_W]) ? '1 : rounded[REL_W-1:0];
         end
       end
     end
