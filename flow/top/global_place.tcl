@@ -22,8 +22,9 @@ set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 
 # UNITS BY STRIP
 # The registers of each unit go to its strip, and so does every gate whose fan-out reaches
-# registers of that strip alone. A gate with no register ahead goes by its fan-in. Gates that
-# serve several strips or the tiles are left free.
+# registers of that strip alone. A gate with no register ahead, such as the inverter between
+# a launch register and its tile pin, goes by its fan-in. Gates that serve several strips are
+# left free, and would otherwise be kept out of every strip.
 set strips [dict create \
     west [list 0 0 $west_strip $die_height] \
     east [list [expr {$die_width - $east_strip}] 0 $die_width $die_height] \
@@ -56,7 +57,7 @@ proc reached {inst direction} {
             set cell [$other getInst]
             set master [$cell getMaster]
             if {[$master isBlock]} {
-                lappend found tile
+                continue
             } elseif {[string match SDFH* [$master getName]]} {
                 lappend found [register_strip $cell]
             } else {
