@@ -260,6 +260,8 @@ module mlse_tb;
   // LLR CHECKER
   logic [LLR_BUS_W-1:0] expect_queue[$];
   logic [LLR_BUS_W-1:0] next_expect[$];
+  bit care_queue[$];                         // beats that are judged
+  bit next_care[$];
   int segment = 0;
   int beats_seen = 0;
   bit checking = 1'b0;
@@ -273,6 +275,7 @@ module mlse_tb;
   int measured_beats = 0;
   int mismatched_beats = 0;
   int total_beats = 0;
+  int unjudged_beats = 0;
   int segments_checked = 0;
   int counts_checked = 0;
   int lane_resets = 0;
@@ -281,7 +284,9 @@ module mlse_tb;
 
   function automatic void start_segment(string name);
     expect_queue = next_expect;
+    care_queue = next_care;
     next_expect.delete();
+    next_care.delete();
     segment_name = name;
     beats_seen = 0;
     input_cycles.delete();
@@ -292,8 +297,11 @@ module mlse_tb;
 
   function automatic void load_next_segment(int index);
     next_expect.delete();
-    for (int i = 0; i < segment_beats[index]; i++)
+    next_care.delete();
+    for (int i = 0; i < segment_beats[index]; i++) begin
       next_expect.push_back(expected_beats[segment_first[index] + i]);
+      next_care.push_back(1'b1);
+    end
   endfunction
 
   function automatic string symbol_text(logic [9:0] symbol);
@@ -316,7 +324,9 @@ module mlse_tb;
       return;
     end
     want = expect_queue[index];
-    if (got !== want) begin
+    if (!care_queue[index]) begin
+      unjudged_beats++;
+    end else if (got !== want) begin
       mismatched_beats++;
       first = -1;
       differ = 0;
@@ -377,10 +387,10 @@ module mlse_tb;
 
   // LANE DRIVER
   function automatic logic [SMP_W-1:0] junk_samples();
-    logic [SMP_W-1:0] value;
+    logic [32*((SMP_W+31)/32)-1:0] value;
     for (int i = 0; i < SMP_W; i += 32)
       value[i +: 32] = $urandom;
-    return value;
+    return value[SMP_W-1:0];
   endfunction
 
   task automatic lane_idle(int cycles = 1);
@@ -622,15 +632,9 @@ module mlse_tb;
     bus_end();
   endtask
 
-  task automatic reg_expect(logic [11:0] addr, logic [31:0] value, logic [31:0] mask = 32'hFFFF_FFFF);
-    bus_begin();
-    bus_read(addr, value, mask);
-    bus_run();
-    bus_end();
-  endtask
-
   // CONFIGURATION
-  setting_t setting = '{alpha: 7'd0, scale: 4'd8, enable_south: 20'hFFFFF, enable_north: 20'hFFFFF};
+  localparam setting_t RESET_SETTING = '{alpha: 7'd0, scale: 4'd8, enable_south: 20'hFFFFF, enable_north: 20'hFFFFF};
+  setting_t setting = RESET_SETTING;
 
   function automatic logic [31:0] config_word(setting_t value);
     return {20'b0, value.scale, 1'b0, value.alpha};
@@ -907,36 +911,54 @@ module mlse_tb;
     return value ? 5'(-magnitude) : 5'(magnitude);
   endfunction
 
-  task automatic polarity_case();
-    int symbols;
-    int windows;
+  // With restart the levels start a new stream after a lane reset. Without it they follow the stream in flight, which
+  // must then run with the reset values, and beats that hold symbols of windows reaching back before them are not judged.
+  task automatic polarity_case(bit restart);
+    int start;
+    int last;
+    int first;
     int beats_out;
-    int first_late;
     int window;
     int scale;
     int symbol;
+    bit known;
     logic [LLR_BUS_W-1:0] beat;
     logic [SMP_W-1:0] samples;
 
-    apply_setting('{alpha: 7'd0, scale: 4'd8, enable_south: 20'hFFFFF, enable_north: 20'hFFFFF});
-    symbols = BEAT_SAMPLES * POLARITY_BEATS;
-    windows = (symbols - 30) / 24 + 1;
-    beats_out = 24 * windows / BEAT_SAMPLES;
+    if (restart)
+      apply_setting(RESET_SETTING);
+    setting = RESET_SETTING;
+    start = restart ? 0 : BEAT_SAMPLES * input_cycles.size();
+    first = restart ? 0 : expect_queue.size();
+    last = start + BEAT_SAMPLES * POLARITY_BEATS - 1;
+    beats_out = 24 * ((last - 29) / 24 + 1) / BEAT_SAMPLES;
     next_expect.delete();
-    for (int k = 0; k < beats_out; k++) begin
+    next_care.delete();
+    for (int k = first; k < beats_out; k++) begin
+      known = 1'b1;
       for (int i = 0; i < BEAT_SAMPLES; i++) begin
         symbol = BEAT_SAMPLES * k + i;
         window = symbol / 24;
-        scale = 24 * window + 29 >= BEAT_SAMPLES * POLARITY_SPLIT ? 3 : 8;
-        beat[10*i +: 10] = {scaled_llr(polarity_symbol(symbol) >= 2, scale),
-                            scaled_llr(polarity_symbol(symbol) == 1 || polarity_symbol(symbol) == 2, scale)};
+        if (!restart && 24 * window - 6 < start)
+          known = 1'b0;
+        scale = 24 * window + 29 >= start + BEAT_SAMPLES * POLARITY_SPLIT ? 3 : 8;
+        beat[10*i +: 10] = {scaled_llr(polarity_symbol(symbol - start) >= 2, scale),
+                            scaled_llr(polarity_symbol(symbol - start) == 1 || polarity_symbol(symbol - start) == 2, scale)};
       end
       next_expect.push_back(beat);
+      next_care.push_back(known);
     end
-    lane_step();
-    lane_reset_pulse(LANE_RESET_CYCLES, 1'b0, 1'b1, "polarity case");
-    wait_lane_ready();
-    settle_setting();
+    if (restart) begin
+      lane_step();
+      lane_reset_pulse(LANE_RESET_CYCLES, 1'b0, 1'b1, "polarity case");
+      wait_lane_ready();
+      settle_setting();
+    end else begin
+      expect_queue = {expect_queue, next_expect};
+      care_queue = {care_queue, next_care};
+      next_expect.delete();
+      next_care.delete();
+    end
 
     for (int k = 0; k < POLARITY_BEATS; k++) begin
       if (k == POLARITY_SPLIT)
@@ -946,7 +968,8 @@ module mlse_tb;
       lane_beat(1'b1, samples);
     end
     drain_segment();
-    expect_counts(0, 0, 0, "polarity case");
+    if (restart)
+      expect_counts(0, 0, 0, "polarity case");
   endtask
 
   // STIMULUS PLAYER
@@ -958,6 +981,7 @@ module mlse_tb;
       close_segment(1'b1);
       for (int k = 0; k < SWEEP_LANE_CYCLES; k++) begin
         next_expect.delete();
+        next_care.delete();
         if (k == SWEEP_LANE_CYCLES - 1)
           load_next_segment(index + 1);
         lane_reset_step(k, k % 2, 1'b0, k == SWEEP_LANE_CYCLES - 1 ? next_name : $sformatf("idle after reset %0d", k));
@@ -1079,6 +1103,25 @@ module mlse_tb;
       repeat ($urandom_range(2, 8)) hclk_step();
     end
     $display("ahb_hresetn pulsed %0d times", step);
+  endtask
+
+  // With the lane idle, a decoy setting is cut off by ahb_hresetn at each hclk offset. Only the resend of the
+  // reset values follows, and the polarity case after it shows that they, and no part of a decoy, are in force.
+  task automatic idle_ahb_resets();
+    lane_idle();
+    for (int k = 0; k < SWEEP_HCLK_CYCLES; k++) begin
+      bus_begin();
+      bus_setting(decoy_of(RESET_SETTING));
+      bus_run();
+      repeat (k) hclk_step();
+      ahb_reset_pulse(AHB_RESET_CYCLES);
+      bus.delete();
+      bus_read(ADDR_STATUS, 32'h2, 32'h6);
+      bus_setting_check(RESET_SETTING);
+      bus_run(1'b1);
+      bus_end();
+      wait_config_done();
+    end
   endtask
 
   // REGISTER TESTS
@@ -1306,8 +1349,8 @@ module mlse_tb;
       "workload", "virus", "noise", "gaps", "drops", "cfgchange", "lanereset", "bothreset": play_case();
       "regs": begin
         register_tests();
-        polarity_case();
-        apply_setting('{alpha: 7'd0, scale: 4'd8, enable_south: 20'hFFFFF, enable_north: 20'hFFFFF});
+        polarity_case(1'b1);
+        apply_setting(RESET_SETTING);
         lane_reset_pulse(LANE_RESET_CYCLES, 1'b0, 1'b0, "");
         wait_lane_ready();
         settle_setting();
@@ -1331,6 +1374,8 @@ module mlse_tb;
           end
           ahb_reset_injector();
         join
+        idle_ahb_resets();
+        polarity_case(1'b0);
       end
       default: fail($sformatf("no run named '%s'", test_name));
     endcase
@@ -1382,8 +1427,8 @@ module mlse_tb;
       join_any
     end
 
-    $display("%s: %0d beats in %0d segments, %0d mismatched, %0d counter checks, %0d lane and %0d AHB resets, %0d notes",
-             test_name, total_beats, segments_checked, mismatched_beats, counts_checked, lane_resets, ahb_resets, notes);
+    $display("%s: %0d beats in %0d segments, %0d mismatched, %0d not judged, %0d counter checks, %0d lane and %0d AHB resets, %0d notes",
+             test_name, total_beats, segments_checked, mismatched_beats, unjudged_beats, counts_checked, lane_resets, ahb_resets, notes);
     if (errors == 0)
       print_figures();
     if (errors == 0)
