@@ -60,6 +60,7 @@ spread $south M5 x 0 [expr {$first - $south_pitch / 2}] \
     [expr {$first + ([llength $south] - 0.5) * $south_pitch}] 0.048 0.012
 puts "pins: [llength $samples] west, [llength $llrs] east, [llength $south] south from x $first"
 
+# UNPLACED PORTS
 set unplaced [lmap term [$block getBTerms] {
     expr {[llength [$term getBPins]] ? [continue] : [$term getName]}
 }]
