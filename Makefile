@@ -113,7 +113,7 @@ $(TILE)/equiv.pass: $(TILE)/equiv.stamp
 early-tile: $(TILE)/7_placed.odb
 	signoff run signoff/mlse_tile.toml --early $(TILE)/7_placed.def
 
-early-top: $(TOP)/synth.v
+early-top: $(TOP)/synth.v $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS)/mlse_tile_tt.lib $(TILE_VIEWS)/mlse_tile_ff.lib
 	signoff run signoff/mlse_top.toml --early $(TOP)/synth.v
 
 # TARGETS

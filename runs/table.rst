@@ -69,3 +69,13 @@ global placement's density overflow and no DRC count exists.
      - n/a
      - 12,196
      - ``tile_placement.rst``
+   * - Fenced, RTL with ranked ACS sources
+     - tile
+     - detailed placement
+     - +12.3
+     - 0
+     - +8.5
+     - 0.097
+     - n/a
+     - 12,100
+     - ``tile_placement.rst``
