@@ -20,10 +20,18 @@ proc bit_order {names} {
 # Both lanes cross the tile from west to east. Each output sits at exactly the height of its
 # input, so that abutting tiles join straight across the channel. The two lanes are interleaved
 # evenly over the height, which spreads their wiring over every engine.
-set window [bit_order [lmap term [$block getBTerms] {
-    set name [$term getName]; expr {[string match win_in_* $name] ? $name : [continue]}}]]
-set result [bit_order [lmap term [$block getBTerms] {
-    set name [$term getName]; expr {[string match res_in_* $name] ? $name : [continue]}}]]
+set window {}
+set result {}
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[string match win_in_* $name]} {
+        lappend window $name
+    } elseif {[string match res_in_* $name]} {
+        lappend result $name
+    }
+}
+set window [bit_order $window]
+set result [bit_order $result]
 set ranked {}
 foreach lane [list $window $result] {
     set count [llength $lane]
@@ -56,10 +64,14 @@ foreach entry $ranked {
 set vertical_pitch 0.048
 set middle [expr {$track_offset + round(($die_width / 2 - $track_offset) / $vertical_pitch) * $vertical_pitch}]
 place_pin -pin_name lane_clk -layer M5 -location [list $middle $die_height] -force_to_die_boundary
-set placed [concat $window $result [lmap name $window {regsub {_in_} $name {_out_}}] \
-    [lmap name $result {regsub {_in_} $name {_out_}}] lane_clk]
-set control [bit_order [lmap term [$block getBTerms] {
-    set name [$term getName]; expr {$name in $placed ? [continue] : $name}}]]
+set control {}
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {![regexp {^(win|res)_(in|out)_} $name] && $name ne "lane_clk"} {
+        lappend control $name
+    }
+}
+set control [bit_order $control]
 set control_pitch 0.96
 set index 0
 foreach name $control {
