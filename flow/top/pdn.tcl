@@ -63,9 +63,10 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch
     -offset $m9_offset -starts_with POWER -extend_to_boundary
 
 # VIAS
-# The default via arrays between M8 and M9 break the cut spacing, so they get a wider pitch.
+# The default arrays put the V6 cuts of the stack from M2 to M7 34 nm apart, against the
+# kit's 45 nm, and break the cut spacing between M8 and M9 as well, so both get a wider pitch.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
