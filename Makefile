@@ -1,5 +1,6 @@
 include tools/flow.mk
 -include tools/sim.mk
+-include tools/scan.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 
