@@ -462,11 +462,31 @@ module mlse_tb;
     endcase
   endfunction
 
+  function automatic transfer_t blank_transfer();
+    transfer_t item;
+    item.other = 1'b0;
+    item.waits = 0;
+    item.trans = 2'b10;
+    item.idle = 1'b0;
+    item.addr = '0;
+    item.write = 1'b0;
+    item.size = 3'd2;
+    item.wdata = '0;
+    item.expect_error = 1'b0;
+    item.expect_data = '0;
+    item.expect_mask = '0;
+    item.label = "";
+    item.rdata = '0;
+    item.error = 1'b0;
+    item.stalls = 0;
+    item.done = 1'b0;
+    return item;
+  endfunction
+
   function automatic void bus_push(bit write, logic [11:0] addr, logic [31:0] data, logic [2:0] size, bit bad,
                                    logic [31:0] expect_data, logic [31:0] expect_mask, string label);
     transfer_t item;
-    item = '{default: '0};
-    item.trans = 2'b10;
+    item = blank_transfer();
     item.write = write;
     item.addr = addr;
     item.wdata = data;
@@ -489,9 +509,8 @@ module mlse_tb;
 
   function automatic void bus_other(int waits);
     transfer_t item;
-    item = '{default: '0};
+    item = blank_transfer();
     item.other = 1'b1;
-    item.trans = 2'b10;
     item.waits = waits;
     item.addr = 12'($urandom);
     item.write = $urandom_range(0, 1);
@@ -502,7 +521,7 @@ module mlse_tb;
   // IDLE (trans 0) or BUSY (trans 1) with hsel high, which must be answered OKAY and change nothing.
   function automatic void bus_idle(logic [11:0] addr, logic [1:0] trans = 2'b00);
     transfer_t item;
-    item = '{default: '0};
+    item = blank_transfer();
     item.idle = 1'b1;
     item.trans = trans;
     item.addr = addr;
@@ -1434,7 +1453,7 @@ module mlse_tb;
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "BENCH FAIL %0d errors", errors);
     $finish;
   end
 
