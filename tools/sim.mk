@@ -1,7 +1,9 @@
-# Four-state simulation with poppy. The top's bench itself runs in sign-off.
+# Four-state simulation with poppy. Sign-off runs the same bench in its own two-state simulator.
 SIM_OUT ?= build/sim
 SIM_SEED ?= 1
+SIM_THREADS ?= 4
 SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_RUNS = python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]'
 
 # X CHECK
 # Every register starts unknown, so a control output still unknown after reset shows a missing reset.
@@ -11,3 +13,17 @@ xcheck:
 	poppy sim --timescale 1ns/1ps --top xcheck_tb --seed $(SIM_SEED) $(SIM_RTL) tb/xcheck_tb.sv > $(SIM_OUT)/xcheck.log 2>&1 \
 		|| { grep -E 'ERROR|XCHECK' $(SIM_OUT)/xcheck.log | head -20; false; }
 	@grep 'XCHECK PASS' $(SIM_OUT)/xcheck.log
+
+# BENCH IN FOUR STATES
+# Every run of the top's bench, from unknown register values instead of zeros.
+.PHONY: bench-4state
+bench-4state:
+	@mkdir -p $(SIM_OUT)
+	@$(SIM_RUNS) | while read -r args; do \
+		name=$${args%% *}; name=$${name#+test=}; \
+		poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --top mlse_tb --seed $(SIM_SEED) $(SIM_RTL) tb/mlse_tb.sv \
+			$$args +period_ns=0.941176 > $(SIM_OUT)/bench.$$name.log 2>&1 \
+			|| { echo "$$name: $$(grep -m1 -E 'ERROR|BENCH FAIL' $(SIM_OUT)/bench.$$name.log)"; exit 1; }; \
+		grep -q '^BENCH PASS' $(SIM_OUT)/bench.$$name.log || { echo "$$name: no BENCH PASS"; exit 1; }; \
+		echo "$$name: BENCH PASS"; \
+	done
