@@ -98,7 +98,57 @@ doc/img/mlse_tile_placed.png: $(TILE)/7_placed.odb scripts/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF=$(TILE)/7_placed.def IMAGE=$@ openroad -no_splash -exit scripts/picture.tcl > $(TILE)/logs/picture.log 2>&1
 
+$(TILE)/8_cts.stamp: $(TILE)/7_placed.odb flow/tile/corners.tcl flow/tile/cts.tcl $(TILE_SDC) FORCE
+	$(stamp)
+$(TILE)/8_cts.odb: $(TILE)/8_cts.stamp
+	$(call tile_stage,cts)
+	@grep -E "^(worst slack|tns)" $(TILE)/logs/cts.log
+
+$(TILE)/9_detailed.stamp: $(TILE)/8_cts.odb flow/tile/corners.tcl flow/tile/route.tcl $(TILE_SDC) FORCE
+	$(stamp)
+$(TILE)/9_detailed.odb: $(TILE)/9_detailed.stamp
+	$(call tile_stage,route)
+	@grep -E "^(worst slack|tns)" $(TILE)/logs/route.log
+	@grep "DRT-0199" $(TILE)/logs/route.log | tail -1
+
+$(TILE)/9_route.stamp: $(TILE)/9_detailed.odb flow/tile/corners.tcl flow/tile/finish.tcl $(TILE_SDC) FORCE
+	$(stamp)
+$(TILE)/9_route.odb: $(TILE)/9_route.stamp
+	$(call tile_stage,finish)
+	@grep -E "^(worst slack|tns)" $(TILE)/logs/finish.log
+
+# GDS
+# The routed DEF is streamed with the platform's layer map, and every cell keeps the kit's own
+# layout as an instance.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+TILE_STREAM := $(PLATFORM)/KLayout/asap7.lyt $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,L R,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef $(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(TILE)/gds.stamp: $(TILE)/9_route.odb flow/tile/gds.py FORCE
+	$(stamp)
+$(TILE)/9_route.gds: $(TILE)/gds.stamp
+	python3 flow/tile/gds.py $(TILE)/9_route.def $@ $(TILE_STREAM) > $(TILE)/logs/gds.log 2>&1 || { tail -5 $(TILE)/logs/gds.log; false; }
+
+doc/img/mlse_tile.png: $(TILE)/9_route.odb flow/tile/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(TILE)/9_route.def IMAGE=$@ openroad -no_splash -exit flow/tile/picture.tcl > $(TILE)/logs/picture_routed.log 2>&1
+
 include flow/top/top.mk
+
+# TILE VIEWS
+# The routed tile's abstract and timing views go where the top reads them. These rules come
+# after the top's include on purpose: they replace its rules for the same files, which wrote
+# the views of the placed tile.
+TILE_VIEW_ENV = RESULTS=$(TILE) VIEWS=$(TILE_VIEWS) SDC=$(TILE_SDC)
+$(TILE_VIEWS)/routed.stamp: $(TILE)/9_route.odb flow/tile/views.tcl $(TILE_SDC) FORCE
+	$(stamp)
+$(TILE_LEF) $(TILE_LIB) &: $(TILE_VIEWS)/routed.stamp
+	@mkdir -p $(TILE)/logs
+	CORNER=SS $(TILE_VIEW_ENV) $(call place_and_route,flow/tile/views.tcl,$(TILE)/logs/views_ss.log)
+$(TILE_VIEWS)/mlse_tile_tt.lib: $(TILE_VIEWS)/routed.stamp
+	CORNER=TT $(TILE_VIEW_ENV) $(call place_and_route,flow/tile/views.tcl,$(TILE)/logs/views_tt.log)
+$(TILE_VIEWS)/mlse_tile_ff.lib: $(TILE_VIEWS)/routed.stamp
+	CORNER=FF $(TILE_VIEW_ENV) $(call place_and_route,flow/tile/views.tcl,$(TILE)/logs/views_ff.log)
 
 # CHECKS
 $(TILE)/floorplan.check: $(TILE)/7_placed.odb scripts/check_floorplan.tcl
@@ -118,14 +168,16 @@ early-top: $(TOP)/synth.v $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS)/mlse_tile_tt.lib
 	signoff run signoff/mlse_top.toml --early $(TOP)/synth.v
 
 # TARGETS
-.PHONY: synth-tile synth-top units place-tile picture early early-tile early-top check-floorplan \
-	eqcheck-tile ci test signoff clean-flow
+.PHONY: synth-tile synth-top units place-tile route-tile gds-tile picture early early-tile early-top \
+	check-floorplan eqcheck-tile ci test signoff clean-flow
 
 synth-tile: $(TILE)/synth.v
 synth-top: $(TOP)/synth.v
 units: $(TILE)/units/synth.v $(TOP)/units/synth.v
 place-tile: $(TILE)/7_placed.odb
-picture: doc/img/mlse_tile_placed.png
+route-tile: $(TILE)/9_route.odb
+gds-tile: $(TILE)/9_route.gds
+picture: doc/img/mlse_tile_placed.png doc/img/mlse_tile.png
 early: early-tile early-top
 check-floorplan: $(TILE)/floorplan.check
 eqcheck-tile: $(TILE)/equiv.pass
@@ -139,7 +191,7 @@ test: ci
 # Every level from a clean build to sign-off; the stages after placement join as they land.
 signoff:
 	rm -rf $(TILE) $(TOP)
-	$(MAKE) place-tile synth-top
+	$(MAKE) place-tile gds-tile synth-top
 	signoff run signoff/mlse_tile.toml
 	signoff run signoff/mlse_top.toml
 
