@@ -3,7 +3,8 @@ design = "designs/mlse_tile.json"
 
 [files]
 synth = "build/mlse_tile/synth.v"
-def = "build/mlse_tile/7_placed.def"
+def = "build/mlse_tile/9_route.def"
+gds = "build/mlse_tile/9_route.gds"
 
 [[mode]]
 name = "func"
