@@ -853,7 +853,7 @@ module mlse_tb;
   endtask
 
   // A decoy setting goes out, and the lane reset lands offset lane cycles into its transfer. The real setting is written
-  // while the lane is held; with late_write a second decoy goes in then, and the real setting in the first hclk cycle after.
+  // while the lane is held. With late_write a second decoy is written then, and the real setting in the first hclk cycle after.
   task automatic lane_reset_step(int offset, bit late_write, bit garbage, string next_name);
     setting_t decoy;
     setting_t held_value;
@@ -1180,7 +1180,7 @@ module mlse_tb;
     bus_run();
     bus_end();
 
-    // byte and halfword lanes, with junk in the lanes not addressed
+    // byte and halfword lanes
     bus_begin();
     bus_write(ADDR_CONFIG, 32'h0000_0A12);
     bus_write(ADDR_CONFIG + 12'd1, 32'hEEEE_0CEE, 3'd0);
@@ -1203,7 +1203,7 @@ module mlse_tb;
     bus_run();
     bus_end();
 
-    // read-only registers keep their values, write-only reads zero
+    // read-only and write-only registers
     bus_begin();
     bus_write(ADDR_ID, 32'h0);
     bus_write(ADDR_STATUS, 32'hFFFF_FFFF);
@@ -1220,7 +1220,7 @@ module mlse_tb;
     bus_run();
     bus_end();
 
-    // unmapped addresses and sizes over a word give the two-cycle ERROR, then a good transfer follows at once
+    // ERROR responses
     bus_begin();
     bus_read(12'h018, '0, '0, 3'd2, 1'b1);
     bus_write(12'h01C, 32'hFFFF_FFFF, 3'd2, 1'b1);
@@ -1244,7 +1244,7 @@ module mlse_tb;
     bus_run();
     bus_end();
 
-    // idle transfers with hsel high, and our address phase held by another slave's wait states
+    // IDLE, BUSY and waited transfers
     bus_begin();
     bus_idle(ADDR_CONFIG);
     bus_idle(ADDR_ENABLE_SOUTH);
@@ -1270,7 +1270,7 @@ module mlse_tb;
     bus_run();
     bus_end();
 
-    // a write shows CONFIG_BUSY until the lane has taken it
+    // CONFIG_BUSY after a write
     bus_begin();
     bus_write(ADDR_CONFIG, 32'h0000_0800);
     bus_read(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002);
