@@ -1351,11 +1351,14 @@ module mlse_tb;
   endtask
 
   // RUNS
+  // The design's own assertions hold only once its registers have been reset, so they are
+  // switched off from a random start until both resets have been held for their full length.
   task automatic initial_reset();
     repeat (AHB_RESET_CYCLES) hclk_step();
     ahb_hresetn = 1'b1;
     lane_step();
     #(lane_period * (LANE_RESET_CYCLES + $urandom_range(0, 4)));
+    $asserton;
     lane_rst_n = 1'b1;
     lane_release_time = $realtime;
     checking = 1'b1;
@@ -1419,6 +1422,7 @@ module mlse_tb;
   initial begin : main
     string name;
     realtime limit;
+    $assertoff;
     if (!$value$plusargs("test=%s", name))
       name = "workload";
     if (!$value$plusargs("seed=%d", seed))
