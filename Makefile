@@ -169,7 +169,7 @@ early-top: $(TOP)/synth.v $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS)/mlse_tile_tt.lib
 
 # TARGETS
 .PHONY: synth-tile synth-top units place-tile route-tile gds-tile picture early early-tile early-top \
-	check-floorplan eqcheck-tile ci test signoff clean-flow
+	check-floorplan eqcheck-tile ci test check-function signoff clean-flow
 
 synth-tile: $(TILE)/synth.v
 synth-top: $(TOP)/synth.v
@@ -186,7 +186,17 @@ eqcheck-tile: $(TILE)/equiv.pass
 # levels, and the equivalence of the placed tile. Other checks join through CI_CHECKS.
 ci: place-tile check-floorplan early eqcheck-tile $(CI_CHECKS)
 
-test: ci
+# FUNCTION CHECKS
+# The bench on the RTL of both levels, and the mutants that it must catch. Each level writes
+# to its own folder, because a sign-off run empties the folder it is given.
+FUNCTION_JOBS ?= 12
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+check-function:
+	signoff run signoff/mlse_top.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out build/signoff/function-top
+	signoff run signoff/mlse_tile.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out build/signoff/function-tile
+
+test: check-function ci
 
 # Every level from a clean build to sign-off; the stages after placement join as they land.
 signoff:
