@@ -169,7 +169,7 @@ early-top: $(TOP)/synth.v $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS)/mlse_tile_tt.lib
 
 # TARGETS
 .PHONY: synth-tile synth-top units place-tile route-tile gds-tile picture early early-tile early-top \
-	check-floorplan eqcheck-tile ci test check-function signoff clean-flow
+	check-floorplan eqcheck-tile ci test check-model check-function signoff clean-flow
 
 synth-tile: $(TILE)/synth.v
 synth-top: $(TOP)/synth.v
@@ -196,7 +196,10 @@ check-function:
 	signoff run signoff/mlse_top.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out build/signoff/function-top
 	signoff run signoff/mlse_tile.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out build/signoff/function-tile
 
-test: check-function ci
+check-model:
+	python3 -m pytest -q model
+
+test: check-model check-function ci
 
 # Every level from a clean build to sign-off; the stages after placement join as they land.
 signoff:
