@@ -8,11 +8,14 @@ set row_height 0.270
 # for the buffers of the lanes that turn into the rows, the west and east strips need 7.1 um
 # and 10.6 um along the 420 um of the tile rows, and both round up to 10.8 um. The east strip
 # also carries the 502 result lane bits of both rows and the 251 LLR outputs along its length,
-# and at 10.8 um and 16.2 um it overflowed in a trial global route by up to 3.7 times, so it
-# gets 21.6 um. The south strip needs 4 um under the first column alone, but it carries the
-# clock trunk along its whole length and gets 10.8 um as well.
-set west_strip 10.8
-set east_strip 21.6
+# and at 10.8 um and 16.2 um it overflowed in a trial global route by up to 3.7 times. With
+# 10.8 um west and 21.6 um east the global route closed almost, but the detailed route left
+# over 60,000 violations, nearly all in the middle third of both side strips, where the
+# sample and LLR buses converge on their registers under the stacked vias of the M7 straps.
+# Both side strips therefore get 10.8 um more. The south strip needs 4 um under the first
+# column alone, but it carries the clock trunk along its whole length and gets 10.8 um.
+set west_strip 21.6
+set east_strip 32.4
 set south_strip 10.8
 
 # HALO
