@@ -1,0 +1,316 @@
+source [file dirname [info script]]/corners.tcl
+read_db $results/8_placed.odb
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+source [file dirname [info script]]/sizes.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# A clock buffer or inverter at x, y (um), on the site grid of the row below, driven by the
+# net input. It returns the net that it drives.
+proc clock_cell {name master x y input} {
+    global block db site_width row_height
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set x [expr {round($x / $site_width) * $site_width}]
+    set y [expr {floor($y / $row_height) * $row_height}]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+# CLOCK GATES
+# Placement leaves a clock gate near its enable logic, which can be 170 um from its registers.
+# Each gate is moved to the middle of its registers, so that the tree below it is short.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set points [lmap term [[[$inst findITerm GCLK] getNet] getITerms] {
+        expr {[$term isInputSignal] ? [lrange [$term getAvgXY] 1 2] : [continue]}
+    }]
+    set x [expr {round([mean [lmap point $points {lindex $point 0}]])}]
+    set y [expr {round([mean [lmap point $points {lindex $point 1}]])}]
+    $inst setLocation $x $y
+}
+
+# SINKS OF THE LANE CLOCK
+# Every pin on the port's net is taken off it and sorted: the tile clock pins, and for each
+# half of the die the top's registers and, apart from them, its clock gates. A gate's
+# registers sit a gate and a tree below it, so the gates get a tap of their own that their
+# registers can be balanced by.
+set port_net [$block findNet lane_clk]
+set tile_pins {}
+set sinks {west_strip {} west_gates {} east_strip {} east_gates {}}
+foreach term [$port_net getITerms] {
+    set inst [$term getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend tile_pins $term
+        continue
+    }
+    set half [expr {[lindex [$term getAvgXY] 1] < [ord::microns_to_dbu [expr {$die_width / 2}]] ? "west" : "east"}]
+    set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "strip"}]
+    dict lappend sinks ${half}_$kind $term
+}
+foreach term [concat $tile_pins {*}[dict values $sinks]] {
+    $term disconnect
+}
+puts "lane_clk sinks: [llength $tile_pins] tile pins, [join [lmap {group terms} $sinks {expr {"[llength $terms] $group"}}] {, }]"
+
+# TRUNK
+# The trunk runs east along the middle of the south strip, clear of the distributor in the
+# west strip, then north up the channel between the second and third columns to the middle of
+# the channel between the rows. Its buffers stand about 107 um apart. Nets that reach no
+# register or tile are routed on M6 and M7, where the wire is fastest.
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set entry_x [ord::dbu_to_microns [[[$block findBTerm lane_clk] getBBox] xMin]]
+set south_y [expr {$south_strip / 2}]
+set middle_x [expr {[lindex $column_x 2] - $column_channel / 2}]
+set middle_y [expr {[lindex $row_y 0] + $tile_height + $row_channel / 2}]
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+set net [clock_cell lane_clk_entry $trunk_buffer $entry_x $south_y $port_net]
+set net [clock_cell lane_clk_south $trunk_buffer [expr {($entry_x + $middle_x) / 2}] $south_y $net]
+set net [clock_cell lane_clk_turn $trunk_buffer $middle_x $south_y $net]
+set net [clock_cell lane_clk_north $trunk_buffer $middle_x [expr {($south_y + $middle_y) / 2}] $net]
+set root [clock_cell lane_clk_root $trunk_buffer $middle_x $middle_y $net]
+
+# H-TREE
+# Each half of the middle channel has a branch point midway between its two tile columns.
+# The branch drives a leaf buffer between each column's pair of clock pins, and a tap in its
+# side strip for the top's own registers.
+set tile_x [lmap x $column_x {expr {$x + $tile_width / 2}}]
+set west_branch [clock_cell lane_clk_west $trunk_buffer \
+    [expr {([lindex $tile_x 0] + [lindex $tile_x 1]) / 2}] $middle_y $root]
+set east_branch [clock_cell lane_clk_east $trunk_buffer \
+    [expr {([lindex $tile_x 2] + [lindex $tile_x 3]) / 2}] $middle_y $root]
+
+set leaf_nets {}
+foreach column {0 1 2 3} {
+    set branch [expr {$column < 2 ? $west_branch : $east_branch}]
+    dict set leaf_nets $column [clock_cell lane_clk_column_$column $trunk_buffer \
+        [lindex $tile_x $column] $middle_y $branch]
+}
+foreach term $tile_pins {
+    set x [ord::dbu_to_microns [[[$term getInst] getBBox] xMin]]
+    $term connect [dict get $leaf_nets [expr {round(($x - $west_strip) / $column_pitch)}]]
+}
+
+set strip_x [dict create west [expr {$west_strip / 2}] east [expr {$die_width - $east_strip / 2}]]
+set branches [dict create west $west_branch east $east_branch]
+set branch_x [dict create west [expr {([lindex $tile_x 0] + [lindex $tile_x 1]) / 2}] \
+    east [expr {([lindex $tile_x 2] + [lindex $tile_x 3]) / 2}]]
+set taps {}
+set tap_nets {}
+dict for {group terms} $sinks {
+    set half [lindex [split $group _] 0]
+    set tap [clock_cell lane_clk_$group $trunk_buffer [dict get $strip_x $half] $middle_y [dict get $branches $half]]
+    foreach term $terms {
+        $term connect $tap
+    }
+    lappend taps lane_clk_$group
+    lappend tap_nets [$tap getName]
+}
+
+# Legal places for the trunk before the trees grow around it.
+detailed_placement
+
+# TREES BELOW THE TAPS
+# The builder grows trees only on the nets that it is given. These are the four taps, the
+# gated clocks behind the top's clock gates, and hclk, which stays in the south strip.
+set gated {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gated [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+# Every cell of the clock network is LVT, like the trunk, so that the branches keep their
+# balance from SS to FF. With RVT below the taps the gated branches came 35 ps apart at FF.
+set_wire_rc -clock -layer M5
+set tree_buffers [lmap size {4 6f 8 12f 16f} {expr {"BUFx${size}_ASAP7_75t_L"}}]
+clock_tree_synthesis -clk_nets [list {*}$tap_nets {*}$gated hclk] -buf_list $tree_buffers \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30 -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# BALANCE
+# The tiles' registers see the clock at their pin plus the insertion that their view gives.
+# The top's registers under each tap, and then under each clock gate, are brought to the mean
+# of that, within 10 ps, by delay buffers ahead of the tap or gate. Where all of the top is
+# later, the column leaves are delayed instead.
+proc arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {[regexp {\(lane_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+set pattern {_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([0-9.]+)}
+set insertion {}
+foreach {corner view} [list slow $::env(TILE_LIB) fast $::env(TILE_FAST_LIB)] {
+    set text [read [open $view]]
+    set paths [lmap kind {max min} {
+        expr {[regexp $kind$pattern $text -> value] ? $value : 0.0}
+    }]
+    dict set insertion $corner [mean $paths]
+}
+puts [format "tile insertion: %.1f ps at SS, %.1f ps at FF" {*}[dict values $insertion]]
+
+# The taps and clock gates above a register, found back through the tree.
+proc heads_of {inst} {
+    global taps
+    set heads {}
+    while {[$inst getName] ni $taps} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        set driver ""
+        foreach other [[$input getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst $driver
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set heads [list [$inst getName]]
+        }
+    }
+    return [linsert $heads 0 [$inst getName]]
+}
+set by_tap {}
+set by_gate {}
+foreach pin [all_registers -clock lane_clk -edge_triggered -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    lassign [heads_of $inst] tap gate
+    if {$gate eq ""} {
+        dict lappend by_tap $tap [get_full_name $pin]
+    } else {
+        dict lappend by_gate $gate [get_full_name $pin]
+    }
+}
+
+proc spread {pins {corner slow}} {
+    set times [lmap pin $pins {arrival $pin $corner}]
+    list [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+proc tile_arrival {{corner slow}} {
+    global insertion
+    set times [lmap pin [get_pins -of_objects [get_cells -filter "ref_name == mlse_tile" *] -filter "name == lane_clk"] {
+        expr {[arrival [get_full_name $pin] $corner] + [dict get $insertion $corner]}
+    }]
+    list [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+proc report_balance {label groups {corner slow}} {
+    set figures [dict create tiles [tile_arrival $corner]]
+    dict for {head pins} $groups {
+        dict set figures $head [spread $pins $corner]
+    }
+    puts "$label at $corner: [join [lmap {group times} $figures {format "%s %.1f (%.1f to %.1f)" $group {*}$times}] {, }] ps"
+}
+
+# A delay buffer ahead of the tap or gate. It is placed in the channel between the rows,
+# midway between the branch and the strip of its half, out of the crowded strips.
+proc delay_ahead {name} {
+    global block strip_x branch_x middle_x middle_y
+    set inst [$block findInst $name]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set half [expr {[lindex [$inst getLocation] 0] < [ord::microns_to_dbu $middle_x] ? "west" : "east"}]
+    if {[string match lane_clk_column_* $name]} {
+        set location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
+    } else {
+        set location [list [expr {([dict get $strip_x $half] + [dict get $branch_x $half]) / 2}] $middle_y]
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/[[$input getMTerm] getName]] \
+        -location $location -buffer_name lane_clk_delay -net_name lane_clk_delay
+}
+
+# The taps of the registers first, then each clock gate. The gates' taps get no delay of their
+# own, because the gates below them differ by up to 60 ps.
+set added 0
+foreach {level groups} [list taps $by_tap gates $by_gate] {
+    for {set round 0} {$round < 20} {incr round} {
+        set target [lindex [tile_arrival] 0]
+        set early [lmap {head pins} $groups {
+            expr {$target - [lindex [spread $pins] 0] > 10.0 ? $head : [continue]}
+        }]
+        if {![llength $early]} break
+        foreach name $early {
+            delay_ahead $name
+            incr added
+        }
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    report_balance "balance of the $level after $round rounds" $groups
+}
+
+# Where all of the top is later than the tiles, the tiles wait for it instead.
+for {set round 0} {$round < 10} {incr round} {
+    set target [lindex [tile_arrival] 0]
+    set late [lmap {head pins} $by_tap {
+        expr {[lindex [spread $pins] 0] - $target > 10.0 ? $head : [continue]}
+    }]
+    if {[llength $late] < [dict size $by_tap]} break
+    foreach column {0 1 2 3} {
+        delay_ahead lane_clk_column_$column
+        incr added
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "balance: $added delay buffers"
+report_balance "balance" [dict merge $by_tap $by_gate]
+set_dont_touch [get_cells lane_clk_*]
+
+# PORT BUDGETS AFTER THE TREE
+# The scan enable is left free, so that shift paths get hold repair. It is constant in
+# functional mode and changes at the 10 ns shift period, so its setup paths are left to the
+# shift mode and are not repaired at the functional period.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 5
+# The samples' hold budget counts from the mean clock arrival, which the timer takes early
+# while the input registers' own clock is late, so every sample input needs about 45 ps at FF.
+# The kit's delay cells give that in one cell where buffers take three or four, so hold
+# repair may use them.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 0
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# TIMING
+estimate_parasitics -placement
+report_corner_slacks
+report_tns -digits 1
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $results/9_cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $results/9_cts_hold.rpt
+report_clock_skew -digits 1
+report_balance "after repair" [dict merge $by_tap $by_gate]
+report_balance "after repair" [dict merge $by_tap $by_gate] fast
+report_design_area
+
+write_db $results/9_cts.odb
+write_def $results/9_cts.def
