@@ -3,10 +3,13 @@ design = "design.json"
 
 [files]
 synth = "build/mlse_top/synth.v"
+def = "build/mlse_top/final.def"
+gds = "build/mlse_top/final.gds"
 
 [[macro]]
 name = "mlse_tile"
 lef = "build/mlse_top/tile/mlse_tile.lef"
+gds = "build/mlse_tile/9_route.gds"
 lib = { slow = "build/mlse_top/tile/mlse_tile_ss.lib", typical = "build/mlse_top/tile/mlse_tile_tt.lib", fast = "build/mlse_top/tile/mlse_tile_ff.lib" }
 
 [[mode]]

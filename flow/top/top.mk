@@ -19,7 +19,9 @@ $(TILE_VIEWS)/mlse_tile_ff.lib: $(TILE_VIEWS)/views.stamp
 	CORNER=FF $(VIEW_ENV) $(call place_and_route,flow/top/abstract.tcl,$(TOP)/logs/abstract_ff.log)
 
 # TOP LAYOUT
-TOP_ENV := RESULTS=$(TOP) NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB)
+TILE_FAST_LIB := $(TILE_VIEWS)/mlse_tile_ff.lib
+TOP_ENV := RESULTS=$(TOP) NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) \
+	TILE_FAST_LIB=$(TILE_FAST_LIB)
 top_stage = $(TOP_ENV) $(call place_and_route,$(1),$(TOP)/logs/$(basename $(notdir $(1))).log)
 
 $(TOP)/1_floorplan.stamp: $(TOP)/synth.v $(TILE_LEF) $(TILE_LIB) flow/common.tcl flow/top/sizes.tcl \
@@ -65,6 +67,48 @@ $(TOP)/8_placed.odb: $(TOP)/8_placed.stamp
 	$(call top_stage,flow/top/place.tcl)
 	@grep -E "^(worst slack|tns)" $(TOP)/logs/place.log
 
+$(TOP)/9_cts.stamp: $(TOP)/8_placed.odb $(TILE_LIB) $(TILE_FAST_LIB) flow/top/sizes.tcl flow/top/corners.tcl \
+		flow/top/cts.tcl $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/9_cts.odb: $(TOP)/9_cts.stamp
+	$(call top_stage,flow/top/cts.tcl)
+	@grep -E "^(balance:|tns)" $(TOP)/logs/cts.log
+
+$(TOP)/10_routed.stamp: $(TOP)/9_cts.odb flow/top/route.tcl FORCE
+	$(stamp)
+$(TOP)/10_routed.odb: $(TOP)/10_routed.stamp
+	$(call top_stage,flow/top/route.tcl)
+	@grep "DRT-0199" $(TOP)/logs/route.log | tail -1
+
+$(TOP)/final.stamp: $(TOP)/10_routed.odb flow/top/finish.tcl FORCE
+	$(stamp)
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/mlse_top.spef &: $(TOP)/final.stamp
+	$(call top_stage,flow/top/finish.tcl)
+	@grep -E "^(worst slack|tns)" $(TOP)/logs/finish.log
+
+# GDS
+# The top's DEF is streamed like the tile's, with the tile's own GDS as the layout of its
+# eight instances. The reader takes relative LEF and GDS paths from the DEF's folder, so the
+# tile's are made absolute.
+TOP_STREAM := $(TILE_STREAM) $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds $(abspath $(TILE_LEF) $(TILE)/9_route.gds)
+$(TOP)/final.gds: $(TOP)/final.def $(TILE)/9_route.gds flow/tile/gds.py
+	python3 flow/tile/gds.py $(TOP)/final.def $@ $(TOP_STREAM) > $(TOP)/logs/gds.log 2>&1 || { tail -5 $(TOP)/logs/gds.log; false; }
+
+# FLAT TIMING
+# The top and every tile copy, flat with their own extracted wires, in each mode at SS and FF.
+FLAT_ENV = TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/mlse_top.spef TILE_NETLIST=$(TILE)/9_route.v \
+	TILE_SPEF=$(TILE)/9_route.spef
+$(TOP)/flat_%.check: $(TOP)/final.v $(TOP)/mlse_top.spef $(TILE)/9_route.v $(TILE)/9_route.spef \
+		scripts/flat_timing.tcl constraints/mlse_top_%.sdc
+	MODE=$* SDC=constraints/mlse_top_$*.sdc $(FLAT_ENV) $(call place_and_route,scripts/flat_timing.tcl,$(TOP)/logs/flat_$*.log)
+	@grep -E "^(pass|FAIL)" $(TOP)/logs/flat_$*.log | tee $@
+
+# IR MAPS
+# Static drop of each rail at the top from its sign-off run, full scale at the top's share.
+doc/img/ir_top_%.png: build/signoff/mlse_top/ir/%.voltage.csv scripts/ir_map.py
+	python3 scripts/ir_map.py $< $@ --limit 1.6 $(if $(filter VSS,$*),--supply 0 --percent-of 0.7)
+
 # BUMPS
 # The bump checkerboard is the top's only supply feed in sign-off. Its points on the M9 straps
 # are written to a file that the top's configuration includes, and committed.
@@ -76,6 +120,9 @@ CELL_LEFS := $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5
 doc/img/mlse_top_placed.png: $(TOP)/8_placed.odb flow/top/picture.py
 	@mkdir -p $(@D)
 	python3 flow/top/picture.py $(TOP)/8_placed.def $@ $(TILE_LEF) $(CELL_LEFS)
+doc/img/mlse_top.png: $(TOP)/final.def flow/top/picture.py
+	@mkdir -p $(@D)
+	python3 flow/top/picture.py $(TOP)/final.def $@ $(TILE_LEF) $(CELL_LEFS)
 
 # CHECKS
 $(TOP)/floorplan.check: $(TOP)/8_placed.odb flow/top/check_floorplan.tcl flow/top/sizes.tcl
@@ -89,8 +136,11 @@ early-top-placed: $(TOP)/8_placed.odb tile-views
 # The top's placement and its floorplan check run in CI with the tile's.
 CI_CHECKS += check-top
 
-.PHONY: tile-views place-top picture-top check-top early-top-placed bumps
+.PHONY: tile-views place-top route-top gds-top flat-timing picture-top check-top early-top-placed bumps
 tile-views: $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS)/mlse_tile_tt.lib $(TILE_VIEWS)/mlse_tile_ff.lib
 place-top: $(TOP)/8_placed.odb
-picture-top: doc/img/mlse_top_placed.png
+route-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
+flat-timing: $(TOP)/flat_func.check $(TOP)/flat_shift.check
+picture-top: doc/img/mlse_top_placed.png doc/img/mlse_top.png
 check-top: $(TOP)/floorplan.check

@@ -1,0 +1,36 @@
+source [file dirname [info script]]/corners.tcl
+read_db $results/10_routed.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# FILL
+# Every row is filled, with the filler of each flavor's own implant.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+
+# CHECKS
+check_placement -verbose
+check_antennas
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# FINAL VIEWS
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $results/final.v
+
+# EXTRACTION
+# The kit has one set of wire rules, so one SPEF serves every corner.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/mlse_top.spef
+read_spef $results/mlse_top.spef
+
+# TIMING
+report_corner_slacks
+report_tns -digits 1
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $results/final_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $results/final_hold.rpt
+report_design_area
+
