@@ -79,3 +79,23 @@ global placement's density overflow and no DRC count exists.
      - n/a
      - 12,100
      - ``tile_placement.rst``
+   * - Top, strips 10.8 and 21.6 um
+     - top
+     - detailed route, stopped
+     - not extracted
+     - n/a
+     - n/a
+     - 67 to 125 gcell edges
+     - 63,068 after two passes
+     - not kept
+     - ``top_route.rst``
+   * - Top, strips 21.6 and 32.4 um
+     - top
+     - routed and extracted
+     - +25.3
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 3,904
+     - ``top_route.rst``
