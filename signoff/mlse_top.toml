@@ -79,3 +79,9 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# COVERAGE AND MUTANT EXCEPTIONS
+[[coverage.exclude]]
+module = "cnt_bank"
+text = ["sum[32] ? '1 : sum[31:0]"]
+reason = "saturation needs 2^32 counted events; at the most the lane can count (48 errors a cycle) that is 9e7 lane cycles, about 85 ms of traffic and some nine hours of simulation"
