@@ -1,0 +1,86 @@
+Kaveri-MLSE integration notes
+=============================
+
+These notes are for the chip team that places Kaveri-MLSE next to the FFE and the FEC decoder
+of its lane. The ports, registers and reset behaviour are specified in the Kaveri-MLSE
+interface specification, and the arithmetic in the Kaveri-MLSE detector specification.
+
+Views
+-----
+
+``make handoff`` collects the views of both levels under ``build/handoff/``:
+
+=================  ===========================================  ================================
+view               mlse_top                                     mlse_tile
+=================  ===========================================  ================================
+GDS                ``mlse_top.gds`` (tiles included)            ``mlse_tile.gds``
+LEF                ``mlse_top.lef`` (abstract)                  ``mlse_tile.lef`` (abstract)
+Liberty            ``mlse_top_{ss,tt,ff}.lib``                  ``mlse_tile_{ss,tt,ff}.lib``
+netlist            ``mlse_top.v`` (tiles as instances)          ``mlse_tile.v``
+SPEF               ``mlse_top.spef``                            ``mlse_tile.spef``
+SDC                ``mlse_top_func.sdc``, ``mlse_top_shift.sdc``  ``mlse_tile_func.sdc``, ``mlse_tile_shift.sdc``
+=================  ===========================================  ================================
+
+Each Liberty view is written in a session with only its own corner loaded, from the constraints
+without their ``set_driving_cell`` lines, so that the driver of the clock port is not counted
+into every arc.
+
+Clock
+-----
+
+The lane clock enters at the southwest corner of the block and reaches every register of the
+block through one scripted trunk. We measure it flat, on the extracted netlists of the top and
+all eight tiles (``make flat-timing``, run record ``runs/top_route.rst``):
+
+==========================  ==========  ==========
+figure                      SS          FF
+==========================  ==========  ==========
+insertion delay, latest     566.5 ps    353.4 ps
+arrival range at registers  514.7 to    315.6 to
+                            566.5 ps    353.4 ps
+skew, tiles and top         51.8 ps     37.7 ps
+==========================  ==========  ==========
+
+Port budgets (425 ps into ``smp_*``, 470 ps before the edge on ``llr_*``, 1.0 ns on ``ahb_*``)
+count from the mean clock arrival at the block's port registers, not from the clock pin. The
+FFE's launching registers and the FEC decoder's capturing registers must therefore be clocked
+at the same phase as our port registers, which is the insertion delay above at each corner. A
+FEC decoder clocked near the phase of our corner entry would lose more than 500 ps of its budget
+at SS. This is the usual balancing of a hardened block's clock into the chip's tree.
+
+``hclk`` is asynchronous to the lane clock and enters on the south edge beside the AHB pins.
+The AHB budgets count from the mean arrival at the register file.
+
+Resets
+------
+
+``lane_rst_n`` needs no timing: it passes a two-flop synchronizer. It must be held for at least
+40 lane clock cycles. After it ends, the block ignores samples until the register file has sent
+it a complete configuration (``STATUS.LANE_READY``), which takes a few tens of lane cycles.
+``ahb_hresetn`` is an ordinary AHB input, timed with the other AHB inputs. An AHB transfer
+never waits on the lane side, so a lane held in reset never stalls the fabric.
+
+Floorplan and pins
+------------------
+
+The samples enter on the west edge (beside the FFE), the LLRs leave on the east edge (towards
+the FEC decoder), and the AHB, scan and clock pins are on the south edge, with ``lane_clk`` at
+the southwest corner. Signals use M1 to M7. M8 and M9 carry only the supply.
+
+Supply
+------
+
+VDD and VSS bumps sit on a 50 um checkerboard over the whole block and are its only feed
+points. The block's own grid ends in M9 straps under them. The feed points that sign-off uses
+are generated from the outline by ``scripts/bumps.py``. The static drop limit is 3% per rail at
+1.25 times the power-virus power, shared between the levels as 0.8% in the tile and 1.6% in
+the top, because their drops add.
+
+Test
+----
+
+Scan is full scan with muxed scan flops. ``scan_in[4t+j]`` and ``scan_out[4t+j]`` are chain j
+of tile t (2,184 flops each), chains 32 and 33 hold the top's lane-clock registers and chain 34
+its ``hclk`` registers. Shift mode holds ``scan_en`` and ``scan_mode`` at 1 with both clocks at
+10 ns. The scan flops have only an inverting output, so data comes out of a chain of odd length
+inverted.
