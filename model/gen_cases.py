@@ -114,6 +114,20 @@ def lanereset():
     return case
 
 
+def soft():
+    # At A = 30 and 100 with heavy noise all three losers into a state often lie within 60 of
+    # the winner, so every rank of the exchange lowers. A = 10 spreads the reliabilities over
+    # most of 0 to 15. Each segment gives every engine about 20 windows.
+    case = Case(21)
+    case.config(30, 8)
+    case.stream(800, beta=0.6, sigma=0.7)
+    case.config(100, 8)
+    case.stream(800, beta=0.6, sigma=0.5)
+    case.config(10, 8)
+    case.stream(400, beta=0.6, sigma=0.35)
+    return case
+
+
 def ahbreset():
     # Reset values throughout, so that the register file resending them after its
     # own reset leaves the lane undisturbed wherever that reset falls.
@@ -144,6 +158,7 @@ RUNS = {
     "drops": drops,
     "regs": regs,
     "cfgchange": cfgchange,
+    "soft": soft,
     "lanereset": lanereset,
     "ahbreset": ahbreset,
     "bothreset": bothreset,
