@@ -1369,6 +1369,15 @@ module mlse_tb;
   task automatic run_test();
     case (test_name)
       "workload", "virus", "noise", "gaps", "drops", "cfgchange", "lanereset", "bothreset": play_case();
+      "soft": begin
+        fork
+          begin
+            play_case();
+            traffic_done = 1'b1;
+          end
+          poll_counts();
+        join
+      end
       "regs": begin
         register_tests();
         polarity_case(1'b1);
