@@ -111,7 +111,13 @@ $(TILE)/9_detailed.odb: $(TILE)/9_detailed.stamp
 	@grep -E "^(worst slack|tns)" $(TILE)/logs/route.log
 	@grep "DRT-0199" $(TILE)/logs/route.log | tail -1
 
-$(TILE)/9_route.stamp: $(TILE)/9_detailed.odb flow/tile/corners.tcl flow/tile/finish.tcl $(TILE_SDC) FORCE
+$(TILE)/9_eco.stamp: $(TILE)/9_detailed.odb flow/tile/corners.tcl flow/tile/eco.tcl $(TILE_SDC) FORCE
+	$(stamp)
+$(TILE)/9_eco.odb: $(TILE)/9_eco.stamp
+	$(call tile_stage,eco)
+	@grep "DRT-0199" $(TILE)/logs/eco.log | tail -1
+
+$(TILE)/9_route.stamp: $(TILE)/9_eco.odb flow/tile/corners.tcl flow/tile/finish.tcl $(TILE_SDC) FORCE
 	$(stamp)
 $(TILE)/9_route.odb: $(TILE)/9_route.stamp
 	$(call tile_stage,finish)

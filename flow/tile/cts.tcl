@@ -3,7 +3,7 @@ read_db $results/7_placed.odb
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
-set_routing_layers -signal M1-M6 -clock M2-M6
+set_routing_layers -signal M2-M6 -clock M2-M6
 
 # CLOCK TREE
 # The platform prices clock wire at 51 ohm/um, while the tree is routed mostly on M5 at 19, so

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/corners.tcl
-read_db $results/9_detailed.odb
+read_db $results/9_eco.odb
 
 # ANTENNAS
 # The kit's LEF states no antenna rules, so this is expected to find nothing.

@@ -7,22 +7,23 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # GLOBAL ROUTE
-# Signals may use M1 to M6 and the clock M2 to M6. M7 carries only the tile's supply pins.
-# M1 is mostly taken by the cells' own pins, so the router is given half of its tracks.
-set_routing_layers -signal M1-M6 -clock M2-M6
-set_global_routing_layer_adjustment M1 0.5
+# Wires run on M2 to M6, and M7 carries only the tile's supply pins. M1 is left to the cells'
+# pins because a router wire on M1 came with a patch beside a cell's V0, which breaks the
+# kit's rule that V0 is exactly as wide as the M1 across it (V0.M1.AUX.3).
+set_routing_layers -signal M2-M6 -clock M2-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -congestion_report_file $results/9_congestion.rpt -verbose
 
 # REPAIR AT GLOBAL ROUTE
 # Extracted wires came out up to 18 ps slower than this estimate on the lane output paths, so
-# setup is repaired to a 20 ps margin here.
+# setup is repaired to a 20 ps margin here. Hold on the scan paths between clock gate branches
+# lost up to 5 ps to the detailed route, so hold gets 12 ps here against 6 after the tree.
 estimate_parasitics -global_routing
 report_corner_slacks
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 12
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -31,6 +32,6 @@ report_corner_slacks
 report_tns -digits 1
 
 # DETAILED ROUTE
-detailed_route -output_drc $results/9_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M6
+detailed_route -output_drc $results/9_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6
 
 write_db $results/9_detailed.odb
