@@ -20,6 +20,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "every flop becomes its scan twin after the floorplan, and the chains are stitched after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "every tile carries the scan interface of the top, and its clock gates take their test enable from scan_en, so nothing inside the tile reads scan_mode"
+
 # PORT BUDGETS
 # The tile's own budgets, derived in its constraints from the lane hops between tiles.
 [[timing.port]]
