@@ -120,8 +120,9 @@ dict for {group terms} $sinks {
     lappend tap_nets [$tap getName]
 }
 
-# Legal places for the trunk before the trees grow around it.
+# Legal places and supplies for the trunk before the trees grow around it.
 detailed_placement
+global_connect
 
 # TREES BELOW THE TAPS
 # The builder grows trees only on the nets that it is given. These are the four taps, the
