@@ -105,9 +105,12 @@ $(TOP)/flat_%.check: $(TOP)/final.v $(TOP)/mlse_top.spef $(TILE)/9_route.v $(TIL
 	@grep -E "^(pass|FAIL)" $(TOP)/logs/flat_$*.log | tee $@
 
 # IR MAPS
-# Static drop of each rail at the top from its sign-off run, full scale at the top's share.
+# Static drop of each rail from the sign-off run of each level, full scale at the level's
+# share of the limit. The supply is the typical corner's 0.7 V.
 doc/img/ir_top_%.png: build/signoff/mlse_top/ir/%.voltage.csv scripts/ir_map.py
-	python3 scripts/ir_map.py $< $@ --limit 1.6 $(if $(filter VSS,$*),--supply 0 --percent-of 0.7)
+	python3 scripts/ir_map.py $< $@ --limit 1.6 --percent-of 0.7 --supply $(if $(filter VSS,$*),0,0.7)
+doc/img/ir_tile_%.png: build/signoff/mlse_tile/ir/%.voltage.csv scripts/ir_map.py
+	python3 scripts/ir_map.py $< $@ --limit 0.8 --percent-of 0.7 --supply $(if $(filter VSS,$*),0,0.7) --bin 1
 
 # BUMPS
 # The bump checkerboard is the top's only supply feed in sign-off. Its points on the M9 straps
@@ -136,11 +139,12 @@ early-top-placed: $(TOP)/8_placed.odb tile-views
 # The top's placement and its floorplan check run in CI with the tile's.
 CI_CHECKS += check-top
 
-.PHONY: tile-views place-top route-top gds-top flat-timing picture-top check-top early-top-placed bumps
+.PHONY: tile-views place-top route-top gds-top flat-timing ir-maps picture-top check-top early-top-placed bumps
 tile-views: $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS)/mlse_tile_tt.lib $(TILE_VIEWS)/mlse_tile_ff.lib
 place-top: $(TOP)/8_placed.odb
 route-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 flat-timing: $(TOP)/flat_func.check $(TOP)/flat_shift.check
+ir-maps: $(foreach net,VDD VSS,doc/img/ir_top_$(net).png doc/img/ir_tile_$(net).png)
 picture-top: doc/img/mlse_top_placed.png doc/img/mlse_top.png
 check-top: $(TOP)/floorplan.check
