@@ -193,10 +193,10 @@ eqcheck-tile: $(TILE)/equiv.pass
 ci: place-tile check-floorplan early eqcheck-tile $(CI_CHECKS)
 
 # FUNCTION CHECKS
-# The bench on the RTL of both levels, and the mutants that it must catch. Each level writes
-# to its own folder, because a sign-off run empties the folder it is given.
+# The bench on the RTL of both levels, its coverage, and the mutants that it must catch.
+# Each level writes to its own folder, because a sign-off run empties the folder it is given.
 FUNCTION_JOBS ?= 12
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 check-function:
 	signoff run signoff/mlse_top.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out build/signoff/function-top
