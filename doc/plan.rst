@@ -174,20 +174,58 @@ Engine
 An engine takes one symbol per cycle. It can capture a new window 36 cycles after its previous
 capture, so back-to-back windows keep it fully busy.
 
+The window buffer holds the 36 samples and the window's A and loads in one cycle at the
+capture. The read stage takes one sample a cycle and registers it less each of the twelve
+scaled previous levels ``P(s, m)``. That is one subtraction per source and wrap, shared by the
+four targets. The branch-metric stage forms the sixteen distances, picks the wrap of each
+branch and registers ``bm`` and ``m*``.
+
+The ACS stage closes in one cycle on 11-bit modular path metrics. It compares every pair of
+candidates into a state once. The sign of ``a - b - 1`` is the decision with ties to the lower
+source, and the same sum gives the quarter difference without a negation. For every state it
+registers:
+
+* the one-hot winner ``s*(t)``,
+* the one-hot source of each of the three losers, in candidate order (ties to the lower
+  source),
+* the three differences ``Delta_s(t)`` in the same order,
+* the wrap of the surviving branch.
+
+The saturated differences never fall with the rank. For each position and bit the exchange
+therefore takes the difference of the first loser in that order whose row holds the other bit,
+which is the minimum over all three losers and so the max-log value. The exchange needs no
+table or sort of its own.
+
+The exchange runs one cycle behind the ACS. Its rows and path counts are clocked only on
+payload and tail steps and on one final step. In the cycle after the last trellis step the ACS
+loads the best state into every select, the winner's and all three ranks', so the final step
+copies the best row into every row and lowers nothing. The result is read from row 0, with no
+wide select and no result register. The rows keep it while the next window runs its six head
+steps, which write no position.
+
+At most one engine of a tile finishes in a cycle. The lane stage ORs the engines' rows and
+counts together and forms the raw LLRs once per tile (+rel for bit 0, -rel for bit 1), in front
+of the result lane register.
+
+Every engine has three clock gates: one for the read, metric and ACS registers, one for the
+window buffer, which loads only at a capture, and one for the exchange rows and counts. The
+lane stage has one more for the window feedthrough, which loads only for a window that travels
+on. A tile thus has 16.
+
 ============================================  ======
 stage                                         cycles
 ============================================  ======
 window buffer write, at the tile's lane edge  1
-buffer read                                   1
-branch metrics, registered                    1
+read, sample less scaled levels               1
+branch metrics                                1
 ACS over the window                           36
 exchange, one cycle behind the ACS            1
-best-state select and result register         1
+final copy of the best row                    1
 total (ENGINE_LATENCY)                        41
 ============================================  ======
 
 The count runs from the cycle the window is on the engine's capture input to the cycle its
-result is on the engine's output register.
+result is in row 0 with ``res_valid`` asserted.
 
 Lanes and distribution
 ----------------------
@@ -231,12 +269,28 @@ feedthrough register passes the lane on with hops decremented and valid only whi
 zero. The capturing tile writes the engine buffer at the same edge as its feedthrough. Each tile
 registers the result lane and merges its own finished result into an empty slot.
 
+The sample input register loads accepted beats through a clock gate. Behind it sit the
+previous beat, whole, and the last 10 samples of the one before, which is as far back as a
+36-symbol window can reach. The previous beat is cleared in reset, although it is data, because
+window 0 takes its zero head symbols from it.
+
+A counter holds the position at which the next window ends in the beat in the input register,
+and the row of that window. One log shifter cuts that window from the 60 symbols of the beat
+and its history. When a beat completes a pair, the second window always ends on the beat's last
+symbol and is a fixed slice, so one shifter serves both rows. Each row keeps its pointer as a
+mask of the engines at or after it and a busy counter per engine that runs 36 cycles from a
+launch. The launch register loads through a clock gate.
+
+The drop flags of both rows and the scale in force at the cut ride two delay lines of 46
+stages, side by side. That is the launch register, the 41 cycles of the engine and the four
+result lane registers, so a flag reaches the reassembly in the cycle in which the window's
+result would. The drop flags are cleared in reset and the scale is not.
+
 Reassembly and counters
 -----------------------
 
 Every engine and every path through the lanes has the same latency, so results reach the east
-end in window order and need no reorder buffer. The drop flags and the scale ride a delay line
-of that same length from the distributor. The scale that applies to a window is the one in
+end in window order and need no reorder buffer. The scale that applies to a window is the one in
 force when the window was cut, which is also when its A was taken. ALPHA and SCALE written
 together therefore apply from the same window.
 
@@ -244,6 +298,18 @@ The reassembly concatenates the 24-symbol payloads in window order and regroups 
 25-symbol beats. Output beat b carries stream symbols 25b to 25b + 24, symbol i at
 ``llr_data[10i+9:10i]`` with the b1 LLR in the upper five bits. A partial beat waits for the
 next window.
+
+It has four window slots. Window m lands in slot m mod 4, so each row alternates between two
+slots of its own, and it is rotated by m mod 25 symbols as it lands. Beat b
+starts at symbol b mod 24 of some window n and ends in window n + 1. After the rotation every
+symbol of the beat sits at its own position, or the one above it, in the slot of window n or of
+window n + 1. The read side therefore needs no gearbox shifter, only a choice of two slots per
+position. A beat goes out once two windows from window n on have landed.
+
+Each slot keeps the scale of its window. A dropped window lands like any other but with scale 0,
+so its LLRs come out as zeros whatever the slot held. The 50 scalers sit after the slot choice,
+in front of the output register, which loads through a clock gate. This select, scaling and
+saturation is the worst path of the top (see the SLVT note under the floorplan).
 
 The three lane counters are 32 bits wide and saturate. Wraps and errors are added when a result
 leaves the result lanes, and overruns when a drop flag reaches the reassembly. A lane reset
@@ -373,6 +439,40 @@ ahb_hreadyout, ahb_hresp          normal                                      hi
 ahb_hrdata                        normal, counters read the last snapshot     zero
 ================================  ==========================================  ==========================
 
+Sizes
+-----
+
+The first estimate was 28,000 cells a tile and 12,000 of the top's own, about 236,000 in all,
+on 5,100 cells an engine. Synthesis at SS gives nearly three times that.
+
+========================================  ========  ===========
+level                                     estimate  synthesized
+========================================  ========  ===========
+one engine                                5,100     15,950
+tile (five engines and the lane stage)    28,000    81,924
+top, own logic                            12,000    15,446
+block (eight tiles and the top)           236,000   670,838
+========================================  ========  ===========
+
+The per-module count of the synthesis record, made before the ACS ranked its losers, gives
+85,725 cells a tile and 684,654 for the block. Two things account for the difference from the
+estimate:
+
+* The register exchange with the full max-log rule takes about 10,000 cells an engine. Every one
+  of its 960 bits sits behind a 4:1 select, and every one of its 192 reliabilities takes the
+  minimum over the three losers.
+* Synthesis uses only flops that have a scan twin, and these have only an inverted output
+  (``DFFHQN``), so every register costs a flop and an inverter. A tile has 8,736 registers.
+
+``ENGINES_PER_TILE`` stays at 5, the smallest value accepted. Six engines would add about
+16,000 cells a tile and take the block further from 236,000. The design is neither padded nor
+cut to reach a size.
+
+The sign-off limits plan 56,000 cells for the tile and 24,000 for the top's own logic, and the
+size check allows 1.5 times that, 84,000 and 36,000. The tile's sign-off run counts 81,909 cells
+with buffers and ties aside, about 2,100 below the ceiling. Before the ACS ranked its losers,
+synthesis gave the tile 85,445 such cells, over it.
+
 Floorplan and clocking
 ----------------------
 
@@ -380,53 +480,122 @@ Tile
 ~~~~
 
 The tile is a 2:1 rectangle at 58% utilization and stands upright, its height twice its width,
-so that the block comes out nearly square and the clock path from the corner stays short. For a
-cell area a (with every flop counted as its scan twin) the core width is ``sqrt(a / 0.58 / 2)``
-and the height twice that. The planning figure of 45,000 cells gives about 81 x 162 um. The size
-from the first synthesis replaces it and is recorded with that run.
+so that the block comes out nearly square and the clock path from the corner stays short. The
+synthesized tile has 11,524.6 um^2 of cells once every flop is counted as its scan twin
+(``DFFHQNx1`` at 1.080 um becomes ``SDFHx1`` at 1.350 um). At 58% that needs a core of
+19,870 um^2. At twice the width in height the core is sqrt(19,870 / 2) = 99.67 um wide, or
+99.684 um on the 0.054 um sites. A 1.08 um margin on each side gives a die of
+101.844 x 203.688 um, exactly 2:1, with a core of 99.684 x 201.420 um (746 rows) that holds the
+scan netlist at 57.4%.
 
-Lane pins sit on the west and east edges at equal heights, so abutting tiles join straight
-across a channel. The engines are stacked north to south, and the register-exchange arrays
-form a dense column down the middle of the tile. The clock pin is in the middle of the north
-edge. Tile signals use M1 to M6, and the tile's power pins are M7 straps.
+=====================  ===================================================================
+figure                 value
+=====================  ===================================================================
+die                    101.844 x 203.688 um
+utilization            57.4% sized, 60.3% placed (57% to 61% allowed), about 62% routed
+cells                  about 90,000 routed, 8,736 registers, 16 clock gates, no SLVT
+lane pins              480 pairs on M4, one every 0.41 um, west and east at equal heights
+clock pin              M5, at the middle of the north edge
+signal layers          M2 to M6
+clock tree at SS       453 buffers, 262 ps mean insertion, 14 ps skew (tile alone)
+timing at sign-off     setup +35.3 ps at SS, hold +11.2 ps at FF
+=====================  ===================================================================
+
+For global placement the engines are fenced in bands of 40.3 um, stacked north to south with
+engine 0 at the north, so the lanes cross every engine. The lane stage and the capture decode
+stay in a 6 um strip at the east pins and a 1.08 um strip at the west pins. The fences are
+removed after global placement so that repair buffers go where they are needed. The exchange
+registers of every engine then lie between 38% and 89% of the width, and the grid has a denser
+column from 40% to 90%.
+
+Signals route on M2 to M6. A router wire on M1 left a patch beside a cell's V0 that breaks the
+kit's V0 width rule, so M1 holds only the cells' pins. The tile's power pins are M7 straps.
 
 Top
 ~~~
 
 The top is two rows of four tiles. The north row is mirrored about the x axis, so every tile
-clock pin faces the middle channel. Channels are 8 um wide, within the 10 um limit, which is
-room for one row of buffers and a pair of M7 straps.
+clock pin faces the channel between the rows. A tile must sit on the site grid with its lane
+pins on the top's tracks, or the macro placer shifts it. The two grids meet every 0.432 um
+across, so the column pitch is the multiple of 0.432 um nearest to the tile width plus 8 um,
+254 x 0.432 = 109.728 um, which leaves 7.884 um channels between the columns. The channel
+between the rows is the width up to 10 um nearest to 8 um at which the mirrored north row lands
+on its M4 tracks, 7.992 um. Both are within the 10 um limit.
 
-Three strips hold the top's own logic. We size each by its planned cells at 58% with the same
-0.17 um^2 per cell as the tile, double it for the lanes that turn into the rows, spread it
-along the 332 um of the tile rows (the 370 um width for the south strip) and round up to the
-10.8 um M7 strap pitch.
+Three strips hold the top's own logic. Each is first sized from the synthesized area of its
+units (flops as scan twins) at 58%, doubled for the buffers of the lanes that turn into the
+rows and spread along the 415 um of the tile rows, then rounded up to the 10.8 um M7 strap
+pitch. The side strips had to be widened for routing.
 
-========================================================  =====  ======  =======
-strip                                                     cells  need    width
-========================================================  =====  ======  =======
-west, beside the sample pins (smp_in, win_dist)           4,600  8.1 um  10.8 um
-east, beside the LLR pins (llr_reasm, cnt_bank)           5,200  9.2 um  10.8 um
-south, register file at the west end (ahb_regs, cfg_cdc)  1,800  2.9 um  10.8 um
-========================================================  =====  ======  =======
+=================================================  ===========  ==============  =======
+strip                                              area (um^2)  width by area   built
+=================================================  ===========  ==============  =======
+west, beside the sample pins (smp_in, win_dist)    858          7.1 um          21.6 um
+east, beside the LLR pins (llr_reasm, cnt_bank)    1,285        10.7 um         32.4 um
+south, west end (ahb_regs, cfg_cdc, reset sync)    230          4 um            10.8 um
+=================================================  ===========  ==============  =======
 
-The south strip is set by the clock trunk and the AHB pins rather than by its cells. With the
-planning tile the top is 10.8 + 4 x 81 + 3 x 8 + 10.8 = 370 um wide and
-10.8 + 2 x 162 + 8 = 343 um tall. Top signals use M1 to M7, and only in the strips and channels.
-M8 (horizontal) and M9 (vertical) carry power alone.
+The south strip's figure is its logic at 58% under the first column alone.
+
+The east strip carries the result lanes of both rows (502 bits) and the 251 LLR outputs along
+its length besides the reassembly. A trial global route overflowed it by up to 3.7 times at
+16.2 um. At 10.8 um west and 21.6 um east the global route nearly closed, but the detailed route
+left over 63,000 violations in the middle third of both side strips, where the sample and LLR
+buses, spread over the full height of their edges, meet their registers under the via stacks of
+the M7 straps. With 10.8 um more on each side (21.6 um west, 32.4 um east) the global route has
+no overflow and the detailed route no violation. The south strip is set by the clock trunk that runs
+along it, not by its cells.
+
+The die follows from the strips, tiles and channels:
+
+* width 21.6 + 4 x 101.844 + 3 x 7.884 + 32.4 = 485.028 um,
+* height 10.8 + 2 x 203.688 + 7.992 = 426.168 um, rounded up to 1,579 rows of 0.27 um, which
+  is 426.330 um.
+
+At placement the top has 18,657 cells of its own, and its strips are filled to 10.5% (west),
+10.6% (east) and 6.8% (south). Routed and extracted, it meets setup by 25.3 ps (lane_clk) and
+18.2 ps (hclk) at SS and hold by 9.1 ps and 5.0 ps at FF, against the routed tile's views. Top
+signals use M1 to M7, and only in the strips and channels. M8 (horizontal) and M9 (vertical)
+carry power alone.
+
+The reassembly's output select and scaling missed the clock by 53 ps in synthesis, and with
+LVT and RVT alone repair ended anywhere from +9.5 ps to -110.4 ps on that path from one
+placement to the next. Repair at the top may therefore use SLVT cells. The floorplan check of
+the placed top counts 1,736 SLVT cells of 18,657 (9.3%), within the 25% cap, and the tile uses
+none.
 
 Clock
 ~~~~~
 
-lane_clk enters at the southwest corner. The trunk runs east along the south strip to the middle
-vertical channel, so that its buffers stay out of the distributor, then north to the middle
-horizontal channel. An H-tree along that channel reaches the eight tile clock pins, with
-branches to the west and east strips. With the planning tile the farthest pin is
-185 + 177 + 133 = 495 um from the corner. Buffered on M7 at SS that is estimated at 250 ps, which
-leaves about 345 ps of the 595 ps insertion limit for the tile's own tree and margin. The top's
-own registers are balanced to the tiles' internal insertion, and skew stays within 100 ps across
-tiles and top. The project's flat-timing script measures both figures, because the sign-off
-command counts one level's registers at a time.
+lane_clk enters at the southwest corner (x = 10.8 um on the south edge). A trunk of ``BUFx12f``
+cells runs east along the middle of the south strip to the channel between the second and third
+columns, so that its buffers stay out of the distributor, and north up that channel to the
+middle of the channel between the rows. There a root drives one branch point for each half of
+the die. Each branch drives a leaf buffer between the two clock pins of a tile column, and two
+taps for the top's own logic, one for its registers and one for its clock gates. Trunk nets
+reach no register or tile pin and are routed on M6 and M7. The whole clock network is LVT,
+because RVT buffers below the taps let groups balanced at SS part by 35 ps at FF.
+
+The farthest tile pin is about 226 + 218 + 165 = 610 um from the entry. The trunk brings the
+clock there at about 300 ps at SS, and the tile's own tree adds 248.7 ps on its view. The top's
+registers are balanced to the tiles' mean arrival by delay buffers ahead of the taps and the
+clock gates. Within 60 um of the corner the tree has 28 clock cells, four of them above the
+leaves that drive the crossings and the south end of the distributor. The project's
+flat-timing script measures the figures below, because the sign-off command counts one level's
+registers at a time.
+
+=================================  ===================  ===================  ========
+figure, flat on extracted wires    SS                   FF                   limit
+=================================  ===================  ===================  ========
+tile registers (69,888)            518.4 to 546.6 ps    317.0 to 338.6 ps
+top registers (2,925)              514.7 to 566.5 ps    315.6 to 353.4 ps
+insertion delay, latest register   566.5 ps             353.4 ps             595 ps
+skew across tiles and top          51.8 ps              37.7 ps              100 ps
+=================================  ===================  ===================  ========
+
+That leaves 28.5 ps of insertion and 48.2 ps of skew at SS. The latest registers are top
+registers about 20 ps after the tiles' latest, because the balance was made on an estimate that
+took M5 for the trunk, which is routed on M6 and M7.
 
 Port budgets count from the mean clock arrival at the block's port registers, as sign-off
 measures them. The integration notes give the measured insertion delay, and the FFE and FEC
@@ -438,9 +607,15 @@ Power grid and IR drop
 VDD and VSS bumps on a 50 um checkerboard over the whole block are the only feed points. The
 limit of 3% at 1.25 times the power-virus power is 3 / 1.25 = 2.4% at the virus power. We split
 it as 0.8% inside the tile, fed at its M7 pins, and 1.6% in the top, from the bumps to the tile
-pins. The tile grid is M1 and M2 rails, M5 and M6 straps and M7 pins, with a second set of M5
-and M7 straps over the middle of the tile where the exchange arrays draw most current. The top
-adds M7 straps in the channels and strips and M8 and M9 straps under the bumps.
+pins, because the drops of the two levels add.
+
+The tile grid has M1 and M2 rails, M5 and M6 straps every 5.4 um and M7 straps every 10.8 um,
+which are the tile's power pins. A second set of M5 and M7 straps, halfway between the first,
+covers 40% to 90% of the width, where the exchange arrays draw most current. The top has M1 and
+M2 rails and 0.544 um M7 straps every 2.7 um in the strips and channels, set symmetrically about
+the middle of the die so that both side strips get the same straps. Pairs of 2 um M8 and M9
+straps, about 6.1 um and 6.25 um apart, cross the whole block and meet the tiles' M7 pins. The
+90 bumps have a column over each side strip and feed the grid at 720 points on the M9 straps.
 
 The power workload is the bench run ``+test=virus``. It runs every engine at A = 122 on
 alternating outer levels with noise of sigma 0.1. At that A the wrap candidates of a branch lie
@@ -453,6 +628,22 @@ run        exchange toggle rate
 workload   0.051
 virus      0.317
 =========  ====================
+
+The tile's sign-off run on the virus activity draws 20.72 mW at TT and gives these static
+drops:
+
+=====  =======  =====  =====================================================
+rail   drop     limit  worst point
+=====  =======  =====  =====================================================
+VDD    0.215%   0.8%   a clock leaf buffer at (19.5, 126.4) um
+VSS    0.232%   0.8%   the same buffer
+=====  =======  =====  =====================================================
+
+The tile uses under a third of its share, and its worst point lies west of the exchange column.
+The top's sign-off figures are pending. An estimate made at placement, on the 463 um die before
+the side strips were widened, assumed 75 mW at each tile and read 2.03% for VDD at the top's
+worst cell (the east edge of the east strip, midway between two VDD bumps), 1.13% at a tile pin
+and 1.48% for VSS. These figures rest on that assumed tile power.
 
 Verification
 ------------
@@ -498,16 +689,57 @@ run          contents
 workload     1,000 continuous beats, all engines, A = 64, sigma 0.2, prints throughput and latency
 virus        400 beats of the power pattern above
 noise        400 beats at A = 90, sigma 0.45 and SCALE 15, so most LLRs saturate
+soft         2,000 beats at A = 30 and 100 with heavy noise, then A = 10, with the counters polled
 gaps         random idle beats with junk data, a stop of 150 cycles and a resume
 drops        19/19 enables (no drop), then 18/20 with drops, zeros and overruns
-regs         80 beats after a sparse south enable mask, with drops
+regs         the register tests, the literal polarity case, then 80 beats after a sparse south
+             enable mask, with drops and the counters polled
 cfgchange    ALPHA and SCALE changed together twice mid-stream, then the enables
 lanereset    lane resets mid-traffic, with configuration changes before and after them
 ahbreset     400 beats at the reset values, so an AHB reset anywhere leaves the output alone
 bothreset    both resets at every ``R``, each followed by a new configuration
 ===========  ==========================================================================
 
-Only continuous runs print a latency figure.
+Only continuous runs print a latency figure. The workload run measures 51 cycles and 25.0
+symbols per cycle. Every run but workload and virus has a seed of its own, and bothreset
+starts from random register values. The design's assertions are switched off until both resets
+have been held for their minimum length, because the lane checks read registers that are
+random until then.
+
+The soft run is there for the exchange. At A = 30 (sigma 0.7) and A = 100 (sigma 0.5) all three
+losers into a state often lie within 60 of the winner, so every rank of the exchange lowers,
+and A = 10 (sigma 0.35) spreads the reliabilities over most of 0 to 15. Each segment gives every
+engine about 20 windows, enough to catch a lowering fault in one rank of one engine. While it
+runs the testbench reads the counters over AHB, and every snapshot must only rise and stay
+within the segment's final figures.
+
+The regs run holds the polarity case. Noiseless levels at A = 0 settle every reliability at 15,
+so the expected LLRs are written by hand: level -3 (bits 00) gives +15, +15, level -1 (01)
+gives +15, -15, level +1 (11) gives -15, -15 and level +3 (10) gives -15, +15 at SCALE 8.
+After six of the twelve beats SCALE changes to 3, and the windows cut from then on give 6 in
+place of 15.
+
+Other checks
+~~~~~~~~~~~~
+
+* ``make xcheck`` starts every register of the top unknown in the four-state simulator and
+  fails if a control output is still unknown after reset. ``make bench-4state`` plays every run
+  of the testbench the same way.
+* ``make scan-tile`` and ``make scan-top`` shift every chain of the placed netlists in the
+  four-state simulator with the kit's cell models, with scan_en and scan_mode at 1 and both
+  clocks at 10 ns. Each chain gets a walking one and then random bits. Its length is the number
+  of edges until the first known bit comes out, and from then on every bit must come out in
+  order, inverted on an odd length because ``SDFH`` has only ``QN``. A wrong bit, an unknown bit
+  after the first known one or no known bit within as many cycles as there are scan flops
+  fails the chain, and the lengths must add up to the scan flops in the netlist. The tile's
+  four chains have 2,184 flops each. The top's 35 chains hold 73,043 flops, with 1,462, 1,463
+  and 230 in chains 32, 33 and 34. CI runs ``scan-tile``.
+* ``make flat-timing`` reads the top's and the tile's final netlists flat, with the tile's SPEF
+  under each of the eight instances, in both modes at SS and FF. It fails on a negative setup
+  or hold slack, an insertion delay of 595 ps or more, or skew over 100 ps.
+* The floorplan checks hold the placed tile and top to their utilization, aspect, pin sides,
+  channels, layers, SLVT share and chains, and ``make eqcheck-tile`` proves the placed tile
+  equal to its RTL.
 
 Settled cases
 -------------
@@ -516,10 +748,30 @@ Five cases found after the plan was fixed are settled as follows.
 
 * Wrap through alpha D. The channel is defined as above, and the branch metric takes the best
   wrap of the previous symbol. Stimulus comes from the precoder and the 1 + alpha D response.
-* LLR polarity. A positive LLR means bit 0. The model tests carry literal expected values.
+* LLR polarity. A positive LLR means bit 0. The model tests and the polarity case of the regs
+  run carry literal expected values.
 * First windows after a lane reset. The lane side is not ready until a full configuration has
   arrived after the reset.
 * Reliability over all losing paths. The exchange lowers against every loser with the other
   bit, which is the max-log value.
 * I/O clock reference. Port budgets count from the mean clock arrival at the port registers,
   and integration balances the FFE and FEC clocks to the measured insertion delay.
+
+RTL freeze
+----------
+
+The RTL is frozen from this revision on. Both levels have been synthesized, placed and routed
+on it. The outlines that go with it are:
+
+==========  ======================  =====================================================
+level       outline                 from
+==========  ======================  =====================================================
+mlse_tile   101.844 x 203.688 um    58% of the scan netlist, 2:1 standing upright
+mlse_top    485.028 x 426.330 um    two rows of four tiles, the strips and the channels
+==========  ======================  =====================================================
+
+From now on an RTL change needs a reason from a run report, a review finding or a failing test,
+and its commit names that reason. A change asked for as an ECO leaves the frozen RTL and scripts
+alone. Its RTL or test change is a patch in ``eco/`` that make applies to a copy, so that make
+still rebuilds the frozen database. Coverage joins the checks that CI runs on every landing
+from the freeze on.
