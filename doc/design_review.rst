@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work started. Each fault had to
 be shown with a failing case. The first round found eleven faults, and a second round on the
-corrected plan found five more cases. Every row below is fixed in the specification, and the
-last column names the bench runs (``+test=NAME``) and model tests (``model/test_model.py``)
-that cover it.
+corrected plan found five more cases. Runs of the design since then have shown three faults of
+the plan in size, timing and floorplan. Every row below is fixed in the specification, and the
+last column names the bench runs (``+test=NAME``), model tests (``model/test_model.py``) and
+run records that cover it.
 
 First round
 -----------
@@ -87,10 +88,11 @@ First round
        need 5,203 um^2 against 4,751 um^2 at 58% of 128 x 64 um, and the clock path of a wide
        tile was about 720 um.
      - serious
-     - The tile stands upright (still 2:1) and is sized from the first synthesis, neither
-       padded nor cut. The clock path drops to about 500 um.
-     - First synthesis cell counts in ``runs/``, the floorplan check on the placed tile, the
-       flat-timing script for insertion delay and skew
+     - The tile stands upright (still 2:1) and is sized from synthesis, neither padded nor
+       cut. At 101.844 x 203.688 um the farthest tile clock pin is about 610 um from the
+       corner, and the insertion delay is 566.5 ps at SS against 595 ps.
+     - Cell counts in the run record of synthesis, the floorplan check on the placed tile,
+       the flat-timing script for insertion delay and skew
    * - 10
      - The precoder sentence contradicted the branch model. Read as cancelling 1 + alpha D,
        noiseless data through the plan's trellis came out 49% wrong at alpha = 0.5.
@@ -125,32 +127,87 @@ Second round
        sample is 5.5, which folds to -2.5. A metric without the previous wrap lets the true
        branch lose to a wrong one.
      - serious
-     - The branch metric takes the best of the three wraps of the previous symbol. The true
-       branch then costs 0 and wins its state.
-     - ``test_wrap_through_alpha``, ``test_noiseless_stream_decodes``
+     - The channel model carries the previous symbol's wrap through alpha D, and the branch
+       metric takes the best of its three wraps. The true branch then costs 0 and wins its
+       state. Bench stimulus comes only from that model.
+     - ``test_wrap_through_alpha``, ``test_noiseless_stream_decodes``, the LLR compare in
+       every bench run
    * - 2
      - LLR polarity was not stated, so the FEC could read every bit inverted.
      - serious
      - A positive LLR means bit 0. A clean level -3 symbol comes out as +15, +15 at SCALE 8.
-     - ``test_llr_polarity``, ``test_llr_scaling``
+     - ``test_llr_polarity``, ``test_llr_scaling``, the polarity case of ``+test=regs``
+       (noiseless levels against LLRs written by hand, at SCALE 8 and 3)
    * - 3
      - The first windows after a lane reset could run with a configuration that had not yet
        arrived from the register file.
      - serious
      - The lane side stays not ready, ignoring samples, until one complete configuration
        transfer has arrived after its reset. STATUS.LANE_READY shows it.
-     - ``+test=lanereset``, ``+test=bothreset``
+     - ``+test=lanereset``, ``+test=bothreset`` (junk samples offered before the lane is
+       ready, and the LANE_READY bound checked)
    * - 4
      - Metrics 10, 11, 12, 40 with bits 0, 0, 1, 1. The runner-up has the same bit, so a
        runner-up rule keeps 15 where the best path with the other bit is 2 away.
      - moderate
-     - The exchange lowers against every loser with the other bit. Scaled by four the case
-       gives 2.
-     - ``test_reliability_over_all_losing_paths``, ``test_runner_up_rule_is_caught``
+     - The exchange lowers against every loser with the other bit. The ACS ranks the three
+       losers and the exchange takes the first with the other bit, which is the max-log
+       minimum. Scaled by four the case gives 2.
+     - ``test_reliability_over_all_losing_paths``, ``test_runner_up_rule_is_caught``,
+       ``+test=soft`` (every rank lowers, which catches a fault in one rank of one engine)
    * - 5
      - Port budgets had no stated clock reference, so the FFE and FEC sides could be timed
        against different clock arrivals.
      - moderate
-     - Budgets count from the mean clock arrival at the port registers, and the integration
-       notes give the measured insertion delay for the FFE and FEC clocks to match.
+     - Budgets count from the mean clock arrival at the port registers. The integration
+       notes give the measured insertion delay (566.5 ps at SS, 353.4 ps at FF) for the FFE
+       and FEC clocks to match.
      - Port budget check in sign-off, the flat-timing script
+
+Found in later runs
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The tile synthesized to 85,445 cells with buffers and ties aside, against the 84,000
+       that the sign-off size check allows (1.5 times the planned 56,000). The exchange keyed
+       and ranked the per-source differences of every state itself.
+     - serious
+     - The ACS, which already compares every pair, registers the one-hot sources of the
+       three losers and their differences in candidate order, and the exchange takes the
+       first loser with the other bit. The final copy goes through the exchange selects. The
+       tile comes to 81,909 cells at sign-off, bit-exact with the model at the same latency.
+     - Sign-off size check, the LLR compare in every bench run, ``+test=soft``
+   * - 2
+     - The path into the LLR output register missed the clock. With the gearbox shifter taken
+       out, the slot select, scaling and saturation still missed it by 53 ps in synthesis,
+       and with LVT and RVT alone placement ended anywhere between +9.5 ps and -110.4 ps on
+       that path.
+     - serious
+     - Window m is rotated by m mod 25 as it lands, so every beat symbol comes from a fixed
+       position in one of two slots and the gearbox shifter goes. Scaling is done once, at
+       the output beat. Repair at the top may use SLVT cells, within the 25% cap (9.3% of
+       the placed top). A register stage would cost the one cycle of latency margin.
+     - Run record of the top's routing (setup +25.3 ps at SS), the floorplan check of the
+       placed top (SLVT share), the LLR compare in every bench run
+   * - 3
+     - Side strips sized by their cells (10.8 um) could not carry the buses. The east strip
+       holds the result lanes of both rows (502 bits) and the 251 LLR outputs, and a trial
+       global route overflowed it by up to 3.7 times at 16.2 um. At 10.8 um west and 21.6 um
+       east the detailed route left 63,068 violations in the middle third of both side
+       strips, where the buses meet their registers under the M7 via stacks.
+     - serious
+     - The inverters between the distributor's launch registers and the tile pins join the
+       strip of the register that drives them. The west strip is 21.6 um and the east strip
+       32.4 um, which makes the die 485.028 um wide. The routed top has no overflow and no
+       router violation.
+     - Run record of the top's routing, the floorplan check of the placed top, the
+       flat-timing script
