@@ -176,7 +176,7 @@ capture, so back-to-back windows keep it fully busy.
 
 The window buffer holds the 36 samples and the window's A and loads in one cycle at the
 capture. The read stage takes one sample a cycle and registers it less each of the twelve
-scaled previous levels ``P(s, m)``. That is one subtraction per source and wrap, shared by the
+scaled previous levels ``P(s, m)``. That is one subtraction per source and wrap, common to the
 four targets. The branch-metric stage forms the sixteen distances, picks the wrap of each
 branch and registers ``bm`` and ``m*``.
 
@@ -738,8 +738,7 @@ Other checks
   under each of the eight instances, in both modes at SS and FF. It fails on a negative setup
   or hold slack, an insertion delay of 595 ps or more, or skew over 100 ps.
 * The floorplan checks hold the placed tile and top to their utilization, aspect, pin sides,
-  channels, layers, SLVT share and chains, and ``make eqcheck-tile`` proves the placed tile
-  equal to its RTL.
+  channels, layers, SLVT share and chains, and CI proves the placed tile equal to its RTL.
 
 Settled cases
 -------------
