@@ -16,8 +16,9 @@ global_route -congestion_report_file $results/9_congestion.rpt -verbose
 
 # REPAIR AT GLOBAL ROUTE
 # Extracted wires came out up to 18 ps slower than this estimate on the lane output paths, so
-# setup is repaired to a 20 ps margin here. Hold on the scan paths between clock gate branches
-# lost up to 5 ps to the detailed route, so hold gets 12 ps here against 6 after the tree.
+# setup is repaired to a 20 ps margin here. The routed clock takes several ps of hold from
+# scan paths between clock gate branches, so hold gets 12 ps here, and the ECO stage pads
+# what is still short on extracted wires.
 estimate_parasitics -global_routing
 report_corner_slacks
 global_route -start_incremental
