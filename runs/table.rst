@@ -99,3 +99,23 @@ global placement's density overflow and no DRC count exists.
      - 0
      - 3,904
      - ``top_route.rst``
+   * - Tile routed, signals on M1 to M6
+     - tile
+     - signed off, FAIL
+     - +37.2
+     - 0
+     - +5.2
+     - 0
+     - 1
+     - 12,379
+     - ``tile_route.rst``
+   * - Tile routed on M2 to M6, hold ECO
+     - tile
+     - routed and extracted
+     - +35.3
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 12,413
+     - ``tile_route.rst``
