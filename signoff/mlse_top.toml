@@ -26,6 +26,38 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and chains of the top's own registers are added in its layout, and the tiles' chains are joined to the top's ports there"
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.host_down", "u_cfg_cdc.lane_down", "u_cfg_cdc.lane_ready", "u_cfg_cdc.u_config_receive.acknowledge",
+        "u_cfg_cdc.u_config_send.request", "u_cfg_cdc.u_snapshot_receive.acknowledge", "u_cfg_cdc.u_snapshot_send.request"]
+reason = "request and acknowledge of the configuration and snapshot handshakes, and the reset status of each side, each into a sync_cell"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["lane_rst_n"]
+to = ["u_lane_rst_sync.first_stage"]
+reason = "the PHY's asynchronous lane reset enters only its two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.u_config_send.held"]
+to = ["u_cfg_cdc.u_config_receive.word"]
+reason = "held configuration word, loaded on the synchronized request and unchanged while its handshake is busy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.u_snapshot_send.held"]
+to = ["u_cfg_cdc.u_snapshot_receive.word"]
+reason = "held counter snapshot, loaded on the synchronized request and unchanged while its handshake is busy"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a writable bit above 19, and the slave tells a transfer from an idle or busy cycle by htrans[1] alone"
+
 # PORT BUDGETS
 # The specification's budgets stand in the limits. These add the scan ports, the shift mode
 # and the drivers and loads that the constraints state.
@@ -85,3 +117,9 @@ load_ff = 4.0
 module = "cnt_bank"
 text = ["sum[32] ? '1 : sum[31:0]"]
 reason = "saturation needs 2^32 counted events; at the most the lane can count (48 errors a cycle) that is 9e7 lane cycles, about 85 ms of traffic and some nine hours of simulation"
+
+# TILE POWER
+# Each tile copy draws what the tile's own sign-off run measures on the same power-virus
+# run (20.72 mW at TT), since the top's power check counts only the tile's Liberty.
+[power]
+macro_mw.mlse_tile = 20.72
