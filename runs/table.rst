@@ -119,3 +119,13 @@ global placement's density overflow and no DRC count exists.
      - 0
      - 12,413
      - ``tile_route.rst``
+   * - Top, first sign-off run (layout, timing, decks, logic)
+     - top
+     - sign-off, partial
+     - +33.2
+     - 0
+     - +5.2
+     - 0
+     - unfinished
+     - 3,904
+     - ``top_signoff.rst``

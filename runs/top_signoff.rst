@@ -1,0 +1,79 @@
+First sign-off run of the routed top
+====================================
+
+We ran the sign-off command on the routed top with the layout, timing, decks, logic and
+levels groups (``signoff run signoff/mlse_top.toml --only layout,timing,decks,logic,levels
+-j 4``). The bench, coverage, mutant and gate-level groups ran separately for the project,
+so they were left out here, and the verdict of this run is partial.
+
+Results
+-------
+
+=============  ==================================================================
+check          result
+=============  ==================================================================
+slack          pass, setup +33.2 ps at SS and hold +5.2 ps at FF in func (36 items)
+clocks         pass, with the port registers within the allowed spread of the mean
+electrical     pass
+routing        pass, no violation, open or short
+placement      pass
+grid, macros   pass
+power          pass, 9.67 mW in the top's own cells on the power-virus run at TT
+ir             pass, 0.215% on VDD and 0.258% on VSS, tiles drawing nothing
+equiv, rtl     pass, with scan_en held at 0
+lvs            fail, the tile cell differs from the tile's own GDS
+crossings      fail, 156 crossings without an entry
+structure      fail, 13 unread AHB inputs without an entry
+=============  ==================================================================
+
+.. code-block:: text
+
+   FAIL  lvs          1 of 3 items passed, 260 s
+           fail gds/cells: 1 cells differ between the GDS and the database: mlse_tile is not drawn as in its library
+   FAIL  crossings    1 of 2 items passed, 302 s
+           fail unlisted/func: 156 crossings with no [[crossing]] entry: lane_rst_n (asynchronous) to u_lane_rst_sync.first_stage (lane_clk), ...
+   FAIL  structure    5 of 6 items passed, 35 s
+           fail unread_input: 13 unread inputs not listed under [[allow]] what = "unread_input": ahb_htrans[0], ahb_hwdata[20], ...
+   PASS  ir           2 of 2 items passed, 928 s
+
+Causes and fixes
+----------------
+
+* The tile was routed again three minutes after the top's GDS was streamed, and its GDS
+  changed with it. The top's GDS still held the earlier tile, so LVS stopped at the cell
+  comparison. The top is streamed again from the new tile GDS. The tile's pins and outline are
+  the same, and flat timing with the new tile's netlist and SPEF still passes (setup +25.8 ps,
+  hold +5.6 ps, insertion 566.5 ps, skew 51.8 ps at SS).
+* The crossings are the configuration and snapshot handshakes, the reset status bits and
+  the lane reset. They are now listed as synchronizers, a reset and two qualified held words.
+* No register has a writable bit above 19, and the slave reads only ``htrans[1]``, so
+  ``ahb_hwdata[31:20]`` and ``ahb_htrans[0]`` are listed as unread inputs with that reason.
+* The power check counted each tile at what its Liberty view states, which is nothing. Each
+  copy now adds the 20.72 mW that the tile's own run measures on the same power-virus run.
+
+IR drop
+-------
+
+The grid was not changed. Its drop stays far under the top's share of 1.6% at the virus power,
+so no hot spot called for more straps. The maps in ``doc/img/ir_top_*.png`` are from this run,
+full scale at 1.6%. Our own analysis of the same database, with the sign-off's sheet and via
+resistances and bump points, the tiles at 20.72 mW each and the top's cells at the timer's
+default activity, is an estimate until the next run:
+
+=====================================  ===========  ===========  ===========  ===========
+static drop                            VDD          VSS          VDD x 1.25   VSS x 1.25
+=====================================  ===========  ===========  ===========  ===========
+this run, tiles at 0 mW                0.215%       0.258%       0.27%        0.32%
+tiles at 20.72 mW (estimate)           0.33%        0.35%        0.41%        0.44%
+tiles at 75 mW (earlier assumption)    0.91%        1.03%        1.14%        1.29%
+=====================================  ===========  ===========  ===========  ===========
+
+With 1.25 times the virus power the top stays under 1.6% and the tile under 0.8% (0.23% at
+the virus power in the tile's own run), so the block is under 3% in sum.
+
+Not run or unchecked
+--------------------
+
+* The DRC of the top's GDS had covered part of its windows when this record was written.
+* The crossings, structure and LVS fixes have not had a sign-off run yet.
+* The levels check needs a whole passing run of the tile on the same GDS.
