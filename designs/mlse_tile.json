@@ -42,6 +42,7 @@
       "+test=workload",
       "+test=virus",
       "+test=noise +seed=2",
+      "+test=soft +seed=10",
       "+test=gaps +seed=3",
       "+test=drops +seed=4",
       "+test=regs +seed=5",
