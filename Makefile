@@ -156,6 +156,35 @@ $(TILE_VIEWS)/mlse_tile_tt.lib: $(TILE_VIEWS)/routed.stamp
 $(TILE_VIEWS)/mlse_tile_ff.lib: $(TILE_VIEWS)/routed.stamp
 	CORNER=FF $(TILE_VIEW_ENV) $(call place_and_route,flow/tile/views.tcl,$(TILE)/logs/views_ff.log)
 
+# HAND-OFF VIEWS
+# The top's abstract and timing views are written from its final database, one corner a
+# session, with each tile standing in by its own view of the same corner.
+TOP_VIEWS := $(TOP)/views
+TOP_VIEW_ENV = RESULTS=$(TOP) VIEWS=$(TOP_VIEWS) TILE_VIEWS=$(TILE_VIEWS) SDC=$(TOP_SDC)
+$(TOP_VIEWS)/mlse_top.lef $(TOP_VIEWS)/mlse_top_ss.lib &: $(TOP)/final.odb $(TILE_LIB) flow/top/views.tcl
+	@mkdir -p $(TOP)/logs
+	CORNER=SS $(TOP_VIEW_ENV) $(call place_and_route,flow/top/views.tcl,$(TOP)/logs/views_ss.log)
+$(TOP_VIEWS)/mlse_top_tt.lib: $(TOP)/final.odb $(TILE_VIEWS)/mlse_tile_tt.lib flow/top/views.tcl
+	CORNER=TT $(TOP_VIEW_ENV) $(call place_and_route,flow/top/views.tcl,$(TOP)/logs/views_tt.log)
+$(TOP_VIEWS)/mlse_top_ff.lib: $(TOP)/final.odb $(TILE_VIEWS)/mlse_tile_ff.lib flow/top/views.tcl
+	CORNER=FF $(TOP_VIEW_ENV) $(call place_and_route,flow/top/views.tcl,$(TOP)/logs/views_ff.log)
+
+HANDOFF := build/handoff
+handoff: $(TILE)/9_route.gds $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS)/mlse_tile_tt.lib \
+		$(TILE_VIEWS)/mlse_tile_ff.lib $(TOP)/final.gds $(TOP_VIEWS)/mlse_top.lef \
+		$(TOP_VIEWS)/mlse_top_ss.lib $(TOP_VIEWS)/mlse_top_tt.lib $(TOP_VIEWS)/mlse_top_ff.lib
+	@mkdir -p $(HANDOFF)/mlse_tile $(HANDOFF)/mlse_top
+	cp $(TILE)/9_route.gds $(HANDOFF)/mlse_tile/mlse_tile.gds
+	cp $(TILE_LEF) $(TILE_VIEWS)/mlse_tile_ss.lib $(TILE_VIEWS)/mlse_tile_tt.lib $(TILE_VIEWS)/mlse_tile_ff.lib $(HANDOFF)/mlse_tile/
+	cp $(TILE)/9_route.v $(HANDOFF)/mlse_tile/mlse_tile.v
+	cp $(TILE)/9_route.spef $(HANDOFF)/mlse_tile/mlse_tile.spef
+	cp constraints/mlse_tile_func.sdc constraints/mlse_tile_shift.sdc $(HANDOFF)/mlse_tile/
+	cp $(TOP)/final.gds $(HANDOFF)/mlse_top/mlse_top.gds
+	cp $(TOP_VIEWS)/mlse_top.lef $(TOP_VIEWS)/mlse_top_ss.lib $(TOP_VIEWS)/mlse_top_tt.lib $(TOP_VIEWS)/mlse_top_ff.lib $(HANDOFF)/mlse_top/
+	cp $(TOP)/final.v $(HANDOFF)/mlse_top/mlse_top.v
+	cp $(TOP)/mlse_top.spef $(HANDOFF)/mlse_top/mlse_top.spef
+	cp constraints/mlse_top_func.sdc constraints/mlse_top_shift.sdc $(HANDOFF)/mlse_top/
+
 # CHECKS
 $(TILE)/floorplan.check: $(TILE)/7_placed.odb scripts/check_floorplan.tcl
 	DEF=$(TILE)/7_placed.def openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $@.log
@@ -175,7 +204,7 @@ early-top: $(TOP)/synth.v $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS)/mlse_tile_tt.lib
 
 # TARGETS
 .PHONY: synth-tile synth-top units place-tile route-tile gds-tile picture early early-tile early-top \
-	check-floorplan eqcheck-tile ci test check-model check-function signoff clean-flow
+	check-floorplan eqcheck-tile ci test check-model check-function handoff signoff clean-flow
 
 synth-tile: $(TILE)/synth.v
 synth-top: $(TOP)/synth.v
