@@ -121,11 +121,11 @@ global placement's density overflow and no DRC count exists.
      - ``tile_route.rst``
    * - Top, first sign-off run (layout, timing, decks, logic)
      - top
-     - sign-off, partial
+     - sign-off, layout and timing groups
      - +33.2
      - 0
      - +5.2
      - 0
-     - unfinished
+     - 8 (inside the stale tile)
      - 3,904
      - ``top_signoff.rst``

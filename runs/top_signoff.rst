@@ -1,10 +1,11 @@
 First sign-off run of the routed top
 ====================================
 
-We ran the sign-off command on the routed top with the layout, timing, decks, logic and
+We ran the sign-off command once on the routed top with the layout, timing, decks, logic and
 levels groups (``signoff run signoff/mlse_top.toml --only layout,timing,decks,logic,levels
 -j 4``). The bench, coverage, mutant and gate-level groups ran separately for the project,
-so they were left out here, and the verdict of this run is partial.
+so they were left out here. The run ended SIGNOFF FAIL on structure, crossings, drc, lvs
+and levels, with 17 checks passed.
 
 Results
 -------
@@ -19,9 +20,12 @@ routing        pass, no violation, open or short
 placement      pass
 grid, macros   pass
 power          pass, 9.67 mW in the top's own cells on the power-virus run at TT
+clock figures  latency 556.1 ps and skew 59.2 ps over the top's own registers at SS
 ir             pass, 0.215% on VDD and 0.258% on VSS, tiles drawing nothing
 equiv, rtl     pass, with scan_en held at 0
 lvs            fail, the tile cell differs from the tile's own GDS
+drc            fail, the same stale tile cell, and 8 V0.M1.AUX.3 markers inside it
+levels         fail, no run of the tile has judged this GDS
 crossings      fail, 156 crossings without an entry
 structure      fail, 13 unread AHB inputs without an entry
 =============  ==================================================================
@@ -41,13 +45,17 @@ Causes and fixes
 
 * The tile was routed again three minutes after the top's GDS was streamed, and its GDS
   changed with it. The top's GDS still held the earlier tile, so LVS stopped at the cell
-  comparison. The top is streamed again from the new tile GDS. The tile's pins and outline are
+  comparison. Its tile cell differed from the tile's GDS in the drawn area of most layers
+  (M5 by 7%). Streamed again from the new tile GDS, the tile cell has the same area as the tile's own GDS
+  on all 30 layers. The tile's pins and outline are
   the same, and flat timing with the new tile's netlist and SPEF still passes (setup +25.8 ps,
   hold +5.6 ps, insertion 566.5 ps, skew 51.8 ps at SS).
 * The crossings are the configuration and snapshot handshakes, the reset status bits and
   the lane reset. They are now listed as synchronizers, a reset and two qualified held words.
 * No register has a writable bit above 19, and the slave reads only ``htrans[1]``, so
   ``ahb_hwdata[31:20]`` and ``ahb_htrans[0]`` are listed as unread inputs with that reason.
+* The 8 DRC markers lie at the same spot of every tile copy, inside the tile, where the
+  tile's own first run had found the same rule broken before its re-route.
 * The power check counted each tile at what its Liberty view states, which is nothing. Each
   copy now adds the 20.72 mW that the tile's own run measures on the same power-virus run.
 
@@ -74,6 +82,6 @@ the virus power in the tile's own run), so the block is under 3% in sum.
 Not run or unchecked
 --------------------
 
-* The DRC of the top's GDS had covered part of its windows when this record was written.
+* The DRC ran on 422 of the die's 2,107 windows, as the command samples a top of this size.
 * The crossings, structure and LVS fixes have not had a sign-off run yet.
 * The levels check needs a whole passing run of the tile on the same GDS.
