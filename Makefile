@@ -236,12 +236,15 @@ check-model:
 
 test: check-model check-function ci
 
-# Every level from a clean build to sign-off; the stages after placement join as they land.
+# Every level from a clean build to GDS, then sign-off of the tile before the top (whose levels
+# check reads the tile's run), the project's own checks, and the hand-off views. One sign-off
+# run at a time, because each needs most of the machine's memory.
 signoff:
 	rm -rf $(TILE) $(TOP)
-	$(MAKE) place-tile gds-tile synth-top
-	signoff run signoff/mlse_tile.toml
-	signoff run signoff/mlse_top.toml
+	$(MAKE) gds-tile tile-views gds-top
+	signoff run signoff/mlse_tile.toml -j 4
+	signoff run signoff/mlse_top.toml -j 4
+	$(MAKE) check-floorplan check-top scan-tile scan-top flat-timing eqcheck-tile handoff
 
 clean-flow:
 	rm -rf $(TILE) $(TOP)
