@@ -129,3 +129,23 @@ global placement's density overflow and no DRC count exists.
      - 8 (inside the stale tile)
      - 3,904
      - ``top_signoff.rst``
+   * - Tile, whole sign-off run with --record
+     - tile
+     - signed off, every check passed but a stale pending row
+     - +35.3
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 12,413
+     - ``tile_route.rst``
+   * - Top rebuilt against the final tile, sign-off in groups
+     - top
+     - routed, extracted, sign-off groups
+     - +20.2
+     - 0
+     - +6.5
+     - 0
+     - not run yet
+     - 3,445
+     - ``top_signoff.rst``

@@ -85,3 +85,44 @@ Not run or unchecked
 * The DRC ran on 422 of the die's 2,107 windows, as the command samples a top of this size.
 * The crossings, structure and LVS fixes have not had a sign-off run yet.
 * The levels check needs a whole passing run of the tile on the same GDS.
+
+Second run, after the top was rebuilt against the re-routed tile
+------------------------------------------------------------------
+
+The top was laid out again from its clock tree onwards (``make route-top gds-top``) against the
+views of the final tile, and streamed with the final tile GDS. Flat timing on it passes
+(setup +17.4 ps at SS, hold +6.0 ps at FF, insertion 561.5 ps, skew 43.8 ps). Two sign-off
+runs in groups followed, ``--only structure,crossings,lvs,slack,clocks,electrical,routing,
+placement,grid,macros,power,ir,equiv`` and ``--only drc,gatesim,size,goals``, each with its
+own output folder.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 507 s
+   PASS  power        4 of 4 items passed, 610 s
+   PASS  ir           2 of 2 items passed, 1154 s
+           drop/VDD 1.2811 % (at most 1.6), 8.97 mV at g_tile[4].u_tile (75.866, 324.243)
+           drop/VSS 1.38 % (at most 1.6), 9.66 mV at g_tile[3].u_tile (404.41, 112.725)
+   PASS  routing      6 of 6 items passed, 1228 s
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  gatesim      22 of 22 items passed, 479 s
+
+Structure, crossings and LVS failed only on their pending rows, because the fixes above had
+made them pass. Those rows are removed.
+
+==========================  ==============  ==============
+figure                      first run       second run
+==========================  ==============  ==============
+setup, func, SS             +33.2 ps        +20.2 ps
+hold, func, FF              +5.2 ps         +6.5 ps
+power on the virus run      9.67 mW         175.4 mW
+static IR, VDD / VSS        0.215 / 0.258%  1.281 / 1.380%
+==========================  ==============  ==============
+
+The first run counted each tile at the power of its Liberty view, which is none. The second
+counts each copy at the 20.7 mW of the tile's own run, so its IR is the real figure. It is
+within the top's share of 1.6%, and with the tile's 0.232% the block stays at 2.02% on VSS at
+1.25 times the virus power, under 3%. The maps ``doc/img/ir_top_*.png`` are redrawn from this run.
+Each worst point is a single node at the middle of a tile, where the run draws that tile's
+whole current. The tile's current really enters over its M7 straps, so this reads high. The mean over all
+1,227,107 nodes is 0.068% on VDD and 0.095% on VSS.
