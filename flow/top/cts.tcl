@@ -49,15 +49,24 @@ foreach inst [$block getInsts] {
 # registers can be balanced by.
 set port_net [$block findNet lane_clk]
 set tile_pins {}
-set sinks {west_strip {} west_gates {} east_strip {} east_gates {}}
+# The registers within 150 um of the entry get a tap of their own. In one tree with the rest of
+# the west strip, their long branches came out 10 to 20 ps earlier after routing than on
+# placement estimates, while the branches near the tap came out later.
+set sinks {west_corner {} west_strip {} west_gates {} east_strip {} east_gates {}}
+set entry_box [[$block findBTerm lane_clk] getBBox]
+set corner_radius [ord::microns_to_dbu 150.0]
 foreach term [$port_net getITerms] {
     set inst [$term getInst]
     if {[[$inst getMaster] isBlock]} {
         lappend tile_pins $term
         continue
     }
-    set half [expr {[lindex [$term getAvgXY] 1] < [ord::microns_to_dbu [expr {$die_width / 2}]] ? "west" : "east"}]
+    lassign [$term getAvgXY] -> x y
+    set half [expr {$x < [ord::microns_to_dbu [expr {$die_width / 2}]] ? "west" : "east"}]
     set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "strip"}]
+    if {$kind eq "strip" && hypot($x - [$entry_box xMin], $y - [$entry_box yMin]) < $corner_radius} {
+        set kind corner
+    }
     dict lappend sinks ${half}_$kind $term
 }
 foreach term [concat $tile_pins {*}[dict values $sinks]] {
@@ -139,18 +148,21 @@ foreach inst [$block getInsts] {
 # balance from SS to FF. With RVT below the taps the gated branches came 35 ps apart at FF.
 set_wire_rc -clock -layer M5
 set tree_buffers [lmap size {4 6f 8 12f 16f} {expr {"BUFx${size}_ASAP7_75t_L"}}]
-# The west strip's tap serves the distributor's registers, which crowd the southwest corner
-# where the lane clock enters. Its tree gets clusters of up to 40 registers within 60 um, so
-# that fewer leaf buffers stand at the corner. hclk's registers sit in the south strip beside
-# the corner, and its tree gets clusters of up to 48 within 60 um, which took its leaves there
-# from five to two. The other trees keep clusters of 24 within 40 um.
-set west_tap [lsearch -inline $tap_nets lane_clk_west_strip_out]
-clock_tree_synthesis -clk_nets [list {*}[lsearch -all -inline -not $tap_nets $west_tap] {*}$gated] \
+# The west strip's taps serve the distributor's registers, which crowd the southwest corner
+# where the lane clock enters. Their trees get clusters of up to 40 registers within 60 um,
+# driven by BUFx12f leaves. With the builder's own choice the leaves were BUFx6f, whose slew
+# aim cut the clusters to about 19 registers, and 20 of them stood within 60 um of the entry.
+# hclk's registers sit in the south strip beside the corner, and its tree gets clusters of up
+# to 48 within 60 um, which took its leaves there from five to two. The other trees keep
+# clusters of 24 within 40 um.
+set west_taps [lsearch -all -inline $tap_nets lane_clk_west_\[cs\]*]
+clock_tree_synthesis -clk_nets [list {*}[lmap net $tap_nets {expr {$net in $west_taps ? [continue] : $net}}] {*}$gated] \
     -buf_list $tree_buffers -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30 -apply_ndr none
 clock_tree_synthesis -clk_nets hclk -buf_list $tree_buffers \
     -sink_clustering_size 48 -sink_clustering_max_diameter 60 -max_skew 30 -apply_ndr none
-clock_tree_synthesis -clk_nets [list $west_tap] -buf_list $tree_buffers \
-    -sink_clustering_size 40 -sink_clustering_max_diameter 60 -max_skew 30 -apply_ndr none
+clock_tree_synthesis -clk_nets $west_taps -buf_list $tree_buffers \
+    -sink_clustering_size 40 -sink_clustering_max_diameter 60 -max_skew 30 -apply_ndr none \
+    -sink_clustering_buffer BUFx12f_ASAP7_75t_L
 set_propagated_clock [all_clocks]
 
 # SPREAD AT THE CORNER

@@ -21,7 +21,7 @@ report_corner_slacks
 # 5.5 ps after the tiles' target, where flat timing put the tiles' registers on release 1.0.
 set aim 5.5
 set block [ord::get_db_block]
-set taps {lane_clk_west_strip lane_clk_east_strip lane_clk_west_gates lane_clk_east_gates}
+set taps {lane_clk_west_corner lane_clk_west_strip lane_clk_east_strip lane_clk_west_gates lane_clk_east_gates}
 
 proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
@@ -93,9 +93,12 @@ proc report_balance {label} {
 # drives the long wire into the gate or tap. An early branch gets a buffer beside that one.
 proc shorten {head} {
     set last [driver_of [clock_input $head]]
-    set buffer [driver_of [$last findITerm A]]
-    if {![string match lane_clk_delay* [$last getName]] || ![string match lane_clk_delay* [$buffer getName]]} {
+    if {![string match lane_clk_delay* [$last getName]]} {
         return {}
+    }
+    set buffer [driver_of [$last findITerm A]]
+    if {![string match lane_clk_delay* [$buffer getName]]} {
+        return [drop_last $head $last]
     }
     set upstream [[$buffer findITerm A] getNet]
     set downstream [[$buffer findITerm Y] getNet]
@@ -107,6 +110,23 @@ proc shorten {head} {
     [$last findITerm A] connect $upstream
     $last setDoNotTouch 1
     odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $downstream
+    return [list $upstream]
+}
+# A chain of one buffer loses that buffer, and the gate or tap takes its wire.
+proc drop_last {head last} {
+    set upstream [[$last findITerm A] getNet]
+    set downstream [[$last findITerm Y] getNet]
+    set input [clock_input $head]
+    set kept [$head isDoNotTouch]
+    $last setDoNotTouch 0
+    $head setDoNotTouch 0
+    [$last findITerm A] disconnect
+    [$last findITerm Y] disconnect
+    $input disconnect
+    $input connect $upstream
+    $head setDoNotTouch $kept
+    odb::dbInst_destroy $last
     odb::dbNet_destroy $downstream
     return [list $upstream]
 }
@@ -138,17 +158,16 @@ unset_dont_touch [get_cells lane_clk_delay*]
 global_route -start_incremental
 set touched {}
 set done 0
-set floor [hold_floor]
 foreach pair [lsort -index 1 -real -decreasing [lmap {name offset} $moves {list $name [expr {abs($offset)}]}]] {
     set name [lindex $pair 0]
     set offset [dict get $moves $name]
     set head [$block findInst $name]
     set nets [expr {$offset > 0 ? [shorten $head] : [lengthen $head]}]
     if {![llength $nets]} continue
-    # Hold was repaired on the routes before this stage, so a move that takes hold at FF
-    # below 8 ps, or below where it stood, is taken back.
+    # Hold is repaired again below on the extracted wires, so only a move that takes hold at
+    # FF below zero is taken back.
     set hold [hold_floor]
-    if {$hold < min(8.0, $floor)} {
+    if {$hold < 0.0} {
         set back [expr {$offset > 0 ? [lengthen $head] : [shorten $head]}]
         puts [format "eco: %s left as it was (%+.1f ps), hold at FF would fall to %.1f ps" $name $offset $hold]
         lappend touched {*}$nets {*}$back

@@ -28,7 +28,7 @@ global_route -congestion_iterations 100 -congestion_report_file $results/10_cong
 # registers 5.5 ps after the target that their view gives.
 set aim 12.5
 set block [ord::get_db_block]
-set taps {lane_clk_west_strip lane_clk_east_strip lane_clk_west_gates lane_clk_east_gates}
+set taps {lane_clk_west_corner lane_clk_west_strip lane_clk_east_strip lane_clk_west_gates lane_clk_east_gates}
 
 proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
@@ -100,9 +100,12 @@ proc report_balance {label} {
 # drives the long wire into the gate or tap. An early branch gets a buffer beside that one.
 proc shorten {head} {
     set last [driver_of [clock_input $head]]
-    set buffer [driver_of [$last findITerm A]]
-    if {![string match lane_clk_delay* [$last getName]] || ![string match lane_clk_delay* [$buffer getName]]} {
+    if {![string match lane_clk_delay* [$last getName]]} {
         return {}
+    }
+    set buffer [driver_of [$last findITerm A]]
+    if {![string match lane_clk_delay* [$buffer getName]]} {
+        return [drop_last $head $last]
     }
     set upstream [[$buffer findITerm A] getNet]
     set downstream [[$buffer findITerm Y] getNet]
@@ -114,6 +117,23 @@ proc shorten {head} {
     [$last findITerm A] connect $upstream
     $last setDoNotTouch 1
     odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $downstream
+    return [list $upstream]
+}
+# A chain of one buffer loses that buffer, and the gate or tap takes its wire.
+proc drop_last {head last} {
+    set upstream [[$last findITerm A] getNet]
+    set downstream [[$last findITerm Y] getNet]
+    set input [clock_input $head]
+    set kept [$head isDoNotTouch]
+    $last setDoNotTouch 0
+    $head setDoNotTouch 0
+    [$last findITerm A] disconnect
+    [$last findITerm Y] disconnect
+    $input disconnect
+    $input connect $upstream
+    $head setDoNotTouch $kept
+    odb::dbInst_destroy $last
     odb::dbNet_destroy $downstream
     return [list $upstream]
 }
