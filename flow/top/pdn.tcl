@@ -96,6 +96,100 @@ define_pdn_grid -macro -cells mlse_tile -name tiles -voltage_domains CORE -halo 
 add_pdn_connect -grid tiles -layers {M7 M8}
 pdngen
 
+# MISSING RAIL STACKS
+# pdngen leaves out the stack from M2 to M7 on the west strip's last strap, beside the first
+# column's halo, at every VSS rail under a VDD M8 strap (150 of 790). Those rails fed their
+# cells from the next VSS strap 2.7 um away, and a clock buffer there read 3.6 mV on VSS. Each
+# missing stack in the west strip above the south strip is a copy of the nearest complete one
+# on the same strap. pdngen leaves out others at straps that end at the tiles in the south
+# strip and the channels too, but there some stand on the top's pins, so those stay out.
+set strip_right [ord::microns_to_dbu [expr {$west_strip - $halo}]]
+set strip_bottom [ord::microns_to_dbu $south_strip]
+set rail_height 18
+set strap_width [ord::microns_to_dbu $m7_width]
+foreach name {VDD VSS} {
+    set added 0
+    foreach swire [[$block findNet $name] getSWires] {
+        set straps {}
+        set rails {}
+        set shapes {}
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                set definition [expr {$via eq "NULL" ? [$box getTechVia] : $via}]
+                set bottom [[$definition getBottomLayer] getName]
+                if {$bottom in {M2 M3 M4 M5 M6}} {
+                    lappend shapes [list via $box $bottom]
+                }
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq "M7" && [$box xMax] - [$box xMin] == $strap_width} {
+                lappend straps $box
+            } elseif {$layer eq "M2" && [$box yMax] - [$box yMin] == $rail_height} {
+                lappend rails $box
+            } elseif {$layer in {M5 M6} && [$box yMax] - [$box yMin] < 100} {
+                lappend shapes [list wire $box $layer]
+            }
+        }
+        # Each stack shape under its strap, by the rail's middle.
+        set straps [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $straps]
+        set lefts [lmap strap $straps {$strap xMin}]
+        set by_strap {}
+        foreach shape $shapes {
+            set box [lindex $shape 1]
+            set index [lsearch -sorted -integer -bisect $lefts [$box xMin]]
+            if {$index < 0} continue
+            set strap [lindex $straps $index]
+            if {[$box xMax] > [$strap xMax] || [$box yMax] < [$strap yMin] || [$box yMin] > [$strap yMax]} continue
+            set middle [expr {round(([$box yMin] + [$box yMax]) / 20.0) * 10}]
+            dict lappend by_strap $index $middle $shape
+        }
+        set index -1
+        foreach strap $straps {
+            incr index
+            set left [$strap xMin]
+            set right [$strap xMax]
+            set stacks {}
+            if {[dict exists $by_strap $index]} {
+                foreach {middle shape} [dict get $by_strap $index] {
+                    dict lappend stacks $middle $shape
+                }
+            }
+            if {$right > $strip_right} continue
+            foreach rail $rails {
+                if {[$rail xMin] > $left || [$rail xMax] < $right || [$rail yMin] < $strip_bottom} continue
+                set middle [expr {round(([$rail yMin] + [$rail yMax]) / 20.0) * 10}]
+                if {[dict exists $stacks $middle]} continue
+                set best ""
+                foreach key [dict keys $stacks] {
+                    if {[llength [dict get $stacks $key]] != 7} continue
+                    if {$best eq "" || abs($key - $middle) < abs($best - $middle)} {
+                        set best $key
+                    }
+                }
+                if {$best eq ""} continue
+                set shift [expr {$middle - $best}]
+                foreach shape [dict get $stacks $best] {
+                    lassign $shape kind box
+                    if {$kind eq "via"} {
+                        set via [$box getBlockVia]
+                        set definition [expr {$via eq "NULL" ? [$box getTechVia] : $via}]
+                        lassign [$box getViaXY] x y
+                        odb::dbSBox_create $swire $definition $x [expr {$y + $shift}] STRIPE
+                    } else {
+                        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $shift}] \
+                            [$box xMax] [expr {[$box yMax] + $shift}] STRIPE
+                    }
+                }
+                dict set stacks $middle {}
+                incr added
+            }
+        }
+    }
+    puts "$name: $added stacks added where pdngen left them out"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
