@@ -158,30 +158,51 @@ unset_dont_touch [get_cells lane_clk_delay*]
 global_route -start_incremental
 set touched {}
 set done 0
+# One delay buffer moves a branch by 17 to 19 ps at SS, so a branch gets one move for every
+# 18 ps of its offset, rounded, and at least one.
 foreach pair [lsort -index 1 -real -decreasing [lmap {name offset} $moves {list $name [expr {abs($offset)}]}]] {
     set name [lindex $pair 0]
     set offset [dict get $moves $name]
     set head [$block findInst $name]
-    set nets [expr {$offset > 0 ? [shorten $head] : [lengthen $head]}]
-    if {![llength $nets]} continue
-    # Hold is repaired again below on the extracted wires, so only a move that takes hold at
-    # FF below zero is taken back.
-    set hold [hold_floor]
-    if {$hold < 0.0} {
-        set back [expr {$offset > 0 ? [lengthen $head] : [shorten $head]}]
-        puts [format "eco: %s left as it was (%+.1f ps), hold at FF would fall to %.1f ps" $name $offset $hold]
-        lappend touched {*}$nets {*}$back
-        continue
+    set steps [expr {max(1, round(abs($offset) / 18.0))}]
+    set moved 0
+    while {$moved < $steps} {
+        set nets [expr {$offset > 0 ? [shorten $head] : [lengthen $head]}]
+        if {![llength $nets]} break
+        lappend touched {*}$nets
+        # Hold is repaired again below on the extracted wires, so only a move that takes hold
+        # at FF below zero is taken back.
+        set hold [hold_floor]
+        if {$hold < 0.0} {
+            lappend touched {*}[expr {$offset > 0 ? [lengthen $head] : [shorten $head]}]
+            puts [format "eco: %s stopped after %d of %d buffers (%+.1f ps), hold at FF would fall to %.1f ps" \
+                $name $moved $steps $offset $hold]
+            break
+        }
+        incr moved
     }
-    puts [format "eco: one buffer %s ahead of %s (%+.1f ps)" [expr {$offset > 0 ? "out" : "in"}] $name $offset]
-    lappend touched {*}$nets
-    incr done
+    if {$moved} {
+        puts [format "eco: %d buffer(s) %s ahead of %s (%+.1f ps)" $moved [expr {$offset > 0 ? "out" : "in"}] $name $offset]
+        incr done
+    }
 }
+# A net of a chain that a later move removed is gone, and is skipped.
 foreach net [lsort -unique $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
+    if {[catch {$net getWire} wire] || $wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
 }
+
+# SETUP ON EXTRACTED WIRES
+# Setup is repaired on the global routes with 5 ps of margin, and the moves above shift the
+# launching and capturing branches of the top's own paths. Paths under 30 ps at SS on the
+# routed parasitics are repaired here, ahead of hold.
+proc setup_floor {} {
+    with_output_to_variable text { report_checks -path_delay max -scenes slow -format slack_only -digits 1 }
+    tcl::mathfunc::min {*}[lmap {match value} [regexp -all -inline -line {\s(-?[0-9]+\.[0-9]+)\s*$} $text] {set value}]
+}
+set setup_before [setup_floor]
+repair_timing -setup -setup_margin 30
+puts [format "eco: setup at SS %.1f ps before the repair, %.1f ps after" $setup_before [setup_floor]]
 
 # HOLD ON EXTRACTED WIRES
 # Hold is repaired on the global routes with 8 ps of margin, and extraction left a scan hop
