@@ -171,3 +171,49 @@ Open
   strip is 0.09 mV above release 1.0 (section "West strip straps"). All stay under a third of
   the top's share. The DRC deck has not run on the narrower straps.
 - The tile's stubs have met the DRC deck on one draw of 47 windows only.
+
+Missing rail stacks
+-------------------
+
+A screening run of the top of commit d7e7fff (the corner tap of ``runs/top_clock.rst``) read
+3.58 mV on VSS within 60 um of the entry, at ``clkbuf_1_0_0_lane_clk_west_corner_out``
+(20.03, 25.92 um), a BUFx12f at the east end of its row. The grid generator had left out the
+stack from M2 to M7 where that row's VSS rail crosses the west strip's last VSS strap, the one
+against the first column's halo. It does so on that strap at every VSS rail under a VDD M8
+strap, 150 of its 790 rails, and those rails fed their cells from the previous VSS strap
+2.7 um away. The other straps of the strip have all their stacks.
+
+``pdn.tcl`` now copies the nearest complete stack of the same strap to each rail of the west
+strip that lacks one, above the south strip. The generator leaves out about 4,000 more on the
+short straps that end at the tiles in the south strip, the channel and the north strip. Copied
+there too, some stood on the top's pins on the south edge, and extraction stopped on 32 signal
+nets touching supply metal, so those stay as the generator left them.
+
+The screening runs use ``--only power,ir`` with each tile copy set to 33.873 mW, the tile's
+power on the virus, because the top's own run takes that figure only from a whole tile run that
+passed. Figures are the worst node of each area from ``scripts/ir_areas.py``.
+
+============================================  ============  ============  ============  ============
+figure (mV)                                   ea61744       d7e7fff       d7e7fff with  with stacks
+                                              (sign-off)                  entry cut     (6344f6c)
+============================================  ============  ============  ============  ============
+west strip (x < 21.6 um), VDD / VSS           2.87 / 3.84   2.61 / 3.78   2.60 / 3.72   2.55 / 3.75
+southwest corner (60 um), VDD / VSS           0.98 / 1.81   1.40 / 3.58   1.40 / 3.59   0.99 / 1.69
+top worst drop, VDD / VSS                     7.69 / 7.01   7.69 / 7.01   7.70 / 7.01   7.69 / 7.01
+============================================  ============  ============  ============  ============
+
+The last column's build had the routed pass's multi-step moves but not yet its setup repair
+(``runs/top_clock.rst``). The release build's own figures are in ``runs/release.rst``.
+
+Entry pair cut at the west strip
+--------------------------------
+
+The strip's VDD slope follows the first column's current along the entry lines, so we cut the
+entry pair of M8 straps at the first column's halo and removed its vias and pin shapes west of
+there, so that the strip's M7 and M9 straps no longer joined it. The strip's worst VDD node
+moved from 2.61 to 2.60 mV and the top's worst node rose from 7.69 to 7.70 mV, so the cut was
+dropped. With this, three different changes to the strip's grid (the narrow M7 stripe, its
+variant with the last VSS strap 0.51 um from the edge, and the entry cut) have not brought the
+strip's VDD to the first grid's 2.24 mV. The strip's VDD fell from 2.87 to 2.61 mV with the
+clock change of d7e7fff alone, which left fewer and larger leaves in the strip. The best value
+on a layout that also met the deck is the release build's (``runs/release.rst``).

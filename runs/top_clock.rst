@@ -198,3 +198,88 @@ The flat figures come from ``make flat-timing`` on a second build of the same co
 GDS files are byte for byte the same, and the top's own slack from
 its sign-off run (``signoff run signoff/mlse_top.toml -j 8 --record``), which passed every
 check but ``drc`` (``runs/ir_grid.rst``, West strip straps).
+
+Corner tap and finer routed moves
+---------------------------------
+
+Cause
+~~~~~
+
+On the build of commit ea61744 the flat skew at SS was 39.7 ps, against 35.8 ps on release 1.0.
+The earliest register (514.8 ps) and most of the spread were in the west strip's own tree,
+whose 733 registers spread over 28 ps after routing although the tree stage had built it to
+7.4 ps. Read leaf by leaf on the routed SPEF, the corner's leaves, 160 to 220 um below the
+tap, came out at 515 to 519 ps and the leaves beside the tap at 535 to 543 ps. The long
+branches to the corner were routed on M6 and M7 and came out faster than the tree's M5
+estimate, while the short leaf nets on M2 to M5 came out slower. The latest registers
+(554.4 ps) were under the distributor's first launch gate, which was 13.8 ps late but had only
+one delay buffer, which the routed pass would not remove.
+
+The corner's 30 clock cells within 60 um of the entry were mostly BUFx6f leaves of the west
+strip's tree. The tree builder aimed at a slew of 33 ps at the registers, which cut its
+clusters to about 19 registers a leaf whatever cluster size it was given.
+
+Fix
+~~~
+
+- ``cts.tcl`` gives the registers within 150 um of the entry a tap of their own
+  (``lane_clk_west_corner``), so that the balance passes can move the corner and the rest of
+  the west strip apart. Both west taps get BUFx12f leaves, which drive clusters of up to 40.
+- ``route.tcl`` and ``eco.tcl`` remove the last buffer of a one-buffer chain when a branch is
+  late, and the gate or tap then takes the chain's wire.
+- ``eco.tcl`` moves a branch by one buffer for every 18 ps of its offset, rounded, where it
+  moved one buffer at most. A move is taken back only if hold at FF would fall below zero,
+  because hold is repaired afterwards on the extracted wires. Setup is now repaired there too,
+  with 30 ps of margin, ahead of hold.
+
+The multi-step moves and the setup repair came after the rail stacks of ``runs/ir_grid.rst``
+(section "Missing rail stacks"). Those changed the placement a little, the distributor's
+second launch gate then came out 35 ps late after routing, and flat setup fell to +17.5 ps
+with one buffer moved. Two buffers brought it to +27.1 ps, and the setup repair to +29.9 ps.
+The routed pass of the final build reads::
+
+   eco: 2 buffer(s) out ahead of u_win_dist.g_row\[1\].u_launch_gate.u_icg (+35.0 ps)
+   eco: 1 buffer(s) out ahead of u_smp_in.u_history_gate.u_icg (+21.2 ps)
+   eco: 1 buffer(s) out ahead of u_llr_reasm.g_row\[1\].g_slot\[0\].u_slot_gate.u_icg (+12.6 ps)
+   eco: 1 buffer(s) out ahead of lane_clk_east_strip (+10.8 ps)
+   eco: setup at SS 27.5 ps before the repair, 29.9 ps after
+   eco: hold at FF 8.2 ps before the repair, 13.4 ps after
+
+Results
+~~~~~~~
+
+Each column is a top built by ``make gds-top flat-timing`` at eight threads on the tile of
+commit ea61744 (unchanged since). Flat figures come from ``scripts/flat_timing.tcl``, the top's
+own slack from ``signoff run signoff/mlse_top.toml --only slack -j 4``, the clock cells from
+``scripts/corner_clock.py``, and the corner's drop from screening runs of ``--only power,ir``
+with each tile copy set to the tile's measured 33.873 mW (the configuration for those runs was
+not committed, because the top's own sign-off run takes the tile's power from the tile's run).
+
+==========================================  ============  ============  ============
+figure                                      ea61744       d7e7fff       3191b18
+==========================================  ============  ============  ============
+flat setup WNS, SS                          +31.2 ps      +31.2 ps      +29.9 ps
+flat hold WNS, FF                           +11.4 ps      +11.4 ps      +11.4 ps
+insertion delay, SS / FF                    554.4 / 341.4 552.5 / 343.4 554.3 / 343.9
+skew across tiles and top, SS / FF          39.7 / 27.7   30.4 / 29.1   33.6 / 27.7
+top alone, setup SS / hold FF               +38.5 / +12.3 +33.4 / +12.6 +25.4 / +12.9
+clock cells within 60 um of the entry       30            21            18
+peak clock cells per 20 um square           11            6             6
+corner worst node, VDD / VSS (mV)           0.98 / 1.81   1.40 / 3.58   see release
+==========================================  ============  ============  ============
+
+The ea61744 column is a rebuild of that commit, whose figures equal its ``make signoff``. On
+d7e7fff the corner's VSS node read 3.58 mV beside ``clkbuf_1_0_0_lane_clk_west_corner_out``, a
+BUFx12f in a row whose VSS rail had no stack on the strip's last strap. The corner's figures of
+the final build come from its sign-off run (``runs/release.rst``); its screening run, on the
+build before the setup repair, read 0.99 mV VDD and 1.69 mV VSS.
+
+The top's own setup (+25.4 ps) is 13 ps below the ea61744 build's but above release 1.0's
++24.0 ps. Its worst path is still ``first_slot`` to ``llr_data`` in the reassembly, launched
+from the east strip's tap and captured behind the output gate.
+
+Tried and dropped
+~~~~~~~~~~~~~~~~~
+
+- The corner tap with the builder's own leaves (BUFx6f): skew 30.7 ps and 23 clock cells
+  within 60 um with a peak of 9 per square, but flat setup +28.7 ps.
