@@ -15,16 +15,16 @@ mlse_tile,timed_endpoints,35944
 mlse_tile,wire_length_um,561743
 mlse_top,bench_latency_cycles,51
 mlse_top,bench_sustained_symbols_per_cycle,25
-mlse_top,cell_area_um2,3446.03
+mlse_top,cell_area_um2,3496.15
 mlse_top,core_area_um2,206782
 mlse_top,die_area_um2,206782
 mlse_top,excepted_endpoints,624
 mlse_top,exceptions,16
-mlse_top,hold_slack_ns,0.012284
+mlse_top,hold_slack_ns,0.01294
 mlse_top,max_delays_ns,10.9412
 mlse_top,period_ns,0.941176
-mlse_top,power_mw,285.371
-mlse_top,setup_slack_ns,0.038454
+mlse_top,power_mw,285.382
+mlse_top,setup_slack_ns,0.025422
 mlse_top,synth_cells,15438
 mlse_top,timed_endpoints,20034
-mlse_top,wire_length_um,374472
+mlse_top,wire_length_um,374247
