@@ -36,21 +36,23 @@ Clock
 
 The lane clock enters at the southwest corner of the block and reaches every register of the
 block through one scripted trunk. We measure it flat, on the extracted netlists of the top and
-all eight tiles (``make flat-timing`` in the release run of commit 3136cb0, run record
+all eight tiles (``make flat-timing`` in the release run of commit 3191b18, run record
 ``runs/release.rst``):
 
 ==========================  ==========  ==========
 figure                      SS          FF
 ==========================  ==========  ==========
-insertion delay, latest     560.8 ps    358.3 ps
-arrival range at registers  525.0 to    316.7 to
-                            560.8 ps    358.3 ps
-skew, tiles and top         35.8 ps     41.6 ps
+insertion delay, latest     554.3 ps    343.9 ps
+arrival range at registers  520.8 to    316.2 to
+                            554.3 ps    343.9 ps
+skew, tiles and top         33.6 ps     27.7 ps
 ==========================  ==========  ==========
 
 The top's sign-off run of the same build measures the mean lane-clock arrival at the block's
-406 port registers as 561.3 ps at SS, 427.9 ps at TT and 351.9 ps at FF, and the mean ``hclk``
-arrival at the register file's port registers as 83.2, 61.9 and 50.4 ps.
+406 port registers as 560.2 ps at SS, 428.4 ps at TT and 353.3 ps at FF, and the mean ``hclk``
+arrival at the register file's port registers as 81.4, 60.4 and 49.1 ps. Release 1.0 (commit
+3136cb0) had 561.3, 427.9 and 351.9 ps for the lane clock and 83.2, 61.9 and 50.4 ps for
+``hclk``, so a chip balanced to release 1.0 is within 1.8 ps of release 1.1 at every corner.
 
 Port budgets (425 ps into ``smp_*``, 470 ps before the edge on ``llr_*``, 1.0 ns on ``ahb_*``)
 count from the mean clock arrival at the block's port registers, not from the clock pin. The
