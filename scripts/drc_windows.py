@@ -7,23 +7,29 @@ import sys
 import klayout.db as db
 
 
-# The deck's report names no window. Each run keeps the clipped GDS of every window it checked,
-# and the shapes of a clip lie within its window and halo, so the common box of all layers'
-# shapes marks the window. The same window gives the same box in every draw.
+# The deck's report names no window. Each run keeps the GDS of every window it checked, with
+# the shapes that touch the window, so the common box of the layers' shapes marks the window.
+# Shapes longer than a window (rails, straps, the outline) are kept whole, so layers whose box
+# is larger than 30 um either way are left out. Where the rest share no box, the box of all of
+# them serves instead. Either way the same window gives the same box in every draw.
 def window_box(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    box = None
+    common = None
+    whole = None
     for index in layout.layer_indexes():
         region = db.Region(top.begin_shapes_rec(index))
         if region.is_empty():
             continue
         layer_box = region.bbox().to_dtype(layout.dbu)
-        box = layer_box if box is None else box & layer_box
-    if box is None or box.empty():
-        raise ValueError(f"{path}: no shapes, or layers without a common box")
-    return box
+        if layer_box.width() > 30.0 or layer_box.height() > 30.0:
+            continue
+        common = layer_box if common is None else common & layer_box
+        whole = layer_box if whole is None else whole + layer_box
+    if whole is None:
+        raise ValueError(f"{path}: no layer with shapes within 30 um")
+    return common if not common.empty() else whole
 
 
 def main():
