@@ -13,7 +13,8 @@ fifth. For release 1.1 we ran four more draws at each level, each with its own o
 The tile's draws ran in a clone of commit 4957648 whose layouts were built by the same make
 targets. Its tile GDS is byte for byte that of the ``make signoff`` builds of commits 4957648
 and ea61744 (SHA-256 of ``9_route.gds`` starting c9ec07e2b4381007), because no later commit
-changes the tile.
+changes the tile. The release 1.1 build of commit 3191b18 has the same tile GDS, so these draws
+were not run again on it.
 
 The reports name no window. Each run keeps the clipped GDS of every window that it checked,
 and ``scripts/drc_windows.py`` reads each window's extent from those files and counts the
@@ -41,22 +42,34 @@ judge.
 Top
 ---
 
-No extra draw of the top finished on a layout that is still current, for two reasons.
+The top's draws ran on the top of commit 3191b18, built by the same make targets in the
+working checkout, whose ``final.gds`` is byte for byte that of the release build (SHA-256
+starting 56778eefccb4c074). Seed 0 is the default draw of the top's sign-off run in the
+release's ``make signoff``.
 
-- The top's own sign-off run of the first release build (commit 4957648) failed ``drc`` in its
-  default draw: 18,334 markers of ``M5.W.3`` (an M5 width that is an even multiple of the
-  minimum), along the via stacks of the west strip's new narrow M7 straps, for example at
-  (14.54, 208.41) um. Stock blocks never break this rule. The straps were taken out again
-  (commit ea61744, ``runs/ir_grid.rst``), so that build's top layout is not released.
-- A top draw needs about 5 core-hours (422 windows of about 40 s each) and 5 to 6 GB. Beside a
-  top sign-off run, which held up to about 30 GB, the machine's 47 GB ran out three times. The
-  first time the kernel ended the top's sign-off run itself. After that the draws were made
-  the kernel's first choice, and it ended them instead, at 377 and 29 of 422 windows. Those
-  partial draws were on the layout with the failing straps and are not counted.
+.. code-block:: text
 
-- A draw with seed 1 on the top of commit ea61744 ran beside that build's tile sign-off run and
-  was stopped at 149 of 422 windows, so that the top's sign-off run would end in time. Its
-  markers are written only at the end, so it judged nothing.
+   draw            windows    new  markers    stock  verdict
+   seed0               422    422        0  1095214  pass
+   seed1               422    278        0  1049103  pass
+   seed2               422    213        0  1076049  pass
+   seed3               422    185        0  1045372  pass
+   windows checked at least once: 1098
 
-The four draws of the top are open. They need a machine with more memory beside the sign-off
-runs, or a slot of their own of about 1.5 hours at 15 cores.
+A draw with seed 4 ran beside the top's release run and was ended by the kernel for lack of
+memory at 287 of 422 windows. Its markers are written only at the end, so it judged nothing,
+and it was not run again before the end of the work on release 1.1. Every draw that finished
+is clean.
+
+The top's window files hold whole the shapes that touch the window, so rails, straps and the
+outline run past it. ``scripts/drc_windows.py`` therefore leaves out layers whose shapes span
+more than 30 um when it finds a window's box. On the tile's default draw of the release run it
+still finds 47 distinct windows, and it fails on a run folder without window files.
+
+Seeds 1 and 2 took 99 minutes each at three jobs and seed 3 77 minutes at four, beside the end
+of the top's sign-off run and the tile's release run. Their first attempt, beside the top's
+sign-off run in ``make signoff``, was ended by the kernel for lack of memory at about 300 of
+422 windows. The draws were set as its first choice, so the sign-off run went on. The earlier
+release 1.1 layouts (commits 4957648 and ea61744) got no finished top draw: the first failed
+``M5.W.3`` in its own default draw, under the narrow M7 straps that were then withdrawn
+(``runs/ir_grid.rst``), and draws beside its sign-off runs ran the machine out of memory.

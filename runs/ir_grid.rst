@@ -10,32 +10,35 @@ block from a clean checkout with ``make signoff``.
 Before and after
 ----------------
 
-"Before" is the first grid on the stronger virus: the tile's routed database of the first
-whole tile run with ``--only power,ir`` (``build/signoff/tilegrid-3``) and the top's routed
-database of its first whole run with ``--only power,ir`` (``build/signoff/activity-top-virus``),
-both on commit 3fef305's bench. "After" is the clean ``make signoff`` of commit 77004cf
-(``build/signoff/mlse_tile`` and ``build/signoff/mlse_top`` of that build). Drops are in
-percent of 0.7 V, and the maps of each level share one full scale (tile 5.6 mV, top 11.2 mV).
+"Before" is the first grid on the stronger virus: the tile's routed database of the first whole
+tile run with ``--only power,ir`` (``build/signoff/tilegrid-3``) and the top's routed database
+of its first whole run with ``--only power,ir`` (``build/signoff/activity-top-virus``), both on
+commit 3fef305's bench. "After" is the clean ``make signoff`` of commit 77004cf
+(``build/signoff/mlse_tile`` and ``build/signoff/mlse_top`` of that build), the grid of release
+1.0. "Release 1.1" is the release run of commit 3191b18 (``runs/release.rst``), whose tile adds
+the clock-buffer stubs and whose top adds the missing rail stacks and the corner's clock
+changes. Drops are in percent of 0.7 V, and the maps of each level share one full scale (tile
+5.6 mV, top 11.2 mV).
 
-=========================================  ================  ================
-figure                                     before            after
-=========================================  ================  ================
-tile power on the virus (TT)               34.16 mW          33.87 mW
-block power on the virus (TT)              287.5 mW          285.4 mW
-tile worst drop, VDD / VSS                 0.244% / 0.267%   0.143% / 0.140%
-tile exchange arrays, VDD / VSS            1.46 / 1.64 mV    0.77 / 0.83 mV
-top worst drop, VDD / VSS                  2.110% / 2.275%   1.098% / 1.002%
-top tile entries, worst VDD / VSS          14.8 / 15.9 mV    7.69 / 7.01 mV
-top west strip (x < 21.6 um), VDD / VSS    2.24 / 4.02 mV    3.01 / 3.99 mV
-southwest corner (60 um), VDD / VSS        1.03 / 2.19 mV    1.48 / 1.87 mV
-clock cells within 60 um of the entry      32                24
-sum of levels, VDD / VSS                   2.354% / 2.542%   1.241% / 1.142%
-sum at 1.25 times, VDD / VSS (max 3%)      2.94% / 3.18%     1.55% / 1.43%
-flat setup WNS, SS                         +17.4 ps          +24.9 ps
-flat hold WNS, FF                          +6.0 ps           +7.2 ps
-insertion delay, SS                        561.5 ps          560.8 ps
-skew across tiles and top, SS              43.8 ps           35.8 ps
-=========================================  ================  ================
+=========================================  ================  ================  ================
+figure                                     before            after             release 1.1
+=========================================  ================  ================  ================
+tile power on the virus (TT)               34.16 mW          33.87 mW          33.87 mW
+block power on the virus (TT)              287.5 mW          285.4 mW          285.4 mW
+tile worst drop, VDD / VSS                 0.244% / 0.267%   0.143% / 0.140%   0.110% / 0.116%
+tile exchange arrays, VDD / VSS            1.46 / 1.64 mV    0.77 / 0.83 mV    not read
+top worst drop, VDD / VSS                  2.110% / 2.275%   1.098% / 1.002%   1.098% / 1.001%
+top tile entries, worst VDD / VSS          14.8 / 15.9 mV    7.69 / 7.01 mV    7.69 / 7.01 mV
+top west strip (x < 21.6 um), VDD / VSS    2.24 / 4.02 mV    3.01 / 3.99 mV    2.55 / 3.75 mV
+southwest corner (60 um), VDD / VSS        1.03 / 2.19 mV    1.48 / 1.87 mV    0.99 / 1.69 mV
+clock cells within 60 um of the entry      32                24                18
+sum of levels, VDD / VSS                   2.354% / 2.542%   1.241% / 1.142%   1.208% / 1.117%
+sum at 1.25 times, VDD / VSS (max 3%)      2.94% / 3.18%     1.55% / 1.43%     1.51% / 1.40%
+flat setup WNS, SS                         +17.4 ps          +24.9 ps          +29.9 ps
+flat hold WNS, FF                          +6.0 ps           +7.2 ps           +11.4 ps
+insertion delay, SS                        561.5 ps          560.8 ps          554.3 ps
+skew across tiles and top, SS              43.8 ps           35.8 ps           33.6 ps
+=========================================  ================  ================  ================
 
 The tile's exchange-array figures of the "after" column come from the same grid in a trial
 run (``build/signoff/tilegrid-1``), whose database equals the clean build's. The corner and

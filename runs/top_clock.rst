@@ -255,24 +255,24 @@ own slack from ``signoff run signoff/mlse_top.toml --only slack -j 4``, the cloc
 with each tile copy set to the tile's measured 33.873 mW (the configuration for those runs was
 not committed, because the top's own sign-off run takes the tile's power from the tile's run).
 
-==========================================  ============  ============  ============
-figure                                      ea61744       d7e7fff       3191b18
-==========================================  ============  ============  ============
-flat setup WNS, SS                          +31.2 ps      +31.2 ps      +29.9 ps
-flat hold WNS, FF                           +11.4 ps      +11.4 ps      +11.4 ps
-insertion delay, SS / FF                    554.4 / 341.4 552.5 / 343.4 554.3 / 343.9
-skew across tiles and top, SS / FF          39.7 / 27.7   30.4 / 29.1   33.6 / 27.7
-top alone, setup SS / hold FF               +38.5 / +12.3 +33.4 / +12.6 +25.4 / +12.9
-clock cells within 60 um of the entry       30            21            18
-peak clock cells per 20 um square           11            6             6
-corner worst node, VDD / VSS (mV)           0.98 / 1.81   1.40 / 3.58   see release
-==========================================  ============  ============  ============
+==========================================  ==============  ==============  ==============
+figure                                      ea61744         d7e7fff         3191b18
+==========================================  ==============  ==============  ==============
+flat setup WNS, SS                          +31.2 ps        +31.2 ps        +29.9 ps
+flat hold WNS, FF                           +11.4 ps        +11.4 ps        +11.4 ps
+insertion delay, SS / FF                    554.4 / 341.4   552.5 / 343.4   554.3 / 343.9
+skew across tiles and top, SS / FF          39.7 / 27.7     30.4 / 29.1     33.6 / 27.7
+top alone, setup SS / hold FF               +38.5 / +12.3   +33.4 / +12.6   +25.4 / +12.9
+clock cells within 60 um of the entry       30              21              18
+peak clock cells per 20 um square           11              6               6
+corner worst node, VDD / VSS (mV)           0.98 / 1.81     1.40 / 3.58     0.99 / 1.69
+==========================================  ==============  ==============  ==============
 
 The ea61744 column is a rebuild of that commit, whose figures equal its ``make signoff``. On
 d7e7fff the corner's VSS node read 3.58 mV beside ``clkbuf_1_0_0_lane_clk_west_corner_out``, a
 BUFx12f in a row whose VSS rail had no stack on the strip's last strap. The corner's figures of
-the final build come from its sign-off run (``runs/release.rst``); its screening run, on the
-build before the setup repair, read 0.99 mV VDD and 1.69 mV VSS.
+the final build come from its sign-off run (``runs/release.rst``), and its screening run, on
+the build before the setup repair, read the same.
 
 The top's own setup (+25.4 ps) is 13 ps below the ea61744 build's but above release 1.0's
 +24.0 ps. Its worst path is still ``first_slot`` to ``llr_data`` in the reassembly, launched
