@@ -127,12 +127,12 @@ an empty ``build/`` link. The ``--release`` runs have not run on the second.
 ==============================================================  ===========  ====================================
 step                                                            wall time    result
 ==============================================================  ===========  ====================================
-commit 4957648, ``make signoff``                                 49.3 min     tile SIGNOFF PASS (27); the top's run
+commit 4957648, ``make signoff``                                49.3 min     tile SIGNOFF PASS (27); the top's run
                                                                              ended by the kernel for lack of memory
-commit 4957648, ``signoff run signoff/mlse_top.toml -j 8``       58.5 min     SIGNOFF FAIL, ``drc``: 18,334 markers
+commit 4957648, ``signoff run signoff/mlse_top.toml -j 8``      58.5 min     SIGNOFF FAIL, ``drc``: 18,334 markers
 ``--record`` on the same build                                               of ``M5.W.3`` under the west strip's
                                                                              narrow M7 straps
-commit ea61744, ``make signoff``                                 93.3 min     tile SIGNOFF PASS (27), top SIGNOFF
+commit ea61744, ``make signoff``                                93.3 min     tile SIGNOFF PASS (27), top SIGNOFF
                                                                              PASS (29), every project script,
                                                                              hand-off of 32 files
 ==============================================================  ===========  ====================================
@@ -157,5 +157,67 @@ Lines of the second build's runs:
    EXIT 0 WALL 5600 s
 
 The README's section "Towards release 1.1" compares these figures with release 1.0's. The
-``--release`` runs at both levels, and the four extra DRC draws of the top, are still to run
-on commit ea61744 or its successor.
+``--release`` runs at both levels and the top's extra DRC draws ran on a later commit,
+3191b18 (section "Release 1.1").
+
+Release 1.1
+===========
+
+Release 1.1 is commit 3191b18. A fresh clone under ``/work`` with an empty ``build/`` link ran
+``make signoff`` at eight threads, and then ``signoff run --release`` at both levels on the
+same build. Its GDS files are byte for byte those of the builds in which the changes were
+judged (SHA-256 of the top's ``final.gds`` starting 56778eefccb4c074, of the tile's
+``9_route.gds`` starting c9ec07e2b4381007, the tile unchanged since commit 4957648).
+
+==============================================================  ===========  ====================================
+step                                                            wall time    result
+==============================================================  ===========  ====================================
+``make signoff`` (layouts, both sign-off runs with              90.9 min     tile SIGNOFF PASS (27), top SIGNOFF
+``--record``, project scripts, hand-off)                                     PASS (29), every project script,
+                                                                             hand-off
+``signoff run signoff/mlse_tile.toml --release -j 4``           31.0 min     SIGNOFF PASS mlse_tile, 28 passed
+``signoff run signoff/mlse_top.toml --release -j 8``            53.4 min     SIGNOFF PASS mlse_top, 30 passed
+==============================================================  ===========  ====================================
+
+
+Lines of the runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS mlse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mlse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=285.38 period_ns=0.94118 setup_slack_ns=0.025422 hold_slack_ns=0.01294 ...
+   pass  func slow setup WNS 29.9 ps
+   pass  func fast hold WNS 11.4 ps
+   pass  func slow insertion delay 554.3 ps (under 595)
+   pass  func slow skew across tiles and top 33.6 ps (at most 100)
+   pass  func fast skew across tiles and top 27.7 ps (at most 100)
+   SIGNOFF PASS mlse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mlse_top: 30 passed (--release)
+
+The corner and strip figures come from ``scripts/ir_areas.py`` on the top's run and the clock
+cells from ``scripts/corner_clock.py`` with that run's ``power/instances.tsv``:
+
+.. code-block:: text
+
+   area (worst node, mV)           VDD      VSS
+   west strip (x < 21.6 um)       2.55     3.75
+   corner (60 um of lane_clk)     0.99     1.69
+   whole level                    7.69     7.01
+   clock cells within 60 um: 18
+   peak per 20 um square: 6 at x 0, y 0 um
+   power of those cells: 0.258 mW
+
+Notes
+-----
+
+- ``make signoff`` records the figures into ``runs/signoff.csv`` and draws the IR maps into
+  ``doc/img`` of the clone, so the hand-off's manifest calls the tree "3191b18 with local
+  changes". Those files were committed afterwards (commit b05be21). The tile's maps came out
+  with the same bytes.
+- Two DRC draws of the top ran beside the top's sign-off run in ``make signoff`` and were ended
+  by the kernel for lack of memory at about 300 of 422 windows, although their processes were
+  its first choice. The sign-off run went on. Its own DRC then took 54 minutes.
+- The screening IR runs of ``runs/ir_grid.rst`` and this run agree on the corner and strip
+  figures to the printed digit, because the screening build's layout differs only in the
+  routed pass's setup repair.

@@ -219,3 +219,23 @@ global placement's density overflow and no DRC count exists.
      - 0 (422 windows)
      - 3,424
      - ``release.rst``
+   * - Release 1.1, clean make signoff of commit 3191b18
+     - tile
+     - SIGNOFF PASS, then PASS with --release
+     - +43.9
+     - 0
+     - +10.8
+     - 0
+     - 0 (47 windows)
+     - 12,399
+     - ``release.rst``
+   * - Release 1.1, clean make signoff of commit 3191b18
+     - top
+     - SIGNOFF PASS, then PASS with --release
+     - +25.4
+     - 0
+     - +12.9
+     - 0
+     - 0 (422 windows)
+     - 3,496
+     - ``release.rst``
