@@ -54,12 +54,22 @@ release's ``make signoff``.
    seed1               422    278        0  1049103  pass
    seed2               422    213        0  1076049  pass
    seed3               422    185        0  1045372  pass
-   windows checked at least once: 1098
+   seed4               422    135        0  1097825  pass
+   windows checked at least once: 1233
 
-A draw with seed 4 ran beside the top's release run and was ended by the kernel for lack of
-memory at 287 of 422 windows. Its markers are written only at the end, so it judged nothing,
-and it was not run again before the end of the work on release 1.1. Every draw that finished
-is clean.
+The first draw with seed 4 ran beside the top's release run and was ended by the kernel for
+lack of memory at 287 of 422 windows, before it had judged anything. It ran again alone on the
+same ``final.gds`` (SHA-256 starting 56778eefccb4c074), at 14 jobs, and passed in 1,742 s:
+
+.. code-block:: text
+
+   signoff run signoff/mlse_top.toml --only drc --seed 4 -j 14 --out build/signoff/drc-top-seed4
+   PASS  drc          3 of 3 items passed, 1742 s
+           note: the deck ran on 422 of the die's 2107 windows; --seed draws others
+           note: 1097825 markers lie in 17 rules that stock blocks break too, and are not judged
+
+All five draws of the top are clean, and together they checked 1,233 of its 2,107 windows at
+least once. The table is the output of ``scripts/drc_windows.py`` over the five run folders.
 
 The top's window files hold whole the shapes that touch the window, so rails, straps and the
 outline run past it. ``scripts/drc_windows.py`` therefore leaves out layers whose shapes span

@@ -179,6 +179,10 @@ step                                                            wall time    res
 ``signoff run signoff/mlse_top.toml --release -j 8``            53.4 min     SIGNOFF PASS mlse_top, 30 passed
 ==============================================================  ===========  ====================================
 
+The DRC deck then ran with four more seeds at each level on the same GDS files, each draw in a
+run of its own, and all ten draws are clean (``drc_draws.rst``): 151 of the tile's 231 windows
+and 1,233 of the top's 2,107 were checked at least once.
+
 
 Lines of the runs:
 
