@@ -180,3 +180,25 @@ longer built and simulated as part of the whole block. The critical path is stil
 coverage check, which took 25 min here against 13.4 min on the quiet machine, the same slowdown
 that the load gave earlier runs. CI on a quiet machine has not been measured with the tile's
 bench. From the parts it should stay near the 13.5 min of 887d3ca, and that is not confirmed.
+
+Quiet run after release 1.1
+---------------------------
+
+A clean clone of commit d87f035, whose tests, bench and flow are those of release 1.1, ran
+``env -i PATH=$PATH HOME= bash .ci/run`` with nothing else on the machine (load average 6.5 at
+the start, left by a DRC run that had just ended, and 8 to 10 during the run). It passed in
+14 min 19 s (859 s), under the aim of 20 minutes. The function checks read:
+
+.. code-block:: text
+
+   mlse_tile: PASS  bench        12 of 12 items passed, 56 s
+   mlse_tile: PASS  coverage     3 of 3 items passed, 73 s
+   mlse_tile: PASS  mutants      2 of 2 items passed, 208 s
+   mlse_top: PASS  bench        16 of 16 items passed, 212 s
+   mlse_top: PASS  mutants      2 of 2 items passed, 674 s
+   mlse_top: PASS  coverage     4 of 4 items passed, 854 s
+
+The top's coverage check is still the critical path. The mutant draws left the survivors that
+``runs/mutants.rst`` settles: the slot clock gate and the snapshot handshake's IDLE compare in
+the top's draw of all modules, the distributor's row select in its control draw, and the
+exchange's final-copy mutant in the tile's.
