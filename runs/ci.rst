@@ -201,4 +201,4 @@ the start, left by a DRC run that had just ended, and 8 to 10 during the run). I
 The top's coverage check is still the critical path. The mutant draws left the survivors that
 ``runs/mutants.rst`` settles: the slot clock gate and the snapshot handshake's IDLE compare in
 the top's draw of all modules, the distributor's row select in its control draw, and the
-exchange's final-copy mutant in the tile's.
+ACS final-copy loser select in the tile's.
