@@ -239,3 +239,23 @@ global placement's density overflow and no DRC count exists.
      - 0 (422 windows)
      - 3,496
      - ``release.rst``
+   * - Release 1.1, DRC with four more seeds on the release GDS
+     - tile
+     - drc only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (five draws, 151 of 231 windows)
+     - 12,399
+     - ``drc_draws.rst``
+   * - Release 1.1, DRC with four more seeds on the release GDS
+     - top
+     - drc only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (five draws, 1,233 of 2,107 windows)
+     - 3,496
+     - ``drc_draws.rst``
