@@ -15,3 +15,8 @@ PNR_VERSION = laypnr -version
 # $(call prove,TOP,NETLIST,STAGES_DIR,OUT_DIR,SOURCES)
 prove = THREADS=$(THREADS) tools/prove.sh $(1) $(2) $(3) $(4) $(5) > $(4).log 2>&1 || { tail -20 $(4).log; false; }
 EQUIV_VERSION = eqcheck --version
+
+# ECO REPAIR
+# Options of the router's repair for a stage that may move no start cell and must leave the
+# clock tree as it is: no cell moves, no placing again.
+ECO_REPAIR_OPTIONS = -skip_cell_moves -skip_placing_again
