@@ -315,3 +315,101 @@ signoff:
 
 clean-flow:
 	rm -rf $(TILE) $(TOP)
+
+# ECO 1
+# Release 1.1's databases stay as its own RTL and scripts build them. The ECO's RTL, model,
+# specification and tests are one patch, applied to a copy of the tree, and its layout is a
+# stage on release 1.1's routed tile. The top keeps release 1.1's netlist and layout, and takes
+# the ECO'd tile's layout and views.
+ECO1 := build/eco1
+ECO1_TILE := build/mlse_tile_eco1
+ECO1_TOP := build/mlse_top_eco1
+ECO1_TILE_VIEWS := $(ECO1_TOP)/tile
+ECO1_SOURCES := $(sort $(wildcard rtl/*.sv tb/* tests/cases/* model/*.py doc/*.rst designs/*.json)) design.json
+
+$(ECO1).stamp: eco/eco1.patch $(ECO1_SOURCES) FORCE
+	$(stamp)
+$(ECO1)/applied: $(ECO1).stamp
+	rm -rf $(ECO1)
+	mkdir -p $(ECO1)
+	cp -r rtl tb tests model doc designs design.json $(ECO1)/
+	patch -s -d $(ECO1) -p1 --no-backup-if-mismatch < eco/eco1.patch
+	touch $@
+
+$(ECO1_TILE)/synth.stamp: $(ECO1)/applied $(TILE_SDC) tools/synth.tcl tools/flow.mk FORCE
+	@mkdir -p $(ECO1_TILE)/logs
+	@cat $(addprefix $(ECO1)/,$(TILE_RTL)) $(filter-out $(ECO1)/applied FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO1_TILE)/synth.v: $(ECO1_TILE)/synth.stamp
+	$(call synthesize,mlse_tile,$(ECO1_TILE),$(TILE_SDC),$(addprefix $(ECO1)/,$(TILE_RTL)),-keep mlse_engine)
+
+# The cones of the error counts and of the new nearest-target registers, cut at registers.
+CELL_LEF_LR := $(foreach flavor,L R,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+$(ECO1_TILE)/edits.tcl: $(ECO1_TILE)/synth.v $(TILE)/synth.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py $(ECO1_TILE)/synth.v $(TILE)/synth.v --lef $(CELL_LEF_LR) \
+		--target 'u_exchange\.error_count\[' 'u_slicer\.nearest\[' --prefix eco1_ --out $@ | tee $(ECO1_TILE)/logs/cones.log
+
+$(ECO1_TILE)/9_eco.stamp: $(ECO1_TILE)/edits.tcl $(TILE)/9_route.odb flow/tile/corners.tcl flow/tile/eco1.tcl $(TILE_SDC) \
+		tools/flow.mk FORCE
+	$(stamp)
+$(ECO1_TILE)/9_eco.odb: $(ECO1_TILE)/9_eco.stamp
+	RESULTS=$(ECO1_TILE) BASE=$(TILE) EDITS=$(ECO1_TILE)/edits.tcl SDC=$(TILE_SDC) REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" \
+		$(call place_and_route,flow/tile/eco1.tcl,$(ECO1_TILE)/logs/eco1.log)
+	@grep -E "^eco1: [0-9]|DRT-0199" $(ECO1_TILE)/logs/eco1.log | tail -6
+
+$(ECO1_TILE)/9_route.stamp: $(ECO1_TILE)/9_eco.odb flow/tile/corners.tcl flow/tile/finish.tcl $(TILE_SDC) FORCE
+	$(stamp)
+$(ECO1_TILE)/9_route.odb: $(ECO1_TILE)/9_route.stamp
+	RESULTS=$(ECO1_TILE) SDC=$(TILE_SDC) $(call place_and_route,flow/tile/finish.tcl,$(ECO1_TILE)/logs/finish.log)
+	@grep -E "^(worst slack|tns)" $(ECO1_TILE)/logs/finish.log
+
+$(ECO1_TILE)/9_route.gds: $(ECO1_TILE)/9_route.odb flow/tile/gds.py
+	python3 flow/tile/gds.py $(ECO1_TILE)/9_route.def $@ $(TILE_STREAM) > $(ECO1_TILE)/logs/gds.log 2>&1 || { tail -5 $(ECO1_TILE)/logs/gds.log; false; }
+
+# VIEWS OF THE ECO'D TILE
+ECO1_VIEW_ENV = RESULTS=$(ECO1_TILE) VIEWS=$(ECO1_TILE_VIEWS) SDC=$(TILE_SDC)
+$(ECO1_TILE_VIEWS)/mlse_tile.lef $(ECO1_TILE_VIEWS)/mlse_tile_ss.lib &: $(ECO1_TILE)/9_route.odb flow/tile/views.tcl
+	@mkdir -p $(ECO1_TILE_VIEWS)
+	CORNER=SS $(ECO1_VIEW_ENV) $(call place_and_route,flow/tile/views.tcl,$(ECO1_TILE)/logs/views_ss.log)
+$(ECO1_TILE_VIEWS)/mlse_tile_tt.lib: $(ECO1_TILE)/9_route.odb flow/tile/views.tcl
+	@mkdir -p $(ECO1_TILE_VIEWS)
+	CORNER=TT $(ECO1_VIEW_ENV) $(call place_and_route,flow/tile/views.tcl,$(ECO1_TILE)/logs/views_tt.log)
+$(ECO1_TILE_VIEWS)/mlse_tile_ff.lib: $(ECO1_TILE)/9_route.odb flow/tile/views.tcl
+	@mkdir -p $(ECO1_TILE_VIEWS)
+	CORNER=FF $(ECO1_VIEW_ENV) $(call place_and_route,flow/tile/views.tcl,$(ECO1_TILE)/logs/views_ff.log)
+ECO1_TILE_VIEW_FILES := $(addprefix $(ECO1_TILE_VIEWS)/,mlse_tile.lef mlse_tile_ss.lib mlse_tile_tt.lib mlse_tile_ff.lib)
+
+# THE TOP WITH THE ECO'D TILE
+# Release 1.1's top database is streamed again with the ECO'd tile's layout in its copies.
+ECO1_TOP_STREAM := $(TILE_STREAM) $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds $(abspath $(ECO1_TILE_VIEWS)/mlse_tile.lef $(ECO1_TILE)/9_route.gds)
+$(ECO1_TOP)/final.gds: $(TOP)/final.def $(ECO1_TILE)/9_route.gds $(ECO1_TILE_VIEWS)/mlse_tile.lef flow/tile/gds.py
+	@mkdir -p $(ECO1_TOP)/logs
+	python3 flow/tile/gds.py $(TOP)/final.def $@ $(ECO1_TOP_STREAM) > $(ECO1_TOP)/logs/gds.log 2>&1 || { tail -5 $(ECO1_TOP)/logs/gds.log; false; }
+
+# Flat timing of release 1.1's top with every copy of the ECO'd tile.
+ECO1_FLAT_ENV = TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/mlse_top.spef TILE_NETLIST=$(ECO1_TILE)/9_route.v \
+	TILE_SPEF=$(ECO1_TILE)/9_route.spef
+$(ECO1_TOP)/flat_%.check: $(TOP)/final.v $(TOP)/mlse_top.spef $(ECO1_TILE)/9_route.odb scripts/flat_timing.tcl \
+		constraints/mlse_top_%.sdc
+	@mkdir -p $(ECO1_TOP)/logs
+	MODE=$* SDC=constraints/mlse_top_$*.sdc $(ECO1_FLAT_ENV) $(call place_and_route,scripts/flat_timing.tcl,$(ECO1_TOP)/logs/flat_$*.log)
+	@grep -E "^(pass|FAIL)" $(ECO1_TOP)/logs/flat_$*.log | tee $@
+
+.PHONY: eco1-frozen eco1-apply eco1-tile eco1-top eco1-flat-timing eco1-scan check-function-eco1
+eco1-apply: $(ECO1)/applied
+eco1-tile: $(ECO1_TILE)/9_route.gds $(ECO1_TILE_VIEW_FILES)
+eco1-top: eco1-tile $(ECO1_TOP)/final.gds
+eco1-flat-timing: $(ECO1_TOP)/flat_func.check $(ECO1_TOP)/flat_shift.check
+eco1-scan:
+	$(MAKE) scan-tile SCAN_TILE_NETLIST=$(ECO1_TILE)/9_route.v SCAN_OUT=build/scan_eco1
+
+# The patched tile's bench, as CI runs it.
+check-function-eco1: $(ECO1)/applied
+	signoff run signoff/mlse_tile_eco1.toml --only lock,design,bench -j $(FUNCTION_JOBS_TILE) \
+		--out build/signoff/function-tile-eco1 2>&1 | sed -u 's/^/mlse_tile_eco1: /'
+
+# The frozen table of the ECO'd tile lists the cells that the ECO removed.
+eco1-frozen: $(ECO1_TILE)/9_eco.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(ECO1_TILE)/removed.txt --start build/mlse_tile/9_route.def \
+		--out signoff/mlse_tile_eco1.removed.toml

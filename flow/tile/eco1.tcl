@@ -1,0 +1,442 @@
+source [file dirname [info script]]/corners.tcl
+read_db $::env(BASE)/9_route.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $::env(EDITS)
+
+# The netlist writes a name such as g_engine[0].u_engine.x, which the database keeps escaped.
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+        error "eco1: no instance $name"
+    }
+    return $inst
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc engine_of {name} {
+    if {![regexp {^g_engine\[([0-9]+)\]} $name -> engine]} {
+        error "eco1: $name is in no engine"
+    }
+    return $engine
+}
+
+remove_fillers
+set_routing_layers -signal M2-M6 -clock M2-M6
+global_route -start_incremental
+set touched {}
+
+# REMOVED REGISTERS
+# Each removed register leaves a slot in its scan chain. The chain's data enters the slot on the
+# removed register's scan input and leaves on the net that its output drove.
+set slots {}
+set sweep {}
+set removed_names {}
+foreach name $eco_removed {
+    set inst [find_inst $name]
+    lappend removed_names [$inst getName]
+    set engine [engine_of $name]
+    foreach pin {SI CLK SE} {
+        dict set touched [[[$inst findITerm $pin] getNet] getName] 1
+    }
+    dict lappend slots $engine [dict create \
+        entry [[$inst findITerm SI] getNet] \
+        exit [[$inst findITerm QN] getNet] \
+        clock [[$inst findITerm CLK] getNet] \
+        enable [[$inst findITerm SE] getNet] \
+        place [center $inst]]
+    lappend sweep [[[$inst findITerm D] getNet] getName]
+    odb::dbInst_destroy $inst
+}
+
+# ADDED REGISTERS
+# A new register becomes the scan twin of its synthesized flop, on the clock and scan enable of
+# the register that it replaces in its engine, and starts where that register stood. Each slot
+# of the engine takes an equal share of the new registers.
+set added {}
+set kept {}
+foreach target $eco_targets {
+    lassign $target name master state reference
+    if {$state eq "kept"} {
+        lappend kept $name $reference
+        continue
+    }
+    if {![regsub {^DFFHQN(x[0-9]+)} $master {SDFH\1} twin]} {
+        error "eco1: $master has no scan twin"
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $twin] [string map {[ \\[ ] \\]} $name]]
+    set engine [engine_of $name]
+    set count [llength [lsearch -all -index 0 $added $engine]]
+    set engine_slots [dict get $slots $engine]
+    set slot [lindex $engine_slots [expr {$count % [llength $engine_slots]}]]
+    [$inst findITerm CLK] connect [dict get $slot clock]
+    [$inst findITerm SE] connect [dict get $slot enable]
+    set output [odb::dbNet_create $block "eco1_q[llength $added]"]
+    [$inst findITerm QN] connect $output
+    lassign [dict get $slot place] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend added [list $engine [expr {$count % [llength $engine_slots]}] $inst $reference]
+}
+
+# The first new register of each slot holds the chain's entry net until the chains are stitched.
+dict for {engine engine_slots} $slots {
+    set index 0
+    foreach slot $engine_slots {
+        foreach entry $added {
+            lassign $entry added_engine added_slot inst
+            if {$added_engine == $engine && $added_slot == $index} {
+                [$inst findITerm SI] connect [dict get $slot entry]
+                break
+            }
+        }
+        incr index
+    }
+}
+
+# KEPT REGISTERS
+foreach {name reference} $kept {
+    set term [[find_inst $name] findITerm D]
+    lappend sweep [[$term getNet] getName]
+    $term disconnect
+}
+
+# DEAD GATES
+# A gate whose outputs drive nothing goes, and the nets into it are looked at again. Registers
+# and clock gates stay.
+set removed_cells 0
+while {[llength $sweep]} {
+    set sweep [lassign $sweep net_name]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    dict set touched $net_name 1
+    if {[llength [$net getBTerms]]} continue
+    set driver ""
+    set loads 0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0} continue
+    if {$driver eq ""} {
+        odb::dbNet_destroy $net
+        continue
+    }
+    set master [$driver getMaster]
+    if {[$master isSequential] || [string match ICG* [$master getName]]} continue
+    set busy 0
+    foreach term [$driver getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [$term getNet] ne $net} {
+            set busy 1
+        }
+    }
+    if {$busy} continue
+    foreach term [$driver getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+            lappend sweep [[$term getNet] getName]
+        }
+    }
+    lappend removed_names [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed_cells
+}
+puts "eco1: [llength $eco_removed] registers and $removed_cells gates removed"
+set handle [open $::env(RESULTS)/removed.txt w]
+puts $handle [join [lsort $removed_names] "\n"]
+close $handle
+
+# CONE CELLS
+proc resolve {reference} {
+    lassign $reference kind name
+    set block [ord::get_db_block]
+    set net [resolve_net $kind $name $reference]
+    dict set ::touched [$net getName] 1
+    return $net
+}
+
+proc resolve_net {kind name reference} {
+    set block [ord::get_db_block]
+    switch -- $kind {
+        net {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $name]
+            }
+            return $net
+        }
+        reg {
+            set net [[[find_inst $name] findITerm QN] getNet]
+            if {$net eq "NULL"} {
+                error "eco1: register $name drives no net"
+            }
+            return $net
+        }
+        port {
+            return [[$block findBTerm $name] getNet]
+        }
+        default {
+            error "eco1: no tie cells are expected, found $reference"
+        }
+    }
+}
+
+set new_cells {}
+foreach cell $eco_cells {
+    lassign $cell name master source connections
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    foreach {pin reference} $connections {
+        [$inst findITerm $pin] connect [resolve $reference]
+    }
+    lappend new_cells $inst
+}
+foreach {name reference} $kept {
+    [[find_inst $name] findITerm D] connect [resolve $reference]
+}
+foreach entry $added {
+    [[lindex $entry 2] findITerm D] connect [resolve [lindex $entry 3]]
+}
+global_connect
+puts "eco1: [llength $new_cells] cone cells and [llength $added] registers added"
+
+# FIRST PLACES
+# A new cell starts at the mean of the placed cells it connects to, and then at the mean of all
+# its neighbours, which pulls each cone between its registers.
+set movable {}
+foreach inst [concat $new_cells [lmap entry $added {lindex $entry 2}]] {
+    dict set movable [$inst getName] 1
+}
+foreach inst $new_cells {
+    $inst setPlacementStatus PLACED
+}
+for {set round 0} {$round < 6} {incr round} {
+    foreach inst $new_cells {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                if {$round == 0 && [string match eco1_* [$neighbour getName]]} continue
+                lassign [center $neighbour] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {$count} {
+            $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        }
+    }
+}
+
+# LEGAL PLACES
+# Every start cell is locked, so that only the new cells move into free sites.
+set statuses {}
+foreach inst [$block getInsts] {
+    if {[dict exists $movable [$inst getName]]} continue
+    dict set statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# CLOCK LEAVES
+# The new registers would load the removed registers' leaf so much that every other register
+# on it would be clocked late. Each one takes instead the nearest leaf of its engine's gated
+# clock, and no leaf takes more than two.
+set leaf_load {}
+foreach entry $added {
+    lassign $entry engine slot inst
+    set pattern [regsub {^clknet_leaf_[0-9]+_} [[dict get [lindex [dict get $slots $engine] $slot] clock] getName] {clknet_leaf_*_}]
+    lassign [center $inst] x y
+    set best ""
+    set best_distance 0
+    foreach net [$block getNets] {
+        if {![string match $pattern [$net getName]]} continue
+        if {[dict exists $leaf_load [$net getName]] && [dict get $leaf_load [$net getName]] >= 2} continue
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                lassign [center [$term getInst]] leaf_x leaf_y
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "eco1: no clock leaf left for [$inst getName]"
+    }
+    set term [$inst findITerm CLK]
+    $term disconnect
+    $term connect $best
+    dict incr leaf_load [$best getName]
+    dict set touched [$best getName] 1
+}
+puts "eco1: [llength $added] registers on [dict size $leaf_load] clock leaves"
+
+# CHAIN STITCHING
+# Each slot's new registers follow on from its entry in order of distance, nearest first, and
+# the last of them drives what the removed register's output drove.
+dict for {engine engine_slots} $slots {
+    set index 0
+    foreach slot $engine_slots {
+        set members {}
+        foreach entry $added {
+            lassign $entry added_engine added_slot inst
+            if {$added_engine == $engine && $added_slot == $index} {
+                lappend members $inst
+            }
+        }
+        set entry [dict get $slot entry]
+        set here [dict get $slot place]
+        set order {}
+        while {[llength $members]} {
+            set best -1
+            set best_distance 0
+            for {set i 0} {$i < [llength $members]} {incr i} {
+                lassign [center [lindex $members $i]] x y
+                set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+                if {$best < 0 || $distance < $best_distance} {
+                    set best $i
+                    set best_distance $distance
+                }
+            }
+            set inst [lindex $members $best]
+            set members [lreplace $members $best $best]
+            lappend order $inst
+            set here [center $inst]
+        }
+        set source $entry
+        foreach inst $order {
+            set term [$inst findITerm SI]
+            if {[$term getNet] ne "NULL"} { $term disconnect }
+            $term connect $source
+            set source [[$inst findITerm QN] getNet]
+        }
+        set exit [dict get $slot exit]
+        foreach term [$exit getITerms] {
+            $term disconnect
+            $term connect $source
+        }
+        dict set touched [$source getName] 1
+        odb::dbNet_destroy $exit
+        puts "eco1: engine $engine slot $index: [llength $order] registers"
+        incr index
+    }
+}
+
+# Every input of a signal net must have a driver once the chains are stitched.
+set open 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set drivers 0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { incr drivers }
+    }
+    if {$drivers != 1 && [llength [$net getITerms]] > 0} {
+        incr open
+        if {$open <= 10} { puts "eco1: net [$net getName] has $drivers drivers" }
+    }
+}
+if {$open} {
+    error "eco1: $open nets without exactly one driver"
+}
+
+write_db $::env(RESULTS)/9_eco1_placed.odb
+
+# WIRES OF TOUCHED NETS
+# Every net that gained or lost a pin loses its wires and is routed again.
+set rerouted 0
+dict for {name value} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+global_route -end_incremental
+puts "eco1: [dict size $touched] touched nets, $rerouted of them routed before"
+
+# REPAIR AT GLOBAL ROUTE
+# Only the patch's cells may be sized, and buffers go only on the patch's own nets and on the
+# nets whose pins it changed, so that no path outside the patch gets new cells. The margins
+# are those of the tile's own route stage. REPAIR_OPTIONS keep repair from moving any cell or
+# changing the clock tree, which would move start cells.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    $inst setDoNotTouch [expr {![string match eco1_* $name] && ![string match *u_slicer.nearest* $name]}]
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    $net setDoNotTouch [expr {![string match eco1_* $name] && ![dict exists $touched $name]}]
+}
+estimate_parasitics -global_routing
+report_corner_slacks
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 20 -skip_last_gasp {*}$::env(REPAIR_OPTIONS)
+repair_timing -hold -hold_margin 12 {*}$::env(REPAIR_OPTIONS)
+set statuses {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] || [string match eco1_* [$inst getName]]} continue
+    if {[string match *u_slicer.nearest* [$inst getName]]} continue
+    dict set statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+}
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corner_slacks
+report_tns -digits 1
+
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+
+# NAMES OF REPAIR CELLS
+set renamed 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        $inst rename eco1_[$inst getName]
+        incr renamed
+    }
+}
+puts "eco1: $renamed repair cells added"
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(RESULTS)/9_eco1_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6
+
+write_db $::env(RESULTS)/9_eco.odb
