@@ -59,6 +59,52 @@ foreach name $eco_removed {
 # of the engine takes an equal share of the new registers.
 set added {}
 set kept {}
+
+# CLOCK LEAVES
+# The new registers of an engine share a leaf buffer of their own, a copy of the removed
+# registers' leaf buffer on the same branch, because on the old leaves they would clock every
+# other register there late.
+proc engine_clock {engine old_leaf} {
+    global clock_leaves touched
+    if {[dict exists $clock_leaves $engine]} {
+        return [dict get $clock_leaves $engine]
+    }
+    set block [ord::get_db_block]
+    set buffer ""
+    foreach term [$old_leaf getITerms] {
+        if {[$term isOutputSignal]} {
+            set buffer [$term getInst]
+        }
+    }
+    if {$buffer eq ""} {
+        error "eco1: clock leaf [$old_leaf getName] has no driver"
+    }
+    set input ""
+    foreach term [$buffer getITerms] {
+        if {[$term isInputSignal]} {
+            set input [$term getNet]
+        }
+    }
+    set copy [odb::dbInst_create $block [$buffer getMaster] "eco1_clkbuf_$engine"]
+    set leaf [odb::dbNet_create $block "eco1_clk_$engine"]
+    $leaf setSigType CLOCK
+    foreach term [$copy getITerms] {
+        if {[$term isInputSignal]} {
+            $term connect $input
+        } elseif {[$term isOutputSignal]} {
+            $term connect $leaf
+        }
+    }
+    lassign [center $buffer] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    dict set touched [$input getName] 1
+    dict set clock_leaves $engine $leaf
+    lappend ::clock_buffers $copy
+    return $leaf
+}
+set clock_leaves {}
+set clock_buffers {}
 foreach target $eco_targets {
     lassign $target name master state reference
     if {$state eq "kept"} {
@@ -73,7 +119,7 @@ foreach target $eco_targets {
     set count [llength [lsearch -all -index 0 $added $engine]]
     set engine_slots [dict get $slots $engine]
     set slot [lindex $engine_slots [expr {$count % [llength $engine_slots]}]]
-    [$inst findITerm CLK] connect [dict get $slot clock]
+    [$inst findITerm CLK] connect [engine_clock $engine [dict get $slot clock]]
     [$inst findITerm SE] connect [dict get $slot enable]
     set output [odb::dbNet_create $block "eco1_q[llength $added]"]
     [$inst findITerm QN] connect $output
@@ -81,6 +127,24 @@ foreach target $eco_targets {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend added [list $engine [expr {$count % [llength $engine_slots]}] $inst $reference]
+}
+
+# Each new leaf buffer starts in the middle of its registers.
+foreach buffer $clock_buffers {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach term [[[lindex [$buffer getITerms] 0] getInst] getITerms] {
+        if {![$term isOutputSignal]} continue
+        foreach sink [[$term getNet] getITerms] {
+            if {[$sink getInst] eq $buffer} continue
+            lassign [center [$sink getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 }
 
 # The first new register of each slot holds the chain's entry net until the chains are stitched.
@@ -210,7 +274,7 @@ puts "eco1: [llength $new_cells] cone cells and [llength $added] registers added
 # A new cell starts at the mean of the placed cells it connects to, and then at the mean of all
 # its neighbours, which pulls each cone between its registers.
 set movable {}
-foreach inst [concat $new_cells [lmap entry $added {lindex $entry 2}]] {
+foreach inst [concat $new_cells $clock_buffers [lmap entry $added {lindex $entry 2}]] {
     dict set movable [$inst getName] 1
 }
 foreach inst $new_cells {
@@ -253,42 +317,6 @@ dict for {inst status} $statuses {
     $inst setPlacementStatus $status
 }
 check_placement -verbose
-
-# CLOCK LEAVES
-# The new registers would load the removed registers' leaf so much that every other register
-# on it would be clocked late. Each one takes instead the nearest leaf of its engine's gated
-# clock, and no leaf takes more than two.
-set leaf_load {}
-foreach entry $added {
-    lassign $entry engine slot inst
-    set pattern [regsub {^clknet_leaf_[0-9]+_} [[dict get [lindex [dict get $slots $engine] $slot] clock] getName] {clknet_leaf_*_}]
-    lassign [center $inst] x y
-    set best ""
-    set best_distance 0
-    foreach net [$block getNets] {
-        if {![string match $pattern [$net getName]]} continue
-        if {[dict exists $leaf_load [$net getName]] && [dict get $leaf_load [$net getName]] >= 2} continue
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} {
-                lassign [center [$term getInst]] leaf_x leaf_y
-                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $net
-                    set best_distance $distance
-                }
-            }
-        }
-    }
-    if {$best eq ""} {
-        error "eco1: no clock leaf left for [$inst getName]"
-    }
-    set term [$inst findITerm CLK]
-    $term disconnect
-    $term connect $best
-    dict incr leaf_load [$best getName]
-    dict set touched [$best getName] 1
-}
-puts "eco1: [llength $added] registers on [dict size $leaf_load] clock leaves"
 
 # CHAIN STITCHING
 # Each slot's new registers follow on from its entry in order of distance, nearest first, and
