@@ -396,7 +396,7 @@ $(ECO1_TOP)/flat_%.check: $(TOP)/final.v $(TOP)/mlse_top.spef $(ECO1_TILE)/9_rou
 	MODE=$* SDC=constraints/mlse_top_$*.sdc $(ECO1_FLAT_ENV) $(call place_and_route,scripts/flat_timing.tcl,$(ECO1_TOP)/logs/flat_$*.log)
 	@grep -E "^(pass|FAIL)" $(ECO1_TOP)/logs/flat_$*.log | tee $@
 
-.PHONY: eco1-frozen eco1-apply eco1-tile eco1-top eco1-flat-timing eco1-scan check-function-eco1
+.PHONY: eco1-xcheck eco1-frozen eco1-apply eco1-tile eco1-top eco1-flat-timing eco1-scan check-function-eco1
 eco1-apply: $(ECO1)/applied
 eco1-tile: $(ECO1_TILE)/9_route.gds $(ECO1_TILE_VIEW_FILES)
 eco1-top: eco1-tile $(ECO1_TOP)/final.gds
@@ -413,3 +413,8 @@ check-function-eco1: $(ECO1)/applied
 eco1-frozen: $(ECO1_TILE)/9_eco.odb scripts/eco_frozen.py
 	python3 scripts/eco_frozen.py $(ECO1_TILE)/removed.txt --start build/mlse_tile/9_route.def \
 		--out signoff/mlse_tile_eco1.removed.toml
+
+# The four-state reset run on the patched RTL.
+eco1-xcheck: $(ECO1)/applied
+	$(MAKE) xcheck SIM_RTL="$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mlse_top_eco1.json"))["files"]))')" \
+		SIM_OUT=build/sim_eco1

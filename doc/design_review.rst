@@ -280,3 +280,61 @@ Found in the landed work
        and the tile denser M5 and M7 straps.
      - ``make activity`` (fails when the virus toggles a group less than the workload),
        ``runs/activity.rst``, ``runs/ir_grid.rst``, the power and IR checks of both levels
+
+ECO 1 (release 1.2)
+-------------------
+
+The plan of the error-count ECO got the same review as the architecture: one reader who had no
+part in it, with the specification and the ECO plan, worked cases through the model and the
+patched RTL. The plan then compared each branch with the argmin of its source, lowest target on
+a tie.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - At A = 64 a wrap of the previous symbol moves the sample by exactly two levels, so
+       ``bm(s, u)`` equals ``bm(s, u + 2)`` for every sample. With the lowest target winning a
+       tie, every symbol at level +1 or +3 counted on a clean, correctly decoded stream (about
+       12 of 24 a window), and near-aliasing bands (A = 30 to 34, 94 to 98) counted as much.
+     - serious
+     - A branch counts only when its metric is larger than the smallest from its source, so a
+       tie never counts. The slicer registers one flag a branch (16 an engine) in place of a
+       2-bit decision a source. The model gives zero on clean streams at every A from 0 to 127.
+     - model test ``test_clean_stream_counts_nothing`` at A = 0, 20, 64, 90 and 115, and
+       ``test_ties_at_one_half_are_exact``
+   * - 2
+     - The count cannot see a wrong but self-consistent path. At A = 45, 120 and 127 most
+       symbols of a clean stream are decoded wrong and the count is zero.
+     - moderate
+     - The specification and the interface specification say that the count measures
+       disagreement with a one-tap decision fed back from the path, and that it reads zero in
+       the ambiguous bands.
+     - the specification, "Detection limits"
+   * - 3
+     - The start database holds fillers, and the removed gates carry synthesis names known only
+       after the run, so a frozen placement check with a hand-written except list would fail.
+     - moderate
+     - The ECO stage writes the removed cells, and the frozen table is generated from that
+       list. Fillers are placed again by the finish stage, and the frozen check counts none of
+       them as moved.
+     - ``scripts/eco_frozen.py``, the tile's frozen check
+   * - 4
+     - The documents still gave 8,736 registers and chains of 2,184 flops for the tile.
+     - minor
+     - The specification and the integration notes give 8,806 registers from release 1.2, and
+       the scan record gives the new chain lengths.
+     - ``make eco1-scan``
+   * - 5
+     - The plan said that repair ran on extracted wires, but the ECO stage repairs on global
+       routes, and the finish stage only reports the extracted slack.
+     - minor
+     - The extracted slack of the finish stage and of sign-off is compared with release 1.1
+       in the ECO record. No further repair round was needed (see ``runs/eco1.rst``).
+     - the tile's finish stage and its sign-off run

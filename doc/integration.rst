@@ -64,6 +64,21 @@ at SS. This is the usual balancing of a hardened block's clock into the chip's t
 ``hclk`` is asynchronous to the lane clock and enters on the south edge beside the AHB pins.
 The AHB budgets count from the mean arrival at the register file.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one functional ECO inside the tile: ERROR_COUNT now counts
+symbols against a one-tap slicer fed back from the decoded path, as the interface
+specification describes. The ports, register map, reset values, latency and throughput are
+unchanged, and so are the top's netlist and layout. For integration:
+
+* firmware that read ERROR_COUNT only at small A can now read it at every A, and a clean lane
+  reads zero,
+* the tile's GDS, netlist, SPEF and timing views change, and the top's GDS and views are
+  written again with them,
+* the tile has 8,806 registers instead of 8,736, and its four scan chains are no longer of
+  equal length.
+
 Resets
 ------
 

@@ -276,7 +276,8 @@ listed read 0 and ignore writes.
      - ERROR_COUNT
      - RO
      - 0
-     - Slicer disagreements in the newest snapshot.
+     - Payload symbols on the decoded paths that a one-tap slicer fed back from the path decides
+       otherwise, in the newest snapshot (from release 1.2).
    * - 0x028
      - OVERRUN_COUNT
      - RO
@@ -360,6 +361,14 @@ until they are cleared.
 
 * WRAP_COUNT adds the wrap count of every window result that leaves the result lanes.
 * ERROR_COUNT adds its error count.
+
+From release 1.2 a window's error count is the number of its payload symbols on the decoded path
+whose branch metric is larger than the smallest from the same previous state, that is the
+symbols that a one-tap slicer fed back from the decoded path would have decided otherwise. A
+tie never counts. On a clean stream the count is zero at every A, and it rises with the noise.
+In the ambiguous bands of A (40 to 45 and 120 to 127) a wrongly decoded clean stream counts
+nothing. Release 1.1 compared every symbol with a free-running slicer, which disagreed with the
+trellis on most symbols of a clean stream for A above 28.
 * OVERRUN_COUNT adds one for every dropped window when its drop flag reaches the reassembly.
 
 Up to two results and two drops, one of each per row, are counted in a cycle. A lane reset
