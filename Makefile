@@ -299,7 +299,7 @@ proofs:
 	done; \
 	exit $$status
 
-test: check-function check-model ci
+test: check-function check-function-eco1 check-model check-model-eco1 ci
 
 # Every level from a clean build to GDS, then sign-off of the tile before the top (whose levels
 # check and power read the tile's run), the project's own checks, and the hand-off views. One
@@ -329,11 +329,20 @@ ECO1_SOURCES := $(sort $(wildcard rtl/*.sv tb/* tests/cases/* model/*.py doc/*.r
 
 $(ECO1).stamp: eco/eco1.patch $(ECO1_SOURCES) FORCE
 	$(stamp)
+
+# The patched tree is made beside the copy, and only files whose content differs replace their
+# old copies, each by a rename, so that a sign-off run reading the copy never finds it gone.
 $(ECO1)/applied: $(ECO1).stamp
-	rm -rf $(ECO1)
-	mkdir -p $(ECO1)
-	cp -r rtl tb tests model doc designs design.json $(ECO1)/
-	patch -s -d $(ECO1) -p1 --no-backup-if-mismatch < eco/eco1.patch
+	rm -rf $(ECO1).new
+	mkdir -p $(ECO1).new $(ECO1)
+	cp -r rtl tb tests model doc designs design.json $(ECO1).new/
+	patch -s -d $(ECO1).new -p1 --no-backup-if-mismatch < eco/eco1.patch
+	cd $(ECO1).new && find . -type f | while read -r file; do \
+		cmp -s "$$file" "$(abspath $(ECO1))/$$file" && continue; \
+		mkdir -p "$(abspath $(ECO1))/$$(dirname "$$file")"; \
+		cp "$$file" "$(abspath $(ECO1))/$$file.part" && mv "$(abspath $(ECO1))/$$file.part" "$(abspath $(ECO1))/$$file"; \
+	done
+	rm -rf $(ECO1).new
 	touch $@
 
 $(ECO1_TILE)/synth.stamp: $(ECO1)/applied $(TILE_SDC) tools/synth.tcl tools/flow.mk FORCE
@@ -396,7 +405,7 @@ $(ECO1_TOP)/flat_%.check: $(TOP)/final.v $(TOP)/mlse_top.spef $(ECO1_TILE)/9_rou
 	MODE=$* SDC=constraints/mlse_top_$*.sdc $(ECO1_FLAT_ENV) $(call place_and_route,scripts/flat_timing.tcl,$(ECO1_TOP)/logs/flat_$*.log)
 	@grep -E "^(pass|FAIL)" $(ECO1_TOP)/logs/flat_$*.log | tee $@
 
-.PHONY: eco1-xcheck eco1-frozen eco1-apply eco1-tile eco1-top eco1-flat-timing eco1-scan check-function-eco1
+.PHONY: check-model-eco1 eco1-xcheck eco1-frozen eco1-apply eco1-tile eco1-top eco1-flat-timing eco1-scan check-function-eco1
 eco1-apply: $(ECO1)/applied
 eco1-tile: $(ECO1_TILE)/9_route.gds $(ECO1_TILE_VIEW_FILES)
 eco1-top: eco1-tile $(ECO1_TOP)/final.gds
@@ -418,3 +427,7 @@ eco1-frozen: $(ECO1_TILE)/9_eco.odb scripts/eco_frozen.py
 eco1-xcheck: $(ECO1)/applied
 	$(MAKE) xcheck SIM_RTL="$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mlse_top_eco1.json"))["files"]))')" \
 		SIM_OUT=build/sim_eco1
+
+# The patched model's tests.
+check-model-eco1: $(ECO1)/applied
+	python3 -m pytest -q $(ECO1)/model
