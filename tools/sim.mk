@@ -33,10 +33,13 @@ bench-4state:
 ACTIVITY_OUT ?= $(SIM_OUT)/activity
 ACTIVITY_RUNS = workload virus
 
-$(ACTIVITY_OUT)/%.vcd: $(SIM_RTL) tb/mlse_tb.sv tests/cases/%.stim tests/cases/%.exp
+# ACTIVITY_TREE names another checkout whose bench and case files the runs take, such as the
+# patched copy of an ECO, with SIM_RTL its RTL.
+ACTIVITY_TREE ?= .
+$(ACTIVITY_OUT)/%.vcd: $(SIM_RTL) $(ACTIVITY_TREE)/tb/mlse_tb.sv $(ACTIVITY_TREE)/tests/cases/%.stim $(ACTIVITY_TREE)/tests/cases/%.exp
 	@mkdir -p $(ACTIVITY_OUT)
-	poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --top mlse_tb --seed $(SIM_SEED) $(SIM_RTL) tb/mlse_tb.sv \
-		+test=$* +period_ns=0.941176 -vcd $(ACTIVITY_OUT)/$*.part.vcd > $(ACTIVITY_OUT)/$*.log 2>&1 \
+	poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --top mlse_tb --seed $(SIM_SEED) $(SIM_RTL) $(ACTIVITY_TREE)/tb/mlse_tb.sv \
+		+test=$* +cases=$(ACTIVITY_TREE)/tests/cases +period_ns=0.941176 -vcd $(ACTIVITY_OUT)/$*.part.vcd > $(ACTIVITY_OUT)/$*.log 2>&1 \
 		|| { grep -m1 -E 'ERROR|BENCH FAIL' $(ACTIVITY_OUT)/$*.log; false; }
 	@grep -q '^BENCH PASS' $(ACTIVITY_OUT)/$*.log || { echo "$*: no BENCH PASS"; false; }
 	mv $(ACTIVITY_OUT)/$*.part.vcd $@
