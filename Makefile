@@ -169,46 +169,58 @@ $(TOP_VIEWS)/mlse_top_tt.lib: $(TOP)/final.odb $(TILE_VIEWS)/mlse_tile_tt.lib fl
 $(TOP_VIEWS)/mlse_top_ff.lib: $(TOP)/final.odb $(TILE_VIEWS)/mlse_tile_ff.lib flow/top/views.tcl
 	CORNER=FF $(TOP_VIEW_ENV) $(call place_and_route,flow/top/views.tcl,$(TOP)/logs/views_ff.log)
 
+# The hand-off is release 1.2's: release 1.1's top with the ECO'd tile. Its top views are
+# written from release 1.1's top database with the ECO'd tile's views.
 HANDOFF := build/handoff
-HANDOFF_TILE_VIEWS := $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS)/mlse_tile_tt.lib $(TILE_VIEWS)/mlse_tile_ff.lib
-HANDOFF_TOP_VIEWS := $(TOP_VIEWS)/mlse_top.lef $(TOP_VIEWS)/mlse_top_ss.lib $(TOP_VIEWS)/mlse_top_tt.lib \
-	$(TOP_VIEWS)/mlse_top_ff.lib
+HANDOFF_TILE := build/mlse_tile_eco1
+HANDOFF_TOP := build/mlse_top_eco1
+HANDOFF_TILE_VIEWS := $(addprefix $(HANDOFF_TOP)/tile/,mlse_tile.lef mlse_tile_ss.lib mlse_tile_tt.lib mlse_tile_ff.lib)
+ECO1_TOP_VIEWS := $(HANDOFF_TOP)/views
+HANDOFF_TOP_VIEWS := $(addprefix $(ECO1_TOP_VIEWS)/,mlse_top.lef mlse_top_ss.lib mlse_top_tt.lib mlse_top_ff.lib)
+ECO1_TOP_VIEW_ENV = RESULTS=$(TOP) VIEWS=$(ECO1_TOP_VIEWS) TILE_VIEWS=$(HANDOFF_TOP)/tile SDC=$(TOP_SDC)
+$(ECO1_TOP_VIEWS)/mlse_top.lef $(ECO1_TOP_VIEWS)/mlse_top_ss.lib &: $(TOP)/final.odb $(HANDOFF_TOP)/tile/mlse_tile_ss.lib flow/top/views.tcl
+	@mkdir -p $(HANDOFF_TOP)/logs
+	CORNER=SS $(ECO1_TOP_VIEW_ENV) $(call place_and_route,flow/top/views.tcl,$(HANDOFF_TOP)/logs/views_ss.log)
+$(ECO1_TOP_VIEWS)/mlse_top_tt.lib: $(TOP)/final.odb $(HANDOFF_TOP)/tile/mlse_tile_tt.lib flow/top/views.tcl
+	CORNER=TT $(ECO1_TOP_VIEW_ENV) $(call place_and_route,flow/top/views.tcl,$(HANDOFF_TOP)/logs/views_tt.log)
+$(ECO1_TOP_VIEWS)/mlse_top_ff.lib: $(TOP)/final.odb $(HANDOFF_TOP)/tile/mlse_tile_ff.lib flow/top/views.tcl
+	CORNER=FF $(ECO1_TOP_VIEW_ENV) $(call place_and_route,flow/top/views.tcl,$(HANDOFF_TOP)/logs/views_ff.log)
 IR_MAPS := $(foreach level,tile top,$(foreach net,VDD VSS,doc/img/ir_$(level)_$(net).png doc/img/ir_$(level)_$(net)_before.png))
 CORNERS := ss tt ff
 
 # The kit has one set of extraction rules, so each level's one SPEF is delivered under every
 # corner's name, as sign-off reads it.
-handoff: $(TILE)/9_route.gds $(HANDOFF_TILE_VIEWS) $(TOP)/final.gds $(HANDOFF_TOP_VIEWS) virus-activity \
+handoff: $(HANDOFF_TILE)/9_route.gds $(HANDOFF_TILE_VIEWS) $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP_VIEWS) eco1-virus-activity \
 		$(IR_MAPS) doc/interface.rst scripts/handoff_manifest.py
 	@mkdir -p $(HANDOFF)/mlse_tile $(HANDOFF)/mlse_top $(HANDOFF)/ir_maps
-	cp $(TILE)/9_route.gds $(HANDOFF)/mlse_tile/mlse_tile.gds
+	cp $(HANDOFF_TILE)/9_route.gds $(HANDOFF)/mlse_tile/mlse_tile.gds
 	cp $(HANDOFF_TILE_VIEWS) $(HANDOFF)/mlse_tile/
-	cp $(TILE)/9_route.v $(HANDOFF)/mlse_tile/mlse_tile.v
-	for corner in $(CORNERS); do cp $(TILE)/9_route.spef $(HANDOFF)/mlse_tile/mlse_tile_$$corner.spef; done
+	cp $(HANDOFF_TILE)/9_route.v $(HANDOFF)/mlse_tile/mlse_tile.v
+	for corner in $(CORNERS); do cp $(HANDOFF_TILE)/9_route.spef $(HANDOFF)/mlse_tile/mlse_tile_$$corner.spef; done
 	cp constraints/mlse_tile_func.sdc constraints/mlse_tile_shift.sdc $(HANDOFF)/mlse_tile/
-	cp $(TOP)/final.gds $(HANDOFF)/mlse_top/mlse_top.gds
+	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/mlse_top/mlse_top.gds
 	cp $(HANDOFF_TOP_VIEWS) $(HANDOFF)/mlse_top/
 	cp $(TOP)/final.v $(HANDOFF)/mlse_top/mlse_top.v
 	for corner in $(CORNERS); do cp $(TOP)/mlse_top.spef $(HANDOFF)/mlse_top/mlse_top_$$corner.spef; done
 	cp constraints/mlse_top_func.sdc constraints/mlse_top_shift.sdc $(HANDOFF)/mlse_top/
 	cp $(IR_MAPS) $(HANDOFF)/ir_maps/
 	cp doc/interface.rst $(HANDOFF)/register_map.rst
-	python3 scripts/handoff_manifest.py $(HANDOFF) \
-		--entry "mlse_tile/mlse_tile.gds|tile layout, cells as the kit's own layouts|make gds-tile" \
-		--entry "mlse_tile/mlse_tile.lef|tile abstract|make tile-views" \
-		$(foreach corner,$(CORNERS),--entry "mlse_tile/mlse_tile_$(corner).lib|tile timing view at $(corner)|make tile-views" \
-		--entry "mlse_tile/mlse_tile_$(corner).spef|tile parasitics for $(corner)|make route-tile" \
+	python3 scripts/handoff_manifest.py $(HANDOFF) --release "release 1.2, release 1.1 with ECO 1 (eco/eco1.patch applied, flow/tile/eco1.tcl on the routed tile)" \
+		--entry "mlse_tile/mlse_tile.gds|tile layout, cells as the kit's own layouts|make eco1-tile" \
+		--entry "mlse_tile/mlse_tile.lef|tile abstract|make eco1-tile" \
+		$(foreach corner,$(CORNERS),--entry "mlse_tile/mlse_tile_$(corner).lib|tile timing view at $(corner)|make eco1-tile" \
+		--entry "mlse_tile/mlse_tile_$(corner).spef|tile parasitics for $(corner)|make eco1-tile" \
 		--entry "mlse_top/mlse_top_$(corner).lib|top timing view at $(corner)|make handoff" \
-		--entry "mlse_top/mlse_top_$(corner).spef|top parasitics for $(corner), tiles as blocks|make gds-top") \
-		--entry "mlse_tile/mlse_tile.v|tile netlist as routed|make route-tile" \
+		--entry "mlse_top/mlse_top_$(corner).spef|top parasitics for $(corner), tiles as blocks|make gds-top eco1-top") \
+		--entry "mlse_tile/mlse_tile.v|tile netlist as routed|make eco1-tile" \
 		--entry "mlse_tile/mlse_tile_func.sdc|tile constraints, functional mode|committed" \
 		--entry "mlse_tile/mlse_tile_shift.sdc|tile constraints, scan shift mode|committed" \
-		--entry "mlse_top/mlse_top.gds|top layout with the tile's layout in its eight copies|make gds-top" \
+		--entry "mlse_top/mlse_top.gds|top layout with the tile's layout in its eight copies|make gds-top eco1-top" \
 		--entry "mlse_top/mlse_top.lef|top abstract|make handoff" \
-		--entry "mlse_top/mlse_top.v|top netlist as routed, tiles as blocks|make gds-top" \
+		--entry "mlse_top/mlse_top.v|top netlist as routed, tiles as blocks|make gds-top eco1-top" \
 		--entry "mlse_top/mlse_top_func.sdc|top constraints, functional mode|committed" \
 		--entry "mlse_top/mlse_top_shift.sdc|top constraints, scan shift mode|committed" \
-		--entry "activity/mlse_top_virus.vcd.gz|four-state activity of the whole top over the +test=virus run|make virus-activity" \
+		--entry "activity/mlse_top_virus.vcd.gz|four-state activity of the whole top over the +test=virus run, patched RTL|make eco1-virus-activity" \
 		$(foreach map,$(IR_MAPS),--entry "ir_maps/$(notdir $(map))|static IR map, $(if $(findstring _before,$(map)),first grid,final grid)|committed, see runs/ir_grid.rst") \
 		--entry "register_map.rst|ports and register map|committed"
 
@@ -301,17 +313,25 @@ proofs:
 
 test: check-function check-function-eco1 check-model check-model-eco1 ci
 
-# Every level from a clean build to GDS, then sign-off of the tile before the top (whose levels
-# check and power read the tile's run), the project's own checks, and the hand-off views. One
+# Every level from a clean build to GDS, release 1.1's databases first and then ECO 1 at both
+# levels, then sign-off of the ECO'd tile before the ECO'd top (whose levels check and power read
+# the tile's run), the project's own checks on the ECO'd design, and the hand-off views. One
 # sign-off run at a time, because each needs most of the machine's memory. Both runs record
 # their figures in runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 signoff:
-	rm -rf $(TILE) $(TOP)
+	rm -rf $(TILE) $(TOP) $(ECO1) $(ECO1).stamp $(ECO1_TILE) $(ECO1_TOP)
 	$(MAKE) gds-tile tile-views gds-top
-	signoff run signoff/mlse_tile.toml -j 4 --record
-	signoff run signoff/mlse_top.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) check-floorplan check-top check-final scan-tile scan-top flat-timing equiv-tile xcheck ir-maps handoff
+	$(MAKE) eco1-top
+	signoff run signoff/mlse_tile_eco1.toml -j 4 --record
+	signoff run signoff/mlse_top_eco1.toml -j $(SIGNOFF_JOBS) --record
+	$(MAKE) check-floorplan check-top eco1-check-final eco1-scan eco1-scan-top eco1-flat-timing eco1-equiv \
+		eco1-xcheck ir-maps handoff
+
+# Release 1.1's own configurations on the base databases, which make signoff has built.
+signoff-base:
+	signoff run signoff/mlse_tile.toml -j 4 --out build/signoff/base-tile
+	signoff run signoff/mlse_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/base-top
 
 clean-flow:
 	rm -rf $(TILE) $(TOP)
@@ -405,7 +425,7 @@ $(ECO1_TOP)/flat_%.check: $(TOP)/final.v $(TOP)/mlse_top.spef $(ECO1_TILE)/9_rou
 	MODE=$* SDC=constraints/mlse_top_$*.sdc $(ECO1_FLAT_ENV) $(call place_and_route,scripts/flat_timing.tcl,$(ECO1_TOP)/logs/flat_$*.log)
 	@grep -E "^(pass|FAIL)" $(ECO1_TOP)/logs/flat_$*.log | tee $@
 
-.PHONY: check-model-eco1 eco1-xcheck eco1-frozen eco1-apply eco1-tile eco1-top eco1-flat-timing eco1-scan check-function-eco1
+.PHONY: eco1-virus-activity signoff-base eco1-check-final eco1-scan-top eco1-equiv check-model-eco1 eco1-xcheck eco1-frozen eco1-apply eco1-tile eco1-top eco1-flat-timing eco1-scan check-function-eco1
 eco1-apply: $(ECO1)/applied
 eco1-tile: $(ECO1_TILE)/9_route.gds $(ECO1_TILE_VIEW_FILES)
 eco1-top: eco1-tile $(ECO1_TOP)/final.gds
@@ -425,9 +445,29 @@ eco1-frozen: $(ECO1_TILE)/9_eco.odb scripts/eco_frozen.py
 
 # The four-state reset run on the patched RTL.
 eco1-xcheck: $(ECO1)/applied
-	$(MAKE) xcheck SIM_RTL="$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mlse_top_eco1.json"))["files"]))')" \
-		SIM_OUT=build/sim_eco1
+	$(MAKE) xcheck SIM_RTL="$(ECO1_SIM_RTL)" SIM_OUT=build/sim_eco1
 
 # The patched model's tests.
 check-model-eco1: $(ECO1)/applied
 	python3 -m pytest -q $(ECO1)/model
+
+# The tile's own equivalence script, on the ECO'd tile against the patched RTL.
+$(ECO1_TILE)/equiv.pass: $(ECO1_TILE)/9_route.odb tools/prove.sh
+	$(call prove,mlse_tile,$(ECO1_TILE)/9_route.v,$(ECO1_TILE)/stages,$(ECO1_TILE)/equiv,$(addprefix $(ECO1)/,$(TILE_RTL)))
+	@touch $@
+eco1-equiv: $(ECO1_TILE)/equiv.pass
+
+# Outline, Vt share and utilization of the ECO'd tile, and scan shift through the top's chains
+# with the ECO'd tile in every copy.
+$(ECO1_TILE)/final.check: $(ECO1_TILE)/9_route.odb scripts/check_final.tcl
+	DEF=$(ECO1_TILE)/9_route.def WIDTH=101.844 HEIGHT=203.688 MAX_AREA=20745 \
+		openroad -no_splash -exit scripts/check_final.tcl 2>&1 | grep -v '^\[INFO' | tee $@.log
+	@mv $@.log $@
+eco1-check-final: $(ECO1_TILE)/final.check $(TOP)/final.check
+eco1-scan-top:
+	$(MAKE) scan-top SCAN_TILE_NETLIST=$(ECO1_TILE)/9_route.v SCAN_OUT=build/scan_eco1
+
+# The virus activity of the patched RTL for the hand-off.
+ECO1_SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mlse_top_eco1.json"))["files"]))')
+eco1-virus-activity: $(ECO1)/applied
+	$(MAKE) virus-activity SIM_RTL="$(ECO1_SIM_RTL)" ACTIVITY_TREE=$(ECO1) ACTIVITY_OUT=build/sim_eco1/activity

@@ -100,9 +100,10 @@ $(TOP)/flat_%.check: $(TOP)/final.v $(TOP)/mlse_top.spef $(TILE)/9_route.v $(TIL
 # IR MAPS
 # Static drop of each rail from the sign-off run of each level. Both rails of a level share one
 # fixed full scale, the level's share of the limit at 0.7 V (1.6% is 11.2 mV in the top, 0.8% is
-# 5.6 mV in the tile), so maps of later grids can be set beside these. IR_TOP_RUN may name
-# another run folder of the top.
-IR_TOP_RUN ?= build/signoff/mlse_top
+# 5.6 mV in the tile), so maps of later grids can be set beside these. The maps are drawn from
+# the ECO'd design's runs, and IR_TOP_RUN and IR_TILE_RUN may name other run folders.
+IR_TOP_RUN ?= build/signoff/mlse_top_eco1
+IR_TILE_RUN ?= build/signoff/mlse_tile_eco1
 IR_TOP_NOTE := Each tile's whole current enters at one node in the tile's middle, so those pixels \
 	are the run's model and not a measured hot spot.
 ir_rail = --supply $(if $(filter VSS,$(1)),0,0.7) --percent-of 0.7
@@ -110,7 +111,7 @@ ir_rail = --supply $(if $(filter VSS,$(1)),0,0.7) --percent-of 0.7
 doc/img/ir_top_%.png: $(IR_TOP_RUN)/ir/%.voltage.csv scripts/ir_map.py
 	python3 scripts/ir_map.py $< $@ --level mlse_top --full-scale 11.2 --limit 1.6 $(call ir_rail,$*) \
 		--note "$(IR_TOP_NOTE)"
-doc/img/ir_tile_%.png: build/signoff/mlse_tile/ir/%.voltage.csv scripts/ir_map.py
+doc/img/ir_tile_%.png: $(IR_TILE_RUN)/ir/%.voltage.csv scripts/ir_map.py
 	python3 scripts/ir_map.py $< $@ --level mlse_tile --full-scale 5.6 --limit 0.8 $(call ir_rail,$*) --bin 1
 
 # BUMPS
