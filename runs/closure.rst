@@ -2,7 +2,7 @@ Closure run from a clean checkout
 =================================
 
 The block was rebuilt from a clean clone of commit 77004cf with an empty ``build/`` (a link to
-a new folder under ``/var/cache``) by ``make signoff``. Both levels went to GDS, the tile's
+a new folder on the build machine's scratch disk) by ``make signoff``. Both levels went to GDS, the tile's
 whole sign-off run passed, and the top's whole run was stopped by the kernel's out-of-memory
 killer while a second sign-off job (the tile's bench checks for a newer bench, below) ran
 beside it on the same machine. The top's whole run was started again on the same build, and

@@ -2,7 +2,7 @@ Release 1.0 run
 ===============
 
 Release 1.0 is commit 3136cb0. A fresh clone of it, with the locked limits beside it and an
-empty ``build/`` (a link to a new folder under ``/var/cache``), ran ``make signoff`` without
+empty ``build/`` (a link to a new folder on the build machine's scratch disk), ran ``make signoff`` without
 a break, and then ``signoff run --release`` at both levels on the same build. Every run gave
 SIGNOFF PASS. Nothing was running beside them on the machine.
 
@@ -121,7 +121,7 @@ Notes
 Release 1.1 builds
 ==================
 
-Release 1.1 is not signed off. Two clean builds ran, each in a fresh clone under ``/work`` with
+Release 1.1 is not signed off. Two clean builds ran, each in a fresh clone with
 an empty ``build/`` link. The ``--release`` runs have not run on the second.
 
 ==============================================================  ===========  ====================================
@@ -163,7 +163,7 @@ The README's section "Towards release 1.1" compares these figures with release 1
 Release 1.1
 ===========
 
-Release 1.1 is commit 3191b18. A fresh clone under ``/work`` with an empty ``build/`` link ran
+Release 1.1 is commit 3191b18. A fresh clone with an empty ``build/`` link ran
 ``make signoff`` at eight threads, and then ``signoff run --release`` at both levels on the
 same build. Its GDS files are byte for byte those of the builds in which the changes were
 judged (SHA-256 of the top's ``final.gds`` starting 56778eefccb4c074, of the tile's
