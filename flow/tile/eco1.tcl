@@ -413,12 +413,14 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-}
+set statuses {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    $inst setDoNotTouch [expr {![string match eco1_* $name] && ![string match *u_slicer.nearest* $name]}]
+    dict set before $name 1
+    if {[string match eco1_* $name] || [string match *u_slicer.nearest* $name]} continue
+    dict set statuses $inst [list [$inst getPlacementStatus] [$inst getLocation]]
+    $inst setPlacementStatus LOCKED
+    $inst setDoNotTouch 1
 }
 foreach net [$block getNets] {
     set name [$net getName]
@@ -430,16 +432,20 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 20 -skip_last_gasp {*}$::env(REPAIR_OPTIONS)
 repair_timing -hold -hold_margin 12 {*}$::env(REPAIR_OPTIONS)
-set statuses {}
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]] || [string match eco1_* [$inst getName]]} continue
-    if {[string match *u_slicer.nearest* [$inst getName]]} continue
-    dict set statuses $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-}
 detailed_placement
-dict for {inst status} $statuses {
+
+# Start cells stay locked through repair and legalization, and must be where they started.
+set moved 0
+dict for {inst saved} $statuses {
+    lassign $saved status location
+    if {[$inst getLocation] ne $location} {
+        incr moved
+        puts "eco1: start cell [$inst getName] moved from $location to [$inst getLocation]"
+    }
     $inst setPlacementStatus $status
+}
+if {$moved} {
+    error "eco1: $moved start cells moved"
 }
 check_placement -verbose
 global_route -end_incremental
