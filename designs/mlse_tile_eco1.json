@@ -36,16 +36,16 @@
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +cases=build/eco1/tests/cases",
-      "+test=virus +cases=build/eco1/tests/cases",
-      "+test=noise +seed=2 +cases=build/eco1/tests/cases",
-      "+test=soft +seed=10 +cases=build/eco1/tests/cases",
-      "+test=unmerged +seed=11 +cases=build/eco1/tests/cases",
-      "+test=alpha +seed=5 +cases=build/eco1/tests/cases",
-      "+test=columns +seed=6 +cases=build/eco1/tests/cases",
-      "+test=resets +seed=9 +verilator+rand+reset+2 +cases=build/eco1/tests/cases",
-      "+test=gaps +seed=3 +cases=build/eco1/tests/cases",
-      "+test=clean +cases=build/eco1/tests/cases"
+      "+test=workload",
+      "+test=virus",
+      "+test=noise +seed=2",
+      "+test=soft +seed=10",
+      "+test=unmerged +seed=11",
+      "+test=alpha +seed=5",
+      "+test=columns +seed=6",
+      "+test=resets +seed=9 +verilator+rand+reset+2",
+      "+test=gaps +seed=3",
+      "+test=clean"
     ]
   },
   "spec": "build/eco1/doc/plan.rst",

@@ -61,18 +61,18 @@
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +cases=build/eco1/tests/cases",
-      "+test=virus +cases=build/eco1/tests/cases",
-      "+test=noise +seed=2 +cases=build/eco1/tests/cases",
-      "+test=soft +seed=10 +cases=build/eco1/tests/cases",
-      "+test=unmerged +seed=11 +cases=build/eco1/tests/cases",
-      "+test=gaps +seed=3 +cases=build/eco1/tests/cases",
-      "+test=drops +seed=4 +cases=build/eco1/tests/cases",
-      "+test=regs +seed=5 +cases=build/eco1/tests/cases",
-      "+test=cfgchange +seed=6 +cases=build/eco1/tests/cases",
-      "+test=lanereset +seed=7 +cases=build/eco1/tests/cases",
-      "+test=ahbreset +seed=8 +cases=build/eco1/tests/cases",
-      "+test=bothreset +seed=9 +verilator+rand+reset+2 +cases=build/eco1/tests/cases"
+      "+test=workload",
+      "+test=virus",
+      "+test=noise +seed=2",
+      "+test=soft +seed=10",
+      "+test=unmerged +seed=11",
+      "+test=gaps +seed=3",
+      "+test=drops +seed=4",
+      "+test=regs +seed=5",
+      "+test=cfgchange +seed=6",
+      "+test=lanereset +seed=7",
+      "+test=ahbreset +seed=8",
+      "+test=bothreset +seed=9 +verilator+rand+reset+2"
     ]
   },
   "spec": "build/eco1/doc/plan.rst",
