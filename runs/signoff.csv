@@ -13,6 +13,20 @@ mlse_tile,setup_slack_ns,0.04388
 mlse_tile,synth_cells,81924
 mlse_tile,timed_endpoints,35944
 mlse_tile,wire_length_um,561743
+mlse_tile_eco1,bench_latency_cycles,42
+mlse_tile_eco1,bench_sustained_symbols_per_cycle,3.333
+mlse_tile_eco1,cell_area_um2,12577
+mlse_tile_eco1,core_area_um2,20051.4
+mlse_tile_eco1,die_area_um2,20744.4
+mlse_tile_eco1,excepted_endpoints,0
+mlse_tile_eco1,exceptions,2
+mlse_tile_eco1,hold_slack_ns,0.01086
+mlse_tile_eco1,period_ns,0.941176
+mlse_tile_eco1,power_mw,34.6315
+mlse_tile_eco1,setup_slack_ns,0.039858
+mlse_tile_eco1,synth_cells,82795
+mlse_tile_eco1,timed_endpoints,36224
+mlse_tile_eco1,wire_length_um,580998
 mlse_top,bench_latency_cycles,51
 mlse_top,bench_sustained_symbols_per_cycle,25
 mlse_top,cell_area_um2,3496.15

@@ -1,0 +1,169 @@
+ECO 1: error count against a slicer fed back from the path
+==========================================================
+
+Release 1.1 compared every symbol with one free-running one-tap slicer, which disagreed with
+the trellis on most symbols of a clean stream for A above 28. ECO 1 compares each branch with
+a one-tap decision fed back from the branch's own source state, and counts the branch only when
+its metric is larger than the smallest from that source. It is the first change to the signed-off
+block, so release 1.1's RTL, tests, constraints and flow stay as they were and still build
+release 1.1's databases. The RTL, model, specification and test changes are ``eco/eco1.patch``,
+which ``make`` applies to a copy under ``build/eco1``. The layout change is the scripted stage
+``flow/tile/eco1.tcl`` on release 1.1's routed tile.
+
+Patch
+-----
+
+* ``mlse_slicer`` registers one flag a branch, ``nearest(s, t)``, set when no target from s has
+  a smaller metric (16 flags an engine from six compares a source, in the compare stage). The
+  old slicer's two registers and its feedback mux are gone.
+* ``mlse_exchange`` adds one to the error count of t when ``nearest(s*(t), t)`` is clear. Count
+  width, window steps, the top's sum into ERROR_COUNT and every port are unchanged.
+* The model keeps release 1.1's rule only as an option for the comparison test. Every case file
+  was written again by its generator. Only error counts and ERROR_COUNT changed, and the tile's
+  stimulus files change where they carry results passed in from other tiles.
+* New tile case ``clean``: 100 noiseless windows at A = 115.
+
+Synthesized size of the patched tile, from ``make eco1-tile``:
+
+==========================  ================  ================
+figure                      release 1.1       ECO 1
+==========================  ================  ================
+cells                       81,924            82,795
+registers                   8,736             8,806
+size check (at most)        84,000            84,000
+==========================  ================  ================
+
+Cones
+-----
+
+``scripts/eco_cones.py`` takes the fan-in cones of the changed registers from the patched
+synthesis, cut at registers and ports. The targets are the 100 error-count registers and the
+80 new nearest registers. In release 1.1's synthesis the same error counts and the old slicer
+registers had 1,820 cone cells at 950 cut nets.
+
+==========================  ================
+figure                      ECO 1
+==========================  ================
+target registers            180 (80 new)
+removed registers           10
+cone cells                  2,885
+cut nets                    1,015
+==========================  ================
+
+The stage deletes the 10 old slicer registers, takes the D inputs of the kept error-count
+registers off their old cones, and sweeps every gate left driving nothing (1,343). It then adds
+the cone cells (``eco1_c*``) and their nets (``eco1_n*``), the 80 new scan registers, and one
+leaf buffer a engine for them (``eco1_clkbuf_*``). New cells start at the mean of their placed
+neighbours and are legalized with every start cell locked. Each engine's 16 new registers take
+the two chain slots of its removed registers, 8 each, in order of distance from the slot's
+entry, as the chain script orders by location. Only the 5,539 nets that gained or lost a pin
+lose their wires. Repair at global route may size the patch's cells and buffer the patch's nets
+and the nets whose pins changed, nothing else, and moves no cell (84 repair cells, renamed
+``eco1_*``). Detailed routing ended with no violation.
+
+Frozen check of the ECO'd tile against release 1.1's routed tile, from its whole sign-off run
+(``signoff run signoff/mlse_tile_eco1.toml --record``, commit ee81ca1):
+
+==========================  ================  ================
+figure                      bound             ECO 1
+==========================  ================  ================
+cells_added                 3,262             3,073
+cells_removed               1,830             1,353
+cells_resized               none              0
+cells_moved                 0                 0
+nets_rerouted               6,750             5,941
+==========================  ================  ================
+
+The bounds follow from the synthesis: 2,965 new cone cells and registers with a tenth for
+repair, the 1,830 cells and registers of the old cones, and the nets that the new and old cones
+drive or read. Pins, pin order and outline are unchanged, and the tile's abstract is byte for
+byte release 1.1's.
+
+Tile sign-off
+-------------
+
+The same run gave SIGNOFF PASS (28 checks, nothing open). Against release 1.1's tile run:
+
+==================================  ================  ================
+figure                              release 1.1       ECO 1
+==================================  ================  ================
+setup at SS                         +43.9 ps          +39.9 ps
+hold at FF                          +10.8 ps          +10.9 ps
+power on the virus run (TT)         33.87 mW          34.63 mW
+static IR, worst rail               0.116%            0.116%
+synthesized cells                   81,924            82,795
+registers                           8,736             8,806
+mutants caught (all / control)      29 of 30 / 20     29 of 30 / 20
+RTL coverage (lines / branches)     100% / 100%       100% / 100%
+==================================  ================  ================
+
+The worst setup path is the same in both runs, ``acs_first`` to ``u_acs.loser_delta[40]`` in
+engine 1, and it is not one of the patch's paths. It lost 4.0 ps (arrival 1.1245 to 1.1309
+ns): ``acs_first`` fed the old slicer, so its fan-out nets lost pins and were routed again, and
+the capacitance of that fan-out rose by 0.2 to 0.25 fF a net beside the new cones' wires. This
+is a miss against the ECO's aim that no path outside the patch gets worse, listed in the README.
+The surviving mutant is the same as release 1.1's (``runs/mutants.rst``), the ACS final-copy
+loser select in ``mlse_acs.sv``.
+
+Checks of the project's own on the ECO'd tile (commit ee81ca1 unless named):
+
+* ``make eco1-scan``: ``SCAN PASS: 4 chains, 8806 flops``, lengths 2,247, 2,191, 2,184 and
+  2,184.
+* ``make eco1-equiv`` (the tile's own equivalence script, ECO'd netlist against the patched
+  RTL): passed.
+* ``make eco1-xcheck``: ``XCHECK PASS: control outputs known for 440 lane cycles from reset``.
+* ``make eco1-flat-timing`` (release 1.1's top with the ECO'd tile in every copy), functional
+  mode: setup +29.9 ps at SS, hold +12.0 ps at FF, insertion delay 554.5 ps (SS) and 343.9 ps
+  (FF), skew 33.8 ps (SS) and 27.7 ps (FF). Release 1.1: +29.9, +11.4, 554.3, 343.9, 33.6 and
+  27.7.
+* ``build/mlse_tile_eco1/final.check``: outline 101.844 x 203.688 um, die area 20,744.4 um2,
+  no SLVT, utilization 63.1%.
+
+Bench check on a clean stream
+-----------------------------
+
+The tile bench's ``clean`` case (A = 115, every expected error count 0) on both RTLs, in the
+four-state simulator, with the patched bench:
+
+* release 1.1's RTL fails at the first result::
+
+    ERROR at 49.5 ns: cycle 44: engine result llr d70dcdf0bc26... wraps 3 errors 24, expected llr d70dcdf0bc26... wraps 3 errors 0
+
+* the patched RTL: ``BENCH PASS``.
+
+What failed on the way
+----------------------
+
+* The planned rule took the lowest target on a tie. At A = 64 ``bm(s, u)`` equals
+  ``bm(s, u + 2)`` for every sample, so every symbol at level +1 or +3 counted on a clean stream
+  (about 12 of 24 a window). The plan's review found it, and a tie now never counts.
+* A first slicer with three chained compares missed setup by 4.8 ps at global route on
+  branch metric to slicer paths. The pairwise flags take one compare.
+* The patched benches first took their case folder from a plusarg, which renamed every bench
+  run, and the tile's power and IR checks stopped because the locked power workload
+  ``test=virus`` named none of them. The benches now find the case files beside their own
+  tree, and the runs keep release 1.1's names.
+* The first repair padded hold on paths outside the patch, among them a lane output port
+  (setup at ``res_out_llr[84]`` fell from +51.2 to +22.5 ps). Start cells and their untouched
+  nets are now off limits to repair.
+* Repair moved 5 start cells off sagging rails, which the frozen placement check failed. The
+  stage's repair now moves no cell. After that the legalization that follows repair still
+  moved four inverters by one to five sites (frozen check of the second sign-off run). Start
+  cells now stay locked through repair and legalization, and the stage stops if any of them
+  has moved. That check was run once on a copy of the stage without the lock, and stopped it::
+
+    eco1: start cell g_engine\[0\].u_engine._17160_ moved from 17928 194130 to 17982 194130
+    ...
+    Error: eco1_nolock.tcl, 448 eco1: 4 start cells moved
+* With the new registers spread over the old leaves (at most two a leaf), engine 4's leaf was
+  2.8 ps later and the tile's setup at SS fell from +31.2 to +27.2 ps on a branch metric path
+  that the patch does not touch. One new leaf buffer a engine left it at +31.7 ps.
+
+Not run
+-------
+
+* The final-copy proof of the exchange (``tb/final_copy_proof.sby``, task ``exchange``) on the
+  patched RTL: undecided after 40 minutes, stopped by its time-out. Its fault task still fails
+  as it must. Release 1.1's RTL proves in about 5 minutes. The proof's slicer input was widened
+  to the new flags, and nothing else was changed.
+* Release 1.1's own configurations on the base databases (``make signoff-base``).
