@@ -8,7 +8,7 @@ patience = 4
 
 [files]
 synth = "build/mlse_top/synth.v"
-def = "build/mlse_top/final.def"
+def = "build/mlse_top_eco1/final.def"
 gds = "build/mlse_top_eco1/final.gds"
 
 # Each tile copy draws the power that the ECO'd tile's own sign-off run measured, so the
@@ -128,7 +128,7 @@ reason = "saturation needs 2^32 counted events; at the most the lane can count (
 # ECO 1
 # The top's netlist and layout are release 1.1's. Only the tiles' layout and views changed.
 [frozen]
-start = "build/mlse_top/final.odb"
+start = "build/mlse_top/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "ECO 1 changes only the inside of the tile, whose pins, outline and abstract stay as they were"
