@@ -259,3 +259,33 @@ global placement's density overflow and no DRC count exists.
      - 0 (five draws, 1,233 of 2,107 windows)
      - 3,496
      - ``drc_draws.rst``
+   * - ECO 1, tile, slicer of three chained compares
+     - tile
+     - routed (ECO stage)
+     - -2.3 (global route estimate)
+     - -6.1
+     - +12.2 (FF, estimate)
+     - 0
+     - 0
+     - n/a
+     - ``eco1.rst``
+   * - ECO 1, tile, old clock leaves
+     - tile
+     - routed, extracted
+     - +27.2
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 12,681
+     - ``eco1.rst``
+   * - ECO 1, tile, sign-off (ee81ca1)
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +39.9
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 12,577
+     - ``eco1.rst``
