@@ -105,6 +105,37 @@ is a miss against the ECO's aim that no path outside the patch gets worse, liste
 The surviving mutant is the same as release 1.1's (``runs/mutants.rst``), the ACS final-copy
 loser select in ``mlse_acs.sv``.
 
+Top sign-off
+------------
+
+The top keeps release 1.1's netlist and layout. Its DEF for sign-off is a copy of release 1.1's,
+its GDS is streamed again with the ECO'd tile in every copy, and it is timed with the ECO'd
+tile's views, whose abstract is unchanged. The whole run
+(``signoff run signoff/mlse_top_eco1.toml --record``, commit 6d568e7, 57 minutes) gave SIGNOFF
+OPEN: 29 checks passed and the frozen check stays open. Sign-off refuses the start
+(``frozen.start is the final layout itself``) because the ECO leaves the top's layout exactly
+as it was, so ``signoff/pending`` lists it as a tool row and ``make eco1-top-unchanged`` (a byte
+comparison of the two DEFs) stands in. That comparison passes, and it failed on a copy with one
+byte changed.
+
+==================================  ================  ================
+figure                              release 1.1       ECO 1
+==================================  ================  ================
+top setup at SS (tile views)        +25.4 ps          +25.4 ps
+top hold at FF (tile views)         +12.9 ps          +12.9 ps
+power on the virus run (TT)         285.4 mW          291.3 mW
+each tile's power in that figure    33.87 mW          34.63 mW
+static IR of the top, worst rail    1.098%            1.123%
+sum at 1.25 times (tile + top)      1.51%             1.55%
+mutants caught (all / control)      28 of 30 / 19     28 of 30 / 19
+RTL coverage (lines / branches)     100% / 100%       100% / 100%
+DRC (default draw, 422 windows)     clean             clean
+==================================  ================  ================
+
+The top's drop rises with the tiles' power (+2.2%), since every tile draws the ECO'd tile's
+measured power. The surviving mutants are the two of release 1.1, settled in
+``runs/mutants.rst`` (the reassembly slot clock gate and the snapshot handshake's state).
+
 Checks of the project's own on the ECO'd tile (commit ee81ca1 unless named):
 
 * ``make eco1-scan``: ``SCAN PASS: 4 chains, 8806 flops``, lengths 2,247, 2,191, 2,184 and
@@ -116,6 +147,8 @@ Checks of the project's own on the ECO'd tile (commit ee81ca1 unless named):
   mode: setup +29.9 ps at SS, hold +12.0 ps at FF, insertion delay 554.5 ps (SS) and 343.9 ps
   (FF), skew 33.8 ps (SS) and 27.7 ps (FF). Release 1.1: +29.9, +11.4, 554.3, 343.9, 33.6 and
   27.7.
+* ``make eco1-scan-top`` (the top's chains with the ECO'd tile in every copy): ``SCAN PASS: 35
+  chains, 73603 flops`` (release 1.1: 73,043).
 * ``build/mlse_tile_eco1/final.check``: outline 101.844 x 203.688 um, die area 20,744.4 um2,
   no SLVT, utilization 63.1%.
 
@@ -167,3 +200,6 @@ Not run
   as it must. Release 1.1's RTL proves in about 5 minutes. The proof's slicer input was widened
   to the new flags, and nothing else was changed.
 * Release 1.1's own configurations on the base databases (``make signoff-base``).
+* A clean ``make signoff`` from a fresh clone and ``signoff run --release`` on both ECO
+  configurations. The runs above are on one build of this machine, made stage by stage.
+* CI in a clean clone with the new test targets.

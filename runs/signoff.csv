@@ -42,3 +42,18 @@ mlse_top,setup_slack_ns,0.025422
 mlse_top,synth_cells,15438
 mlse_top,timed_endpoints,20034
 mlse_top,wire_length_um,374247
+mlse_top_eco1,bench_latency_cycles,51
+mlse_top_eco1,bench_sustained_symbols_per_cycle,25
+mlse_top_eco1,cell_area_um2,3496.15
+mlse_top_eco1,core_area_um2,206782
+mlse_top_eco1,die_area_um2,206782
+mlse_top_eco1,excepted_endpoints,624
+mlse_top_eco1,exceptions,16
+mlse_top_eco1,hold_slack_ns,0.01294
+mlse_top_eco1,max_delays_ns,10.9412
+mlse_top_eco1,period_ns,0.941176
+mlse_top_eco1,power_mw,291.324
+mlse_top_eco1,setup_slack_ns,0.025422
+mlse_top_eco1,synth_cells,15438
+mlse_top_eco1,timed_endpoints,20034
+mlse_top_eco1,wire_length_um,374247
