@@ -202,3 +202,12 @@ The top's coverage check is still the critical path. The mutant draws left the s
 ``runs/mutants.rst`` settles: the slot clock gate and the snapshot handshake's IDLE compare in
 the top's draw of all modules, the distributor's row select in its control draw, and the
 ACS final-copy loser select in the tile's.
+
+CI with ECO 1's tests
+---------------------
+
+A clean clone of commit db9be14, with an empty ``build/``, passed ``env -i PATH=$PATH HOME=
+bash .ci/run`` in 895 s (14 min 55 s), while nothing else ran on the machine. Beside release
+1.1's tests it applied the ECO's patch, ran the patched model's tests (87 passed) and the
+patched tile's bench under ``--only lock,design,bench`` of its configuration (13 of 13 bench
+items passed, the clean case among them).

@@ -202,4 +202,3 @@ Not run
 * Release 1.1's own configurations on the base databases (``make signoff-base``).
 * A clean ``make signoff`` from a fresh clone and ``signoff run --release`` on both ECO
   configurations. The runs above are on one build of this machine, made stage by stage.
-* CI in a clean clone with the new test targets.
