@@ -431,7 +431,7 @@ $(ECO1_TOP)/flat_%.check: $(TOP)/final.v $(TOP)/mlse_top.spef $(ECO1_TILE)/9_rou
 	MODE=$* SDC=constraints/mlse_top_$*.sdc $(ECO1_FLAT_ENV) $(call place_and_route,scripts/flat_timing.tcl,$(ECO1_TOP)/logs/flat_$*.log)
 	@grep -E "^(pass|FAIL)" $(ECO1_TOP)/logs/flat_$*.log | tee $@
 
-.PHONY: eco1-top-unchanged eco1-virus-activity signoff-base eco1-check-final eco1-scan-top eco1-equiv check-model-eco1 eco1-xcheck eco1-frozen eco1-apply eco1-tile eco1-top eco1-flat-timing eco1-scan check-function-eco1
+.PHONY: eco1-reroute-trial eco1-top-unchanged eco1-virus-activity signoff-base eco1-check-final eco1-scan-top eco1-equiv check-model-eco1 eco1-xcheck eco1-frozen eco1-apply eco1-tile eco1-top eco1-flat-timing eco1-scan check-function-eco1
 eco1-apply: $(ECO1)/applied
 eco1-tile: $(ECO1_TILE)/9_route.gds $(ECO1_TILE_VIEW_FILES)
 eco1-top: eco1-tile $(ECO1_TOP)/final.gds
@@ -482,3 +482,44 @@ eco1-virus-activity: $(ECO1)/applied
 # start equal to the final layout, so this comparison stands in for it.
 eco1-top-unchanged: $(ECO1_TOP)/final.def $(TOP)/final.def
 	cmp $(TOP)/final.def $(ECO1_TOP)/final.def && echo "top layout unchanged: $(ECO1_TOP)/final.def equals $(TOP)/final.def"
+
+# TRIAL: ROUTING AGAIN AFTER THE ECO
+# Not part of the flow (runs/eco1.rst, "Routing again after the ECO"). It times release 1.1's and
+# the ECO'd tile on their own extracted wires, takes the endpoints outside the patch that lost
+# slack, and routes again, on the ECO's routed database, the clock nets that the ECO routed
+# (variant clocks), those and the routed nets coupled to the endpoints' paths in the ECO'd
+# tile's sign-off extraction (variant coupled), and the same with wider clock nets (variant
+# wide). Needs the ECO'd tile's sign-off run. Four threads each: make -j 3 eco1-reroute-trial.
+ECO1_TRIAL := build/eco1_trial
+ECO1_TRIAL_SPEF := build/signoff/mlse_tile_eco1/parasitics/SS.spef
+trial_run = RESULTS=$(ECO1_TILE) SDC=$(TILE_SDC) $(call place_and_route,flow/tile/reroute_trial.tcl,$(1))
+$(ECO1_TRIAL)/ends_base.txt $(ECO1_TRIAL)/ends_eco.txt $(ECO1_TRIAL)/paths.txt $(ECO1_TRIAL)/reroute_%/ends.txt: THREADS = 4
+# The trial reads the routed databases as they stand and builds none of them.
+trial_need = @for file in $(1); do test -f $$file || { echo "$$file is missing: run make signoff first"; exit 1; }; done
+$(ECO1_TRIAL)/ends_base.txt: flow/tile/reroute_trial.tcl
+	$(call trial_need,$(TILE)/9_route.odb $(TILE)/9_route.spef)
+	@mkdir -p $(ECO1_TRIAL)
+	MODE=endpoints DB=$(TILE)/9_route.odb SPEF=$(TILE)/9_route.spef OUT=$@ $(call trial_run,$(ECO1_TRIAL)/ends_base.log)
+$(ECO1_TRIAL)/ends_eco.txt: flow/tile/reroute_trial.tcl
+	$(call trial_need,$(ECO1_TILE)/9_route.odb $(ECO1_TILE)/9_route.spef $(ECO1_TILE)/9_eco.odb)
+	@mkdir -p $(ECO1_TRIAL)
+	MODE=endpoints DB=$(ECO1_TILE)/9_route.odb SPEF=$(ECO1_TILE)/9_route.spef OUT=$@ $(call trial_run,$(ECO1_TRIAL)/ends_eco.log)
+$(ECO1_TRIAL)/victims.txt: $(ECO1_TRIAL)/ends_base.txt $(ECO1_TRIAL)/ends_eco.txt scripts/endpoint_drops.py
+	python3 scripts/endpoint_drops.py $(ECO1_TRIAL)/ends_base.txt $(ECO1_TRIAL)/ends_eco.txt 15 $@
+$(ECO1_TRIAL)/paths.txt: $(ECO1_TRIAL)/victims.txt
+	MODE=paths DB=$(ECO1_TILE)/9_route.odb SPEF=$(ECO1_TILE)/9_route.spef ENDPOINTS=$< OUT=$@ \
+		$(call trial_run,$(ECO1_TRIAL)/paths.log)
+$(ECO1_TRIAL)/coupled.txt $(ECO1_TRIAL)/clocks.txt &: $(ECO1_TRIAL)/paths.txt scripts/coupling.py
+	$(call trial_need,$(ECO1_TRIAL_SPEF) $(TILE)/9_route.def $(ECO1_TILE)/9_route.def)
+	python3 scripts/coupling.py $< $(TILE)/9_route.def $(ECO1_TILE)/9_route.def $(ECO1_TRIAL_SPEF) 0.05 \
+		$(ECO1_TRIAL)/coupled.txt $(ECO1_TRIAL)/clocks.txt
+trial_variant = $(if $(filter clocks,$(1)),AGGRESSORS= WIDE=0,AGGRESSORS=$(ECO1_TRIAL)/coupled.txt WIDE=$(if $(filter wide,$(1)),1,0))
+$(ECO1_TRIAL)/reroute_%/ends.txt: $(ECO1_TRIAL)/coupled.txt $(ECO1_TRIAL)/clocks.txt
+	@mkdir -p $(@D)
+	MODE=reroute DB=$(ECO1_TILE)/9_eco.odb CLOCK_NETS=$(ECO1_TRIAL)/clocks.txt $(call trial_variant,$*) OUT=$(@D) \
+		$(call trial_run,$(@D)/run.log)
+eco1-reroute-trial: $(ECO1_TRIAL)/reroute_clocks/ends.txt $(ECO1_TRIAL)/reroute_coupled/ends.txt $(ECO1_TRIAL)/reroute_wide/ends.txt
+	for variant in clocks coupled wide; do \
+		echo "== $$variant: $$(grep -E '^trial:' $(ECO1_TRIAL)/reroute_$$variant/run.log)"; \
+		python3 scripts/endpoint_drops.py $(ECO1_TRIAL)/ends_base.txt $(ECO1_TRIAL)/reroute_$$variant/ends.txt 15; \
+	done
