@@ -133,6 +133,55 @@ stage stays as it is and the miss stands.
 The surviving mutant is the same as release 1.1's (``runs/mutants.rst``), the ACS final-copy
 loser select in ``mlse_acs.sv``.
 
+Routing again after the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second trial (``make -j 3 eco1-reroute-trial``, four threads a run, on the databases of the
+working build of commit 4c98cc9; a trial, not a stage of the flow) looked at the loss with the
+router's own timing on its own extraction, the figures that the tile's route stage prints,
+which sit about 12 ps below sign-off's. There the worst setup slack at SS stays where it was
+(+31.17 ps in release 1.1, +31.24 ps after the ECO), but 119 endpoints outside the patch that
+lie within 15 ps of release 1.1's worst lost 0.5 ps or more (``scripts/endpoint_drops.py``),
+up to 12.9 ps (engine 1, ``u_acs.loser_delta[7]``). All of them are ``u_acs`` registers.
+
+Much of that is the launch clock at ``acs_first``: it arrives 4.1 ps later in engine 0, 8.5 ps
+in engine 3, 3.3 ps in engine 4 and 1.8 ps in engine 2. On those paths the ECO routed clock
+nets again: the five branch nets that now also feed a new leaf buffer (``eco1_clkbuf_N``) and
+the five leaves that lost the two removed registers of their engine. In engine 3 the wire
+from the branch buffer to ``acs_first``'s leaf buffer alone got about 7 ps slower. Sign-off's
+worst path (engine 1) is launched under a branch that the ECO did not touch and loses by
+coupling only, as shown above.
+
+The trial took those paths (launch clock, data and capture clock, 1,269 nets) and listed the
+nets that the ECO routed and that couple to them in the ECO'd tile's sign-off extraction
+(``scripts/coupling.py``): 18 clock nets, and 319 nets with 0.05 fF or more on one of the
+paths (38.2 fF in all). It then routed them again on the ECO's routed database, after
+everything else, with a non-default rule of twice the spacing on M2 to M6:
+
+==============================  ==========  ===========  ===========  ==========  ========
+run                             nets        worst setup  endpoints    endpoints   worst
+                                routed      at SS        below        that lost   hold at
+                                again                    +31.17 ps    0.5 ps      FF
+==============================  ==========  ===========  ===========  ==========  ========
+ECO 1 as routed                 none        +31.24 ps    0            119         +12.0 ps
+clocks (18 clock nets)          18          +27.55 ps    3            158         +9.7 ps
+coupled (clocks and coupled)    335         +16.91 ps    47           214         +9.2 ps
+wide (coupled, clocks twice     335         +19.30 ps    56           226         +7.5 ps
+as wide on M3 to M6)
+==============================  ==========  ===========  ===========  ==========  ========
+
+All three routed without a violation, and all three are worse. Nets routed again after the
+rest find longer ways round the wires that are already there: the clock nets on their own lose
+up to 15 ps at ``loser_delta`` in place of 13, and the coupled nets, many of which carry the
+ACS's own path metrics, cost up to 43 ps on ``u_acs.path_metric[1]`` of engine 1. The hold
+figure of the first row is the route stage's, on the database with fill.
+
+A remedy has to sit in the ECO's structure, not after it: clock the new registers so that no
+net of an engine's gated tree changes its pins (a clock gate of their own on the lane clock's
+leaf, the removed registers' cells used again in place), and keep the critical nets clear when
+the new nets are first routed. That was not tried: it changes the ECO stage and would need
+release 1.2 built and signed off again. The miss stays listed.
+
 Top sign-off
 ------------
 

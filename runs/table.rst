@@ -299,6 +299,36 @@ global placement's density overflow and no DRC count exists.
      - 9,772
      - n/a
      - ``eco1.rst``
+   * - Routing again after the ECO, variant clocks (18 clock nets; ``make eco1-reroute-trial``, router's timing, 4c98cc9's build)
+     - tile
+     - detailed route
+     - +27.6 (ECO 1 as routed: +31.2)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - n/a
+     - ``eco1.rst``
+   * - Routing again after the ECO, variant coupled (335 nets; ``make eco1-reroute-trial``, router's timing, 4c98cc9's build)
+     - tile
+     - detailed route
+     - +16.9 (ECO 1 as routed: +31.2)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - n/a
+     - ``eco1.rst``
+   * - Routing again after the ECO, variant wide (335 nets, clocks wider; ``make eco1-reroute-trial``, router's timing, 4c98cc9's build)
+     - tile
+     - detailed route
+     - +19.3 (ECO 1 as routed: +31.2)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - n/a
+     - ``eco1.rst``
    * - Release 1.2, tile, ``--release`` (872395f, fresh clone)
      - tile
      - sign-off, SIGNOFF PASS
