@@ -483,6 +483,20 @@ eco1-virus-activity: $(ECO1)/applied
 eco1-top-unchanged: $(ECO1_TOP)/final.def $(TOP)/final.def
 	cmp $(TOP)/final.def $(ECO1_TOP)/final.def && echo "top layout unchanged: $(ECO1_TOP)/final.def equals $(TOP)/final.def"
 
+# The same proofs on the patched copy of ECO 1.
+.PHONY: proofs-eco1
+proofs-eco1: $(ECO1)/applied
+	rm -rf build/proofs-eco1
+	mkdir -p build/proofs-eco1
+	status=0; \
+	for file in $(ECO1)/tb/*.sby; do \
+		name=$$(basename $$file .sby); \
+		(cd $(ECO1) && sby -f -j 2 --prefix $(abspath build/proofs-eco1)/$$name tb/$$name.sby) \
+			> build/proofs-eco1/$$name.log 2>&1 || status=1; \
+		grep -E 'Elapsed clock time|DONE \(' build/proofs-eco1/$$name.log | sed 's/^SBY [0-9:]* //'; \
+	done; \
+	exit $$status
+
 # TRIAL: ROUTING AGAIN AFTER THE ECO
 # Not part of the flow (runs/eco1.rst, "Routing again after the ECO"). It times release 1.1's and
 # the ECO'd tile on their own extracted wires, takes the endpoints outside the patch that lost
