@@ -131,7 +131,9 @@ margin, and the detailed route stopped after 13 rounds with 9,772 violations ("t
 too slowly to reach 0"). The tile has no room for the wider spacing on every new net, so the
 stage stays as it is and the miss stands.
 The surviving mutant is the same as release 1.1's (``runs/mutants.rst``), the ACS final-copy
-loser select in ``mlse_acs.sv``.
+loser select in ``mlse_acs.sv``. ``runs/mutants.rst`` settles it with the final-copy proof,
+which on the patched RTL first gave no answer (see "Not run or undecided") and now proves with
+property-directed reachability (``make proofs-eco1``, below).
 
 Routing again after the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -272,12 +274,33 @@ What failed on the way
 Not run or undecided
 --------------------
 
-* The final-copy proof of the exchange (``tb/final_copy_proof.sby``, task ``exchange``) on the
-  patched RTL: undecided. A first run was stopped by its time-out after 40 minutes, and a
-  second run on 2026-12-24, at low priority beside the sign-off runs, after 3 hours, with the
-  base case passed and the induction step still waiting for its solver. Its fault task still
-  fails as it must. Release 1.1's RTL proves in about 5 minutes. The proof's slicer input was
-  widened to the new flags, and nothing else was changed.
+* Nothing now. Up to release 1.2 (commit 872395f) this list held the final-copy proof of the
+  exchange on the patched RTL (``tb/final_copy_proof.sby``, task ``exchange``): its k-induction
+  with an SMT solver was stopped by its time-out after 40 minutes, and a second run on
+  2026-12-24, at low priority beside the sign-off runs, after 3 hours, with the base case
+  passed and the induction step still waiting for its solver. The proof's slicer input had
+  been widened to the new flags, and nothing else was changed. The patch now runs that task
+  with property-directed reachability, which is a complete proof, not a bounded one, and
+  needs no induction depth. ``make proofs-eco1`` (all proof files on the patched copy, with the
+  files of commit fdd9106, run on 2026-12-24) ended with every task as its file expects:
+
+  .. code-block:: text
+
+     final_copy_proof_order                PASS  0:00:10
+     final_copy_proof_exchange             PASS  0:21:33
+     final_copy_proof_exchange_fault       FAIL  0:01:12  (expected fail)
+     final_copy_proof_order_fault          FAIL  0:05:59  (expected fail)
+     reasm_depth_proof_depth               PASS  0:00:04
+     reasm_depth_proof_depth_fault         FAIL  0:00:06  (expected fail)
+     reasm_depth_proof_traffic             PASS  0:00:17
+     snapshot_send_proof_idle_match        PASS  0:00:01
+     snapshot_send_proof_idle_match_fault  FAIL  0:00:03  (expected fail)
+     window_want_proof_pair_term           PASS  0:03:27
+     window_want_proof_pair_term_fault     FAIL  0:00:03  (expected fail)
+
+  The exchange's fault task, which changes the selects of state 0 too, still fails at step
+  31, so the proof does see a final copy that matters. The first run of the same engine, on a
+  scratch copy of the patched files, proved all 198 properties in 22 min 31 s.
 
 The runs above are on one build of this machine, made stage by stage. A fresh clone of commit
 872395f then ran ``make signoff``, ``signoff run --release`` on both ECO configurations and
