@@ -325,7 +325,7 @@ signoff:
 	$(MAKE) eco1-top
 	signoff run signoff/mlse_tile_eco1.toml -j 4 --record
 	signoff run signoff/mlse_top_eco1.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) check-floorplan check-top eco1-check-final eco1-top-unchanged eco1-scan eco1-scan-top eco1-flat-timing eco1-equiv \
+	$(MAKE) check-floorplan check-top eco1-check-final eco1-top-unchanged eco1-scan eco1-scan-top eco1-flat-timing eco1-patch-paths eco1-equiv \
 		eco1-xcheck ir-maps handoff
 
 # Release 1.1's own configurations on the base databases, which make signoff has built. Each
@@ -431,7 +431,16 @@ $(ECO1_TOP)/flat_%.check: $(TOP)/final.v $(TOP)/mlse_top.spef $(ECO1_TILE)/9_rou
 	MODE=$* SDC=constraints/mlse_top_$*.sdc $(ECO1_FLAT_ENV) $(call place_and_route,scripts/flat_timing.tcl,$(ECO1_TOP)/logs/flat_$*.log)
 	@grep -E "^(pass|FAIL)" $(ECO1_TOP)/logs/flat_$*.log | tee $@
 
-.PHONY: eco1-reroute-trial eco1-top-unchanged eco1-virus-activity signoff-base eco1-check-final eco1-scan-top eco1-equiv check-model-eco1 eco1-xcheck eco1-frozen eco1-apply eco1-tile eco1-top eco1-flat-timing eco1-scan check-function-eco1
+# ECO 1's own paths, flat, in both modes: 100 error-count and 80 nearest-target registers a tile.
+ECO1_PATCH_ENV = $(ECO1_FLAT_ENV) SETUP_MIN=20 HOLD_MIN=8 REGISTERS_PER_TILE=180
+$(ECO1_TOP)/patch_%.check: $(TOP)/final.v $(TOP)/mlse_top.spef $(ECO1_TILE)/9_route.odb scripts/patch_paths.tcl \
+		constraints/mlse_top_%.sdc
+	@mkdir -p $(ECO1_TOP)/logs
+	MODE=$* SDC=constraints/mlse_top_$*.sdc $(ECO1_PATCH_ENV) $(call place_and_route,scripts/patch_paths.tcl,$(ECO1_TOP)/logs/patch_$*.log)
+	@grep -E "^(pass|FAIL)" $(ECO1_TOP)/logs/patch_$*.log | tee $@
+eco1-patch-paths: $(ECO1_TOP)/patch_func.check $(ECO1_TOP)/patch_shift.check
+
+.PHONY: eco1-patch-paths eco1-reroute-trial eco1-top-unchanged eco1-virus-activity signoff-base eco1-check-final eco1-scan-top eco1-equiv check-model-eco1 eco1-xcheck eco1-frozen eco1-apply eco1-tile eco1-top eco1-flat-timing eco1-scan check-function-eco1
 eco1-apply: $(ECO1)/applied
 eco1-tile: $(ECO1_TILE)/9_route.gds $(ECO1_TILE_VIEW_FILES)
 eco1-top: eco1-tile $(ECO1_TOP)/final.gds
