@@ -226,6 +226,16 @@ Checks of the project's own on the ECO'd tile (commit ee81ca1 unless named):
   mode: setup +29.9 ps at SS, hold +12.0 ps at FF, insertion delay 554.5 ps (SS) and 343.9 ps
   (FF), skew 33.8 ps (SS) and 27.7 ps (FF). Release 1.1: +29.9, +11.4, 554.3, 343.9, 33.6 and
   27.7.
+* ``make eco1-patch-paths`` (added after release 1.2, commit 7a7bb20, run on the working build,
+  whose ECO'd tile netlist and SPEF and top netlist and SPEF are byte for byte those of
+  release 1.2's fresh-clone build): the same flat design, timed only on the paths into and
+  out of the 1,440 registers whose fan-in the patch changed (100 error-count and 80
+  nearest-target registers a tile). Functional mode: setup at SS +124.6 ps into them
+  (``u_exchange.error_count[4]`` of engine 2, tile 5) and +287.3 ps out of them (into
+  ``u_lane_stage.res_out_errors[1]``); hold at FF +21.5 ps into them and +22.1 ps out of them,
+  both on scan inputs. The plan asks at least 20 ps and 8 ps. Shift mode: hold the same, setup
+  over 8.9 ns. The check failed as it must with an aim of 200 ps, and with a register count
+  one too high.
 * ``make eco1-scan-top`` (the top's chains with the ECO'd tile in every copy): ``SCAN PASS: 35
   chains, 73603 flops`` (release 1.1: 73,043).
 * ``build/mlse_tile_eco1/final.check``: outline 101.844 x 203.688 um, die area 20,744.4 um2,
