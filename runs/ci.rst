@@ -221,3 +221,13 @@ those of the run above: the model's tests (50 passed) and the patched model's (8
 (12 of 12 items), the patched tile's bench (13 of 13), the top's bench (16 of 16), coverage and
 mutants of both levels, and the flow chain. The top's coverage check ended last, at 1,002 s of
 its run.
+
+CI after the final-copy proof's new engine
+------------------------------------------
+
+A clean clone of commit 92d3d93 (the patch with the new engine of the exchange's final-copy
+proof), with an empty ``build/``, passed ``env -i PATH=$PATH HOME= bash .ci/run`` in 819 s
+(13 min 39 s) on 2026-12-25, while nothing else ran on the machine. The model's tests (50
+passed) and the patched model's (87 passed), the tile's bench (12 of 12 items), the patched
+tile's bench (13 of 13), the top's bench (16 of 16), coverage and mutants of both levels and
+the flow chain all passed; the top's coverage check again ended last, at 815 s of its run.
