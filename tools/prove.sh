@@ -10,8 +10,9 @@ lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 # output folder with its inputs one folder below.
 mkdir -p "$out/in"
 work=$(realpath "$out")
+# FLAVORS names the threshold flavours whose libraries are read (default LVT and RVT).
 libs=()
-for flavor in L R; do
+for flavor in ${FLAVORS:-L R}; do
     for file in INVBUF_${flavor}VT_SS_nldm_220122.lib.gz SIMPLE_${flavor}VT_SS_nldm_211120.lib.gz \
                 AO_${flavor}VT_SS_nldm_211120.lib.gz OA_${flavor}VT_SS_nldm_211120.lib.gz \
                 SEQ_${flavor}VT_SS_nldm_220123.lib; do
