@@ -380,34 +380,37 @@ $(ECO1_TILE)/edits.tcl: $(ECO1_TILE)/synth.v $(TILE)/synth.v scripts/eco_cones.p
 	python3 scripts/eco_cones.py $(ECO1_TILE)/synth.v $(TILE)/synth.v --lef $(CELL_LEF_LR) \
 		--target 'u_exchange\.error_count\[' 'u_slicer\.nearest\[' --prefix eco1_ --out $@ | tee $(ECO1_TILE)/logs/cones.log
 
-$(ECO1_TILE)/9_eco.stamp: $(ECO1_TILE)/edits.tcl $(TILE)/9_route.odb flow/tile/corners.tcl flow/tile/eco1.tcl $(TILE_SDC) \
-		tools/flow.mk FORCE
+$(ECO1_TILE)/9_eco.stamp: $(ECO1_TILE)/edits.tcl $(TILE)/9_route.odb flow/tile/corners.tcl flow/tile/eco1.tcl \
+		flow/tile/eco1_slvt.tcl $(TILE_SDC) tools/flow.mk FORCE
 	$(stamp)
 $(ECO1_TILE)/9_eco.odb: $(ECO1_TILE)/9_eco.stamp
 	RESULTS=$(ECO1_TILE) BASE=$(TILE) EDITS=$(ECO1_TILE)/edits.tcl SDC=$(TILE_SDC) REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" \
 		$(call place_and_route,flow/tile/eco1.tcl,$(ECO1_TILE)/logs/eco1.log)
 	@grep -E "^eco1: [0-9]|DRT-0199" $(ECO1_TILE)/logs/eco1.log | tail -6
 
-$(ECO1_TILE)/9_route.stamp: $(ECO1_TILE)/9_eco.odb flow/tile/corners.tcl flow/tile/finish.tcl $(TILE_SDC) FORCE
+$(ECO1_TILE)/9_route.stamp: $(ECO1_TILE)/9_eco.odb flow/tile/corners.tcl flow/tile/eco1_slvt.tcl flow/tile/eco1_finish.tcl \
+		$(TILE_SDC) FORCE
 	$(stamp)
 $(ECO1_TILE)/9_route.odb: $(ECO1_TILE)/9_route.stamp
-	RESULTS=$(ECO1_TILE) SDC=$(TILE_SDC) $(call place_and_route,flow/tile/finish.tcl,$(ECO1_TILE)/logs/finish.log)
+	RESULTS=$(ECO1_TILE) SDC=$(TILE_SDC) $(call place_and_route,flow/tile/eco1_finish.tcl,$(ECO1_TILE)/logs/finish.log)
 	@grep -E "^(worst slack|tns)" $(ECO1_TILE)/logs/finish.log
 
+# The ECO'd tile has SLVT gates from the threshold swap, so its stream takes their cells too.
+ECO1_TILE_STREAM := $(TILE_STREAM) $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 $(ECO1_TILE)/9_route.gds: $(ECO1_TILE)/9_route.odb flow/tile/gds.py
-	python3 flow/tile/gds.py $(ECO1_TILE)/9_route.def $@ $(TILE_STREAM) > $(ECO1_TILE)/logs/gds.log 2>&1 || { tail -5 $(ECO1_TILE)/logs/gds.log; false; }
+	python3 flow/tile/gds.py $(ECO1_TILE)/9_route.def $@ $(ECO1_TILE_STREAM) > $(ECO1_TILE)/logs/gds.log 2>&1 || { tail -5 $(ECO1_TILE)/logs/gds.log; false; }
 
 # VIEWS OF THE ECO'D TILE
 ECO1_VIEW_ENV = RESULTS=$(ECO1_TILE) VIEWS=$(ECO1_TILE_VIEWS) SDC=$(TILE_SDC)
-$(ECO1_TILE_VIEWS)/mlse_tile.lef $(ECO1_TILE_VIEWS)/mlse_tile_ss.lib &: $(ECO1_TILE)/9_route.odb flow/tile/views.tcl
+$(ECO1_TILE_VIEWS)/mlse_tile.lef $(ECO1_TILE_VIEWS)/mlse_tile_ss.lib &: $(ECO1_TILE)/9_route.odb flow/tile/views.tcl flow/tile/eco1_views.tcl flow/tile/eco1_slvt.tcl
 	@mkdir -p $(ECO1_TILE_VIEWS)
-	CORNER=SS $(ECO1_VIEW_ENV) $(call place_and_route,flow/tile/views.tcl,$(ECO1_TILE)/logs/views_ss.log)
-$(ECO1_TILE_VIEWS)/mlse_tile_tt.lib: $(ECO1_TILE)/9_route.odb flow/tile/views.tcl
+	CORNER=SS $(ECO1_VIEW_ENV) $(call place_and_route,flow/tile/eco1_views.tcl,$(ECO1_TILE)/logs/views_ss.log)
+$(ECO1_TILE_VIEWS)/mlse_tile_tt.lib: $(ECO1_TILE)/9_route.odb flow/tile/views.tcl flow/tile/eco1_views.tcl flow/tile/eco1_slvt.tcl
 	@mkdir -p $(ECO1_TILE_VIEWS)
-	CORNER=TT $(ECO1_VIEW_ENV) $(call place_and_route,flow/tile/views.tcl,$(ECO1_TILE)/logs/views_tt.log)
-$(ECO1_TILE_VIEWS)/mlse_tile_ff.lib: $(ECO1_TILE)/9_route.odb flow/tile/views.tcl
+	CORNER=TT $(ECO1_VIEW_ENV) $(call place_and_route,flow/tile/eco1_views.tcl,$(ECO1_TILE)/logs/views_tt.log)
+$(ECO1_TILE_VIEWS)/mlse_tile_ff.lib: $(ECO1_TILE)/9_route.odb flow/tile/views.tcl flow/tile/eco1_views.tcl flow/tile/eco1_slvt.tcl
 	@mkdir -p $(ECO1_TILE_VIEWS)
-	CORNER=FF $(ECO1_VIEW_ENV) $(call place_and_route,flow/tile/views.tcl,$(ECO1_TILE)/logs/views_ff.log)
+	CORNER=FF $(ECO1_VIEW_ENV) $(call place_and_route,flow/tile/eco1_views.tcl,$(ECO1_TILE)/logs/views_ff.log)
 ECO1_TILE_VIEW_FILES := $(addprefix $(ECO1_TILE_VIEWS)/,mlse_tile.lef mlse_tile_ss.lib mlse_tile_tt.lib mlse_tile_ff.lib)
 
 # THE TOP WITH THE ECO'D TILE
@@ -468,7 +471,7 @@ check-model-eco1: $(ECO1)/applied
 
 # The tile's own equivalence script, on the ECO'd tile against the patched RTL.
 $(ECO1_TILE)/equiv.pass: $(ECO1_TILE)/9_route.odb tools/prove.sh
-	$(call prove,mlse_tile,$(ECO1_TILE)/9_route.v,$(ECO1_TILE)/stages,$(ECO1_TILE)/equiv,$(addprefix $(ECO1)/,$(TILE_RTL)))
+	FLAVORS="L R SL" $(call prove,mlse_tile,$(ECO1_TILE)/9_route.v,$(ECO1_TILE)/stages,$(ECO1_TILE)/equiv,$(addprefix $(ECO1)/,$(TILE_RTL)))
 	@touch $@
 eco1-equiv: $(ECO1_TILE)/equiv.pass
 

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/eco1_slvt.tcl
 read_db $::env(BASE)/9_route.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -472,5 +473,56 @@ puts "eco1: $renamed repair cells added"
 
 # DETAILED ROUTE
 detailed_route -output_drc $::env(RESULTS)/9_eco1_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6
+
+# THRESHOLD SWAP ON EXTRACTED WIRES
+# The patch's new wires run beside paths outside the patch and slow some of them by coupling,
+# which repair at global route cannot see. On extracted wires, each gate whose output lies on a
+# path with less than swap_slack of setup slack at SS takes the SLVT cell of the same function
+# and drive, as the specification's Vt mix allows (SLVT at most 25% of cells). The cells of all
+# three flavours have the same outline and pin shapes, so no cell moves and no wire changes.
+# A gate whose output has less than swap_hold of hold slack keeps its cell. The window is
+# release 1.1's worst slack on the router's own extraction (+31.2 ps) and 15 ps more, the
+# window within which the ECO record compares endpoints.
+set swap_slack 46.0
+set swap_hold 20.0
+read_lef [eco1_slvt_lef]
+eco1_read_slvt_corners
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_corner_slacks
+set swapped {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} continue
+    set fast [$db findMaster ${stem}SL]
+    if {$fast eq "NULL"} continue
+    set chosen 0
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal]} continue
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pin [get_pins -quiet "[$inst getName]/[[$term getMTerm] getName]"]
+        if {[llength $pin] != 1} {
+            error "eco1: no timing pin for [$inst getName]/[[$term getMTerm] getName]"
+        }
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {$setup ne "INF" && $setup < $swap_slack && ($hold eq "INF" || $hold >= $swap_hold)} {
+            set chosen 1
+        }
+    }
+    if {$chosen} {
+        lappend swapped $inst $fast
+    }
+}
+foreach {inst fast} $swapped {
+    $inst swapMaster $fast
+}
+puts "eco1: [expr {[llength $swapped] / 2}] gates take the SLVT flavour"
+set handle [open $::env(RESULTS)/swapped.txt w]
+foreach {inst fast} $swapped {
+    puts $handle "[$inst getName] [$fast getName]"
+}
+close $handle
+report_corner_slacks
 
 write_db $::env(RESULTS)/9_eco.odb
