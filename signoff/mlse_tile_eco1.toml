@@ -85,7 +85,8 @@ load_ff = 4.0
 # tenth to them. Only the old cones of the replaced registers can die, 1,820 cells and 10
 # registers in release 1.1's synthesis. Rerouted nets are those that the new cells drive or
 # read (2,965 and 1,015 at the cut) and those of the old cones (1,820 and 950 at the cut).
-# No start cell may move.
+# No start cell may move. Gates that the threshold swap gives the SLVT flavour keep their names
+# and places and count as resized, which has no bound (runs/eco1.rst).
 [[goal]]
 figure = "cells_added"
 max = 3262
