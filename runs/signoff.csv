@@ -22,8 +22,8 @@ mlse_tile_eco1,excepted_endpoints,0
 mlse_tile_eco1,exceptions,2
 mlse_tile_eco1,hold_slack_ns,0.01086
 mlse_tile_eco1,period_ns,0.941176
-mlse_tile_eco1,power_mw,34.6315
-mlse_tile_eco1,setup_slack_ns,0.039858
+mlse_tile_eco1,power_mw,34.7857
+mlse_tile_eco1,setup_slack_ns,0.052402
 mlse_tile_eco1,synth_cells,82795
 mlse_tile_eco1,timed_endpoints,36224
 mlse_tile_eco1,wire_length_um,580998
@@ -52,7 +52,7 @@ mlse_top_eco1,exceptions,16
 mlse_top_eco1,hold_slack_ns,0.01294
 mlse_top_eco1,max_delays_ns,10.9412
 mlse_top_eco1,period_ns,0.941176
-mlse_top_eco1,power_mw,291.324
+mlse_top_eco1,power_mw,292.557
 mlse_top_eco1,setup_slack_ns,0.025422
 mlse_top_eco1,synth_cells,15438
 mlse_top_eco1,timed_endpoints,20034
