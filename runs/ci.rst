@@ -231,3 +231,17 @@ proof), with an empty ``build/``, passed ``env -i PATH=$PATH HOME= bash .ci/run`
 passed) and the patched model's (87 passed), the tile's bench (12 of 12 items), the patched
 tile's bench (13 of 13), the top's bench (16 of 16), coverage and mutants of both levels and
 the flow chain all passed; the top's coverage check again ended last, at 815 s of its run.
+
+CI on the threshold swap's flow
+-------------------------------
+
+A clean clone of commit 71d326d (the ECO stage with the threshold swap, the equivalence hook's
+flavour list and the patch's new floorplan text), with an empty ``build/``, passed ``env -i
+PATH=$PATH HOME= bash .ci/run`` in 1,514 s (25 min 14 s) on 2026-12-25. It ran beside the top's
+sign-off run of release 1.2's second build (eight jobs, the DRC deck among them), at a lower
+priority, so its time is over the 20-minute aim and says nothing of a quiet machine. The model's
+tests (50 passed) and the patched model's (87 passed), the tile's bench (12 of 12 items), the
+patched tile's bench (13 of 13), the top's bench (16 of 16), coverage and mutants of both levels,
+the tile's scan shift (4 chains, 8,736 flops) and the flow chain all passed; the top's coverage
+check ended last, at 1,506 s of its run. The threshold swap changes no file that CI builds
+except the equivalence hook, whose default flavour list is release 1.1's.

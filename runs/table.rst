@@ -329,6 +329,36 @@ global placement's density overflow and no DRC count exists.
      - 0
      - n/a
      - ``eco1.rst``
+   * - ECO 1 clocked without touching a branch (removed registers' sites reused, leaf buffer on a quiet leaf; scratch copy, 0ec1abd's build)
+     - tile
+     - sign-off timing and frozen, electrical failed (22 scan-enable pins over the slew limit)
+     - +38.7 (router's timing +28.8)
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - n/a
+     - ``eco1.rst``
+   * - ECO 1 with RVT gates within 46 ps made LVT (0ec1abd's build)
+     - tile
+     - detailed route
+     - router's timing +31.0 (as routed: +31.2)
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - n/a
+     - ``eco1.rst``
+   * - ECO 1 with gates within 46 ps made SLVT (d673f0f, working build)
+     - tile
+     - sign-off, SIGNOFF PASS (29 checks)
+     - +52.4 (router's timing +40.1)
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 12,577
+     - ``eco1.rst``
    * - Release 1.2, tile, ``--release`` (872395f, fresh clone)
      - tile
      - sign-off, SIGNOFF PASS
