@@ -490,13 +490,20 @@ ECO1_SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 eco1-virus-activity: $(ECO1)/applied
 	$(MAKE) virus-activity SIM_RTL="$(ECO1_SIM_RTL)" ACTIVITY_TREE=$(ECO1) ACTIVITY_OUT=build/sim_eco1/activity
 
+# Where the ECO changed the tile: its own cells red, the threshold swap's SLVT gates blue.
+ECO1_MAP_LEF := $(foreach flavor,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+doc/img/mlse_tile_eco1.png: $(ECO1_TILE)/9_route.odb scripts/eco_map.py scripts/ir_map.py
+	python3 scripts/eco_map.py $(ECO1_TILE)/9_route.def $@ --lef $(ECO1_MAP_LEF) --names 'u_slicer\.nearest' \
+		--title "MLSE_TILE ECO 1"
+eco1-map: doc/img/mlse_tile_eco1.png
+
 # The ECO leaves the top's layout as release 1.1 routed it. Sign-off's frozen check refuses a
 # start equal to the final layout, so this comparison stands in for it.
 eco1-top-unchanged: $(ECO1_TOP)/final.def $(TOP)/final.def
 	cmp $(TOP)/final.def $(ECO1_TOP)/final.def && echo "top layout unchanged: $(ECO1_TOP)/final.def equals $(TOP)/final.def"
 
 # The same proofs on the patched copy of ECO 1.
-.PHONY: proofs-eco1
+.PHONY: proofs-eco1 eco1-map
 proofs-eco1: $(ECO1)/applied
 	rm -rf build/proofs-eco1
 	mkdir -p build/proofs-eco1
