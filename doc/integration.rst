@@ -77,7 +77,11 @@ unchanged, and so are the top's netlist and layout. For integration:
 * the tile's GDS, netlist, SPEF and timing views change, and the top's GDS and views are
   written again with them,
 * the tile has 8,806 registers instead of 8,736, and its four scan chains are no longer of
-  equal length.
+  equal length,
+* 2,581 of the tile's gates (2.8%) are of the SLVT flavour, so a tool that reads the tile's
+  netlist, as flat timing does, needs the SLVT libraries besides the LVT and RVT ones, and the
+  tile's abstract has obstructions on the SLVT implant layers as it has on the others; its pins
+  and outline are unchanged.
 
 Resets
 ------

@@ -59,46 +59,56 @@ the two chain slots of its removed registers, 8 each, in order of distance from 
 entry, as the chain script orders by location. Only the 5,539 nets that gained or lost a pin
 lose their wires. Repair at global route may size the patch's cells and buffer the patch's nets
 and the nets whose pins changed, nothing else, and moves no cell (84 repair cells, renamed
-``eco1_*``). Detailed routing ended with no violation.
+``eco1_*``). Detailed routing ended with no violation. On the extracted wires that follow, the
+stage gives 2,581 gates on paths near the tile's worst the SLVT flavour, in place
+("Threshold swap" below).
 
 Frozen check of the ECO'd tile against release 1.1's routed tile, from its whole sign-off run
-(``signoff run signoff/mlse_tile_eco1.toml --record``, commit ee81ca1):
+(``signoff run signoff/mlse_tile_eco1.toml``), before the threshold swap (commit ee81ca1,
+release 1.2's first build) and with it (working build of commit d673f0f):
 
-==========================  ================  ================
-figure                      bound             ECO 1
-==========================  ================  ================
-cells_added                 3,262             3,073
-cells_removed               1,830             1,353
-cells_resized               none              0
-cells_moved                 0                 0
-nets_rerouted               6,750             5,941
-==========================  ================  ================
+==========================  ================  ================  ================
+figure                      bound             first build       with the swap
+==========================  ================  ================  ================
+cells_added                 3,262             3,073             3,073
+cells_removed               1,830             1,353             1,353
+cells_resized               none              0                 2,581
+cells_moved                 0                 0                 0
+nets_rerouted               6,750             5,941             5,941
+==========================  ================  ================  ================
 
 The bounds follow from the synthesis: 2,965 new cone cells and registers with a tenth for
 repair, the 1,830 cells and registers of the old cones, and the nets that the new and old cones
-drive or read. Pins, pin order and outline are unchanged, and the tile's abstract is byte for
-byte release 1.1's.
+drive or read. Pins, pin order and outline are unchanged. The tile's abstract was byte for byte
+release 1.1's in the first build. With the swap it gains two obstruction rectangles, one on
+each SLVT implant layer over the whole tile, as it has on the LVT and RVT layers; its pins and
+the rest are unchanged, and the top needs nothing for it.
 
 Tile sign-off
 -------------
 
-The same run gave SIGNOFF PASS (28 checks, nothing open). Against release 1.1's tile run:
+Both runs gave SIGNOFF PASS with nothing open (28 checks in the first build's run with
+``--record``, 29 in the working build's run, which counts the record check too). Against
+release 1.1's tile run:
 
-==================================  ================  ================
-figure                              release 1.1       ECO 1
-==================================  ================  ================
-setup at SS                         +43.9 ps          +39.9 ps
-hold at FF                          +10.8 ps          +10.9 ps
-power on the virus run (TT)         33.87 mW          34.63 mW
-static IR, worst rail               0.116%            0.116%
-synthesized cells                   81,924            82,795
-registers                           8,736             8,806
-mutants caught (all / control)      29 of 30 / 20     29 of 30 / 20
-RTL coverage (lines / branches)     100% / 100%       100% / 100%
-==================================  ================  ================
+==================================  ================  ================  ================
+figure                              release 1.1       ECO 1, first      ECO 1 with the
+                                                      build (872395f)   swap (d673f0f)
+==================================  ================  ================  ================
+setup at SS                         +43.9 ps          +39.9 ps          +52.4 ps
+hold at FF                          +10.8 ps          +10.9 ps          +10.9 ps
+power on the virus run (TT)         33.87 mW          34.63 mW          34.79 mW
+leakage in that figure              n/a               n/a               0.057 mW
+static IR, worst rail               0.116%            0.116%            0.117%
+synthesized cells                   81,924            82,795            82,795
+registers                           8,736             8,806             8,806
+SLVT share of cells                 0%                0%                2.8%
+mutants caught (all / control)      29 of 30 / 20     29 of 30 / 20     29 of 30 / 20
+RTL coverage (lines / branches)     100% / 100%       100% / 100%       100% / 100%
+==================================  ================  ================  ================
 
-The worst setup path is the same in both runs, ``acs_first`` to ``u_acs.loser_delta[40]`` in
-engine 1, and it is not one of the patch's paths. It lost 4.0 ps: the data arrive 6.4 ps
+In the first build the worst setup path is the same as release 1.1's, ``acs_first`` to
+``u_acs.loser_delta[40]`` in engine 1, and it is not one of the patch's paths. It lost 4.0 ps: the data arrive 6.4 ps
 later (1.1245 to 1.1309 ns) and the capture clock 2.2 ps later. Nine endpoints fall below
 release 1.1's worst slack (+43.9 ps), all of them ``u_acs.loser_delta`` bits launched by
 ``acs_first`` in engines 0, 1 and 4. ``scripts/path_compare.py`` pairs the path of both
@@ -121,15 +131,16 @@ which is coupling to new or rerouted wires beside them:
 (an excerpt of 7 of the path's 27 stages; the other 20 change by 0.3 ps or less each). An
 earlier version of this record said that the path's nets had lost the old slicer's pins and
 been routed again. That was wrong: this comparison shows both pins and wiring unchanged.
-This is a miss against the ECO's aim that no path outside the patch gets worse, listed in
-the README.
+That was a miss against the ECO's aim that no path outside the patch gets worse. The
+threshold swap below closes it.
 
 One remedy was tried on a scratch copy of the ECO stage: the 2,965 new nets of the patch got a
 non-default rule of twice the layers' spacing on M2 to M6 before the incremental route. Repair
 at global route then added 315 cells in place of 103 and left 249 endpoints under its 20 ps
 margin, and the detailed route stopped after 13 rounds with 9,772 violations ("the count falls
-too slowly to reach 0"). The tile has no room for the wider spacing on every new net, so the
-stage stays as it is and the miss stands.
+too slowly to reach 0"). The tile has no room for the wider spacing on every new net, so that
+remedy was dropped.
+
 The surviving mutant is the same as release 1.1's (``runs/mutants.rst``), the ACS final-copy
 loser select in ``mlse_acs.sv``. ``runs/mutants.rst`` settles it with the final-copy proof,
 which on the patched RTL first gave no answer (see "Not run or undecided") and now proves with
@@ -181,41 +192,107 @@ figure of the first row is the route stage's, on the database with fill.
 A remedy has to sit in the ECO's structure, not after it: clock the new registers so that no
 net of an engine's gated tree changes its pins (a clock gate of their own on the lane clock's
 leaf, the removed registers' cells used again in place), and keep the critical nets clear when
-the new nets are first routed. That was not tried: it changes the ECO stage and would need
-release 1.2 built and signed off again. The miss stays listed.
+the new nets are first routed. A trial of the first half is in "Threshold swap" below: it made
+the tile worse.
+
+Threshold swap
+~~~~~~~~~~~~~~
+
+After release 1.2's first build, three more trials looked for the 4.0 ps on the working build
+of commit 0ec1abd, timed first on the router's own extraction (``scripts/endpoint_drops.py``
+against release 1.1's endpoints) and then by sign-off's timing and frozen checks
+(``signoff run ... --only timing,frozen`` with a folder of its own):
+
+* Clocking without touching a branch. Each engine's first two new registers took the removed
+  slicer registers' master, site and clock, scan-enable and scan-input pins, so that those
+  nets kept their wires, and the other 14 hung from a new leaf buffer fed by the engine's
+  leaf with the most setup slack (52.6 to 89.2 ps on the router's extraction), not from a
+  branch net. Worst setup on the router's extraction fell to +28.8 ps (release 1.1 +31.2):
+  the patch's new loads on ``branch_metric`` outputs were left unbuffered by repair at
+  global route, and ``loser_delta[34]`` of engine 1 lost 20.4 ps. Sign-off's timing gave
+  setup +38.7 ps at SS, hold +9.1 ps at FF, and 22 scan-enable pins over the slew limit.
+  Dropped.
+* RVT to LVT in place. 213 gates of the regular threshold flavour on paths within 46 ps took
+  the LVT cell. Worst setup on the router's extraction stayed at +31.0 ps: every gate of the
+  worst path is LVT already. The same swap of the 85 RVT registers that capture such paths
+  gave +31.1 ps as well, and hold at FF fell from +12.0 to +10.7 ps. Dropped.
+* SLVT in place, now in the stage. After detailed routing, on extracted wires, each gate
+  whose output lies on a path with less than 46 ps of setup slack at SS (release 1.1's worst
+  on the router's extraction, +31.2 ps, and the 15 ps window of the comparisons above) and
+  has at least 20 ps of hold slack takes the SLVT cell of the same function and drive. The
+  three flavours' cells differ only in their implant layers, so no cell moves and no wire
+  changes. 2,581 gates, 2.8% of the tile's 92,190 cells; the specification allows SLVT on up
+  to 25% (``build/mlse_tile_eco1/final.check``). The list is ``swapped.txt`` in the ECO's
+  build folder.
+
+The third gave, on the working build of commit d673f0f:
+
+==================================  ================  ================  ================
+figure                              release 1.1       ECO 1, first      ECO 1 with the
+                                                      build             swap
+==================================  ================  ================  ================
+worst setup, router's extraction    +31.2 ps          +31.2 ps          +40.1 ps
+setup at SS, tile sign-off          +43.9 ps          +39.9 ps          +52.4 ps
+hold at FF, tile sign-off           +10.8 ps          +10.9 ps          +10.9 ps
+tile sign-off verdict               PASS              PASS              PASS, 29 checks
+==================================  ================  ================  ================
+
+.. image:: ../doc/img/mlse_tile_eco1.png
+   :width: 300
+   :alt: The ECO'd tile's placed cells: the patch's 3,073 cells in red at the west side of each
+         engine, the 2,581 SLVT gates in blue beside them and along the east edge, the rest grey.
+
+The picture (``make eco1-map``, ``scripts/eco_map.py`` on the routed DEF of the fresh-clone
+build of ed4a7e1) shows the patch's cells in red, the ``eco1_`` cells and the 80 new
+registers, and the swapped gates in blue: most sit beside the patch in each engine's ACS, and
+a column runs along the east edge, on the lane outputs' paths.
+
+Sign-off's worst path is now ``u_branch_metric.base[18]`` to ``branch_metric[52]`` in engine
+0, outside the patch. The swap's cost is in the power on the virus run, 34.79 mW against the
+first build's 34.63 mW, of which 0.057 mW is leakage. The ECO's finish and view stages read
+the SLVT libraries through their own scripts (``flow/tile/eco1_finish.tcl``,
+``flow/tile/eco1_views.tcl``, ``flow/tile/eco1_slvt.tcl``), its GDS streams the SLVT cells,
+and the tile's own equivalence script reads the SLVT library, so release 1.1's stage scripts
+stay as they are and still build release 1.1's tile.
 
 Top sign-off
 ------------
 
 The top keeps release 1.1's netlist and layout. Its DEF for sign-off is a copy of release 1.1's,
 its GDS is streamed again with the ECO'd tile in every copy, and it is timed with the ECO'd
-tile's views, whose abstract is unchanged. The whole run
+tile's views, whose pins and outline are unchanged. The whole run
 (``signoff run signoff/mlse_top_eco1.toml --record``, commit 6d568e7, 57 minutes) gave SIGNOFF
-OPEN: 29 checks passed and the frozen check stays open. Sign-off refuses the start
+OPEN: 29 checks passed and the frozen check stays open. So did the run of the fresh-clone build
+of commit ed4a7e1, with the threshold swap in the tile (``runs/release.rst``, "Release 1.2,
+second build"), and a run of the frozen check alone on 2026-12-25. Sign-off refuses the start
 (``frozen.start is the final layout itself``) because the ECO leaves the top's layout exactly
 as it was, so ``signoff/pending`` lists it as a tool row and ``make eco1-top-unchanged`` (a byte
 comparison of the two DEFs) stands in. That comparison passes, and it failed on a copy with one
 byte changed.
 
-==================================  ================  ================
-figure                              release 1.1       ECO 1
-==================================  ================  ================
-top setup at SS (tile views)        +25.4 ps          +25.4 ps
-top hold at FF (tile views)         +12.9 ps          +12.9 ps
-power on the virus run (TT)         285.4 mW          291.3 mW
-each tile's power in that figure    33.87 mW          34.63 mW
-static IR of the top, worst rail    1.098%            1.123%
-sum at 1.25 times (tile + top)      1.51%             1.55%
-mutants caught (all / control)      28 of 30 / 19     28 of 30 / 19
-RTL coverage (lines / branches)     100% / 100%       100% / 100%
-DRC (default draw, 422 windows)     clean             clean
-==================================  ================  ================
+==================================  ================  ================  ================
+figure                              release 1.1       ECO 1, first      ECO 1 with the
+                                                      build             swap (ed4a7e1)
+==================================  ================  ================  ================
+top setup at SS (tile views)        +25.4 ps          +25.4 ps          +25.4 ps
+top hold at FF (tile views)         +12.9 ps          +12.9 ps          +12.9 ps
+power on the virus run (TT)         285.4 mW          291.3 mW          292.6 mW
+each tile's power in that figure    33.87 mW          34.63 mW          34.79 mW
+static IR of the top, worst rail    1.098%            1.123%            1.128%
+sum at 1.25 times (tile + top)      1.51%             1.55%             1.56%
+mutants caught (all / control)      28 of 30 / 19     28 of 30 / 19     28 of 30 / 19
+RTL coverage (lines / branches)     100% / 100%       100% / 100%       100% / 100%
+DRC (default draw, 422 windows)     clean             clean             clean
+==================================  ================  ================  ================
 
-The top's drop rises with the tiles' power (+2.2%), since every tile draws the ECO'd tile's
-measured power. The surviving mutants are the two of release 1.1, settled in
+The top's drop rises with the tiles' power (+2.2% in the first build, +2.7% with the swap),
+since every tile draws the ECO'd tile's measured power. The sum adds the worst rail of each
+level. The surviving mutants are the two of release 1.1, settled in
 ``runs/mutants.rst`` (the reassembly slot clock gate and the snapshot handshake's state).
 
-Checks of the project's own on the ECO'd tile (commit ee81ca1 unless named):
+Checks of the project's own on the ECO'd tile (commit ee81ca1 unless named). The fresh-clone
+build of commit ed4a7e1, with the threshold swap, gave every figure below again to the printed
+digit, except the final check's SLVT count:
 
 * ``make eco1-scan``: ``SCAN PASS: 4 chains, 8806 flops``, lengths 2,247, 2,191, 2,184 and
   2,184.
@@ -239,7 +316,8 @@ Checks of the project's own on the ECO'd tile (commit ee81ca1 unless named):
 * ``make eco1-scan-top`` (the top's chains with the ECO'd tile in every copy): ``SCAN PASS: 35
   chains, 73603 flops`` (release 1.1: 73,043).
 * ``build/mlse_tile_eco1/final.check``: outline 101.844 x 203.688 um, die area 20,744.4 um2,
-  no SLVT, utilization 63.1%.
+  no SLVT, utilization 63.1%. With the swap (ed4a7e1): 2,581 SLVT of 92,190 cells, 2.8%, the
+  rest the same.
 
 Bench check on a clean stream
 -----------------------------
@@ -312,7 +390,9 @@ Not run or undecided
   31, so the proof does see a final copy that matters. The first run of the same engine, on a
   scratch copy of the patched files, proved all 198 properties in 22 min 31 s.
 
-The runs above are on one build of this machine, made stage by stage. A fresh clone of commit
-872395f then ran ``make signoff``, ``signoff run --release`` on both ECO configurations and
+The runs above are on working builds of this machine, made stage by stage. A fresh clone of
+commit 872395f then ran ``make signoff``, ``signoff run --release`` on both ECO configurations and
 release 1.1's configurations on the base databases, with the same figures and the same bytes
-(``runs/release.rst``, section "Release 1.2").
+(``runs/release.rst``, section "Release 1.2"). A fresh clone of commit ed4a7e1, with the
+threshold swap, did the same again (section "Release 1.2, second build"), and its ECO'd tile's
+routed DEF and GDS are those of the working build of commit d673f0f byte for byte.

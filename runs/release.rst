@@ -317,3 +317,95 @@ Notes
   configuration's default folder, which the target does from commit 2c12f54 on. The release
   1.1 tile configuration also ran once on the working build (SIGNOFF PASS, 28 passed, 31.0
   minutes, 10.0 GB largest process).
+
+Release 1.2, second build
+=========================
+
+Release 1.2 is commit ed4a7e1: the first build's tree with the ECO stage's threshold swap
+(``runs/eco1.rst``, "Threshold swap"), the ECO's own finish and view scripts that read the
+SLVT libraries, and the equivalence hook's flavour list. A fresh clone with an empty ``build/``
+link ran ``make signoff`` at pinned thread counts, then ``signoff run --release`` on both ECO
+configurations on the same build, and release 1.1's configurations on its base databases, on
+2026-12-25. CI ran on another clone during the top's run in ``make signoff``, at a lower
+priority, which lengthened it.
+
+==============================================================  ===========  ====================================
+step                                                            wall time    result
+==============================================================  ===========  ====================================
+``make signoff``: release 1.1's layouts, the patched copy, the  108.7 min    tile SIGNOFF PASS (28, frozen
+ECO at both levels and the top's GDS, both ECO sign-off runs                 included), top SIGNOFF OPEN (29
+with ``--record``, project scripts, hand-off                                 passed, frozen open on its tool
+                                                                             row), every project script,
+                                                                             hand-off of 32 files
+``signoff run signoff/mlse_tile_eco1.toml --release -j 4``      35.9 min     SIGNOFF PASS mlse_tile_eco1, 29
+                                                                             passed (frozen and record included)
+``signoff run signoff/mlse_tile.toml -j 4`` (release 1.1's      35.9 min     SIGNOFF PASS mlse_tile, 28 passed
+tile on the base database, beside the ECO'd tile's
+``--release`` run)
+``signoff run signoff/mlse_top_eco1.toml --release -j 8``       66.8 min     SIGNOFF FAIL mlse_top_eco1, 30
+                                                                             passed (record included), frozen
+                                                                             failed: its tool row is not
+                                                                             excused in a release run
+``signoff run signoff/mlse_top.toml -j 8`` (release 1.1's top   55.7 min     SIGNOFF PASS mlse_top, 30 passed
+on the base database)                                                        (record included)
+==============================================================  ===========  ====================================
+
+The ECO'd tile's routed DEF (SHA-256 starting 0d4038993bc8ffb1) and GDS (a022de8718560392) are
+those of the working build of commit d673f0f, whose runs ``runs/eco1.rst`` records, and the
+figures of both builds' tile runs agree to the printed digit. Release 1.1's routed tile GDS
+(c9ec07e2b4381007) and top GDS (56778eefccb4c074) are those of release 1.1's own release
+build. The hand-off's top GDS (073e89c762fe613b) is the file that the top's runs read.
+``make signoff`` rewrote ``runs/signoff.csv`` with the new figures of both ECO runs and drew the
+four IR maps of the ECO'd runs into ``doc/img``, so the manifest calls the tree "ed4a7e1 with
+local changes"; commit e8d4c4c takes those files in as they came out. Its largest process held
+16.9 GB. The tile's equivalence script found the routed tile equal to the patched RTL.
+
+Lines of the runs:
+
+.. code-block:: text
+
+   figures: ... power_mw=34.786 period_ns=0.94118 setup_slack_ns=0.052402 hold_slack_ns=0.01086 ...
+   SIGNOFF PASS mlse_tile_eco1: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   OPEN  frozen       0 of 1 items passed, 44 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   figures: ... power_mw=292.56 period_ns=0.94118 setup_slack_ns=0.025422 hold_slack_ns=0.01294 ...
+   SIGNOFF OPEN mlse_top_eco1 (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+   pass  SLVT 2581 of 92190 cells, 2.8% (at most 25%)
+   top layout unchanged: build/mlse_top_eco1/final.def equals build/mlse_top/final.def
+   SCAN PASS: 4 chains, 8806 flops
+   SCAN PASS: 35 chains, 73603 flops
+   pass  func slow setup WNS 29.9 ps
+   pass  func fast hold WNS 12.0 ps
+   pass  func slow insertion delay 554.5 ps (under 595)
+   pass  func slow skew across tiles and top 33.8 ps (at most 100)
+   pass  func fast insertion delay 343.9 ps (under 595)
+   pass  func fast skew across tiles and top 27.7 ps (at most 100)
+   pass  func slow setup of paths into the patch's registers: 124.6 ps (at least 20), at ...
+   pass  func fast hold of paths into the patch's registers: 21.5 ps (at least 8), at ...
+   XCHECK PASS: control outputs known for 440 lane cycles from reset
+   manifest: 32 files
+
+   release runs
+   PASS  frozen       5 of 5 items passed, 355 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mlse_tile_eco1: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   ERROR frozen       0 of 1 items passed, 42 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL mlse_top_eco1 (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
+
+   release 1.1's configurations on the base databases
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mlse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mlse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Notes on the second build:
+
+- Release 1.2 stays not signed off at the top, for the same reason as in the first build: the
+  ECO'd top's frozen check is open on its tool row (``signoff/pending``) and a ``--release``
+  run excuses nothing. The byte comparison of the two top DEFs passed in this build as well.
+- ``make signoff`` took 11 minutes longer than the first build's, with CI running beside its
+  top run. The tile's two runs ran side by side, as in the first build.
