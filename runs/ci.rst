@@ -245,3 +245,7 @@ patched tile's bench (13 of 13), the top's bench (16 of 16), coverage and mutant
 the tile's scan shift (4 chains, 8,736 flops) and the flow chain all passed; the top's coverage
 check ended last, at 1,506 s of its run. The threshold swap changes no file that CI builds
 except the equivalence hook, whose default flavour list is release 1.1's.
+
+A clean clone of commit d7da008 (the records of release 1.2's second build) then passed the
+same command in 896 s (14 min 56 s), while nothing else ran on the machine, with the same
+tests passed; the top's coverage check ended last, at 891 s of its run.
