@@ -4,6 +4,8 @@ module reasm_depth_proof
 #(
   parameter  int AHEAD_LIMIT  = 3,   // windows the reassembly may hold
   parameter  bit STATE_LEMMAS = 1,   // off for a search of counterexamples
+  parameter  bit TILE_LATE    = 1,   // the tiles take the lane reset one edge late, as they do
+  parameter  bit LONG_RESET   = 1,   // a lane reset lasts at least two cycles
   localparam int TAIL_W       = (WIN_LEN - 1 - BEAT_SAMPLES) * SAMPLE_W
 ) (
   input  logic                           lane_clk,
@@ -67,12 +69,18 @@ module reasm_depth_proof
 
   // TILE ROWS
   // A launched window's result leaves the east tile ENGINE_LATENCY + COLS cycles after it
-  // leaves the launch register, whichever tile and engine take it. This model drops its
-  // windows at the first reset edge and the tiles one edge later, which the minimum lane
-  // reset covers, because the reassembly is still in reset then.
+  // leaves the launch register, whichever tile and engine take it. Each tile registers the
+  // lane reset once before its lanes and engines take it (mlse_tile, edge reset register),
+  // so this model drops the windows in flight one edge after the distributor and the
+  // reassembly enter reset, and keeps them one edge longer when the reset ends.
   localparam int TILE_DELAY = ENGINE_LATENCY + COLS;
 
+  logic            tile_rst_n;
   logic [ROWS-1:0] result_due;
+
+  always_ff @(posedge lane_clk) begin
+    tile_rst_n <= rst_n;
+  end
 
   delay_line #(
     .WIDTH    (ROWS),
@@ -80,21 +88,37 @@ module reasm_depth_proof
     .CLEAR    (1'b1)
   ) u_results (
     .clk      (lane_clk),
-    .rst_n    (rst_n),
+    .rst_n    (TILE_LATE ? tile_rst_n : rst_n),
     .data_in  (win_valid),
     .data_out (result_due)
   );
 
   // ASSUMPTIONS
-  logic started = 1'b0;
+  // started is high from the second cycle on, tiles_clear once the tiles' delay has been
+  // cleared by a reset edge, and reset_began in the cycle after a reset's first cycle.
+  logic started     = 1'b0;
+  logic tiles_clear = 1'b0;
+  logic reset_began = 1'b0;
+  logic last_rst_n  = 1'b1;
 
   always_ff @(posedge lane_clk) begin
-    started <= 1'b1;
+    started     <= 1'b1;
+    last_rst_n  <= rst_n;
+    reset_began <= !rst_n && last_rst_n;
+    if (!(TILE_LATE ? tile_rst_n : rst_n)) begin
+      tiles_clear <= 1'b1;
+    end
   end
 
   always_comb begin
     // Every run starts in lane reset, and later resets may come at any time.
     if (!started) begin
+      assume (!rst_n);
+    end
+
+    // A lane reset lasts at least two cycles, the first one included. The specification's
+    // minimum is 40 lane_clk cycles, and the synchronizer keeps that length.
+    if (LONG_RESET && reset_began) begin
       assume (!rst_n);
     end
 
@@ -233,8 +257,21 @@ module reasm_depth_proof
   // These hold in every reachable state and are asserted, because they carry the induction.
   // Each row's phase names the slot of that row's next window, window n + ahead or the one
   // after it.
+  logic lemmas_hold;
+
+  // The one cycle after a reset's first edge, in which the distributor and the reassembly
+  // hold their reset state and the tiles' windows moved on, is left out.
+  assign lemmas_hold = tiles_clear && !(TILE_LATE && reset_began);
+
   always_comb begin
-    if (started && STATE_LEMMAS) begin
+    // The reset's own history, from the first cycle on.
+    if (STATE_LEMMAS) begin
+      assert (started || last_rst_n);
+      assert (!started || tile_rst_n == last_rst_n);
+      assert (!reset_began || !last_rst_n);
+      assert (!started || tiles_clear || reset_began);
+    end
+    if (started && STATE_LEMMAS && lemmas_hold) begin
       assert (now_state.position == 5'(FIRST_END) || now_state.position < 5'(BEAT_SAMPLES));
       assert (after(history[0]) == {now_state.position, now_state.row});
       for (int age = 0; age < FLIGHT; age++) begin
