@@ -264,7 +264,8 @@ tile's views, whose pins and outline are unchanged. The whole run
 (``signoff run signoff/mlse_top_eco1.toml --record``, commit 6d568e7, 57 minutes) gave SIGNOFF
 OPEN: 29 checks passed and the frozen check stays open. So did the run of the fresh-clone build
 of commit ed4a7e1, with the threshold swap in the tile (``runs/release.rst``, "Release 1.2,
-second build"), and a run of the frozen check alone on 2026-12-25. Sign-off refuses the start
+second build"), and two runs of the frozen check alone on 2026-12-25, both with sign-off
+1.6d. Sign-off refuses the start
 (``frozen.start is the final layout itself``) because the ECO leaves the top's layout exactly
 as it was, so ``signoff/pending`` lists it as a tool row and ``make eco1-top-unchanged`` (a byte
 comparison of the two DEFs) stands in. That comparison passes, and it failed on a copy with one
@@ -389,6 +390,12 @@ Not run or undecided
   The exchange's fault task, which changes the selects of state 0 too, still fails at step
   31, so the proof does see a final copy that matters. The first run of the same engine, on a
   scratch copy of the patched files, proved all 198 properties in 22 min 31 s.
+
+  With the files of commit 7d405af, whose reassembly depth proof takes the tiles' reset one
+  edge late and has a fault task with one-cycle resets, ``make proofs-eco1`` ran again on
+  2026-12-25 beside ``make proofs``. Every task ended as its file expects: the exchange
+  passed in 19 min 11 s, the depth proof in 4 s, and its two fault tasks failed at steps 54
+  and 49.
 
 The runs above are on working builds of this machine, made stage by stage. A fresh clone of
 commit 872395f then ran ``make signoff``, ``signoff run --release`` on both ECO configurations and

@@ -242,30 +242,41 @@ None of these commits changes the RTL, the layout or the draw.
        no slot loads in a cycle in which an emitted beat reads it, so the early load never
        reaches ``llr_data``. The induction rests on asserted lemmas: the stream that the
        distributor had 46 cycles earlier is always 0 to 3 whole beats ahead of the next
-       output beat. Assumptions: a lane reset first, ``scan_en`` low, and results leaving
-       each row exactly ENGINE_LATENCY + COLS cycles after launch, with windows in flight
-       lost at a reset. The fault task (bound 2, lemmas off) fails at step 53 as expected,
-       and a cover task reaches three windows held with pairs and drops arriving while a
-       beat leaves. The tiles' one-cycle late reset is not modelled, and in shift mode the
-       mutant does move the slot's capture edge. The draw still counts it as a survivor.
+       output beat. Assumptions: a lane reset first, every lane reset at least two cycles
+       long (the interface specification's minimum is 40 lane_clk cycles), ``scan_en`` low,
+       and results leaving each row exactly ENGINE_LATENCY + COLS cycles after launch. The
+       tiles' delay takes the lane reset one edge after the distributor and the reassembly,
+       as each tile's edge reset register does, so the windows in flight are lost one edge
+       later; the lemmas leave out the one cycle between the two edges. The fault task
+       (bound 2, lemmas off) fails at step 54 as expected. A second fault task,
+       which allows one-cycle lane resets, fails at step 49: a result that the
+       tiles' delay still holds reaches the reassembly after its reset. A cover task
+       reaches three windows held with pairs and drops arriving while a beat leaves. Up to
+       commit 3851b1b the model took the tiles' reset at the same edge and allowed resets
+       of any length. In shift mode the mutant does move the slot's capture edge. The draw
+       still counts it as a survivor.
    * - ``mlse_acs`` final copy, bit 1 of ``1 << best_next`` inverted (``loser[1][0][1]``)
      - tile, all
      - Proved equivalent by ``tb/final_copy_proof.sby``, as described above.
 
-``make proofs`` runs every proof and its fault task (eleven tasks, 14 min of wall time on a
-loaded machine after commit d968ad5, all ending as expected)::
+``make proofs`` runs every proof and its fault task. After commit d968ad5 it ran eleven
+tasks in 14 min of wall time on a loaded machine. With the files of commit 7d405af, which adds
+the reassembly proof's late tile reset and its ``short_reset`` fault task, it ran twelve in 10
+min on 2026-12-25, beside ``make proofs-eco1`` on the patched copy, all ending as expected
+(the times are each task's own)::
 
-    final_copy_proof_order                PASS  rc=0  0:00:10
-    final_copy_proof_exchange             PASS  rc=0  0:07:13
-    final_copy_proof_order_fault          FAIL  rc=0  0:07:14  (expected fail)
-    final_copy_proof_exchange_fault       FAIL  rc=0  0:07:47  (expected fail)
-    reasm_depth_proof_depth               PASS  rc=0  0:00:04
-    reasm_depth_proof_depth_fault         FAIL  rc=0  0:00:05  (expected fail)
-    reasm_depth_proof_traffic             PASS  rc=0  0:00:18
+    final_copy_proof_order                PASS  rc=0  0:00:08
+    final_copy_proof_exchange_fault       FAIL  rc=0  0:00:47  (expected fail)
+    final_copy_proof_exchange             PASS  rc=0  0:05:29
+    final_copy_proof_order_fault          FAIL  rc=0  0:06:07  (expected fail)
+    reasm_depth_proof_depth               PASS  rc=0  0:00:05
+    reasm_depth_proof_depth_fault         FAIL  rc=0  0:00:07  (expected fail, step 54)
+    reasm_depth_proof_short_reset         FAIL  rc=0  0:00:08  (expected fail, step 49)
+    reasm_depth_proof_traffic             PASS  rc=0  0:00:16
     snapshot_send_proof_idle_match        PASS  rc=0  0:00:01
-    snapshot_send_proof_idle_match_fault  FAIL  rc=0  0:00:03  (expected fail)
+    snapshot_send_proof_idle_match_fault  FAIL  rc=0  0:00:02  (expected fail)
     window_want_proof_pair_term_fault     FAIL  rc=0  0:00:03  (expected fail)
-    window_want_proof_pair_term           PASS  rc=0  0:05:50
+    window_want_proof_pair_term           PASS  rc=0  0:03:20
 
 Sign-off's mutant check on the new bench (``--only bench,mutants``, default draw; the top's
 also with ``coverage``):
