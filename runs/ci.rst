@@ -249,3 +249,15 @@ except the equivalence hook, whose default flavour list is release 1.1's.
 A clean clone of commit d7da008 (the records of release 1.2's second build) then passed the
 same command in 896 s (14 min 56 s), while nothing else ran on the machine, with the same
 tests passed; the top's coverage check ended last, at 891 s of its run.
+
+CI after the reassembly proof's late tile reset
+-----------------------------------------------
+
+A clean clone of commit 76ddd02 (the reassembly depth proof with the tiles' late reset, and its
+records), with an empty ``build/``, passed ``env -i PATH=$PATH HOME= bash .ci/run`` in 808 s
+(13 min 28 s) on 2026-12-25, while nothing else ran on the machine. The model's tests (50
+passed) and the patched model's (87 passed), the tile's bench (12 of 12 items), the patched
+tile's bench (13 of 13), the top's bench (16 of 16), coverage and mutants of both levels, the
+tile's scan shift (4 chains, 8,736 flops) and the flow chain all passed; the top's coverage
+check ended last, at 803 s of its run. CI runs no proof; ``make proofs`` is recorded in
+``runs/mutants.rst``.
