@@ -264,7 +264,7 @@ tile's views, whose pins and outline are unchanged. The whole run
 (``signoff run signoff/mlse_top_eco1.toml --record``, commit 6d568e7, 57 minutes) gave SIGNOFF
 OPEN: 29 checks passed and the frozen check stays open. So did the run of the fresh-clone build
 of commit ed4a7e1, with the threshold swap in the tile (``runs/release.rst``, "Release 1.2,
-second build"), and two runs of the frozen check alone on 2026-12-25, both with sign-off
+second build"), and three runs of the frozen check alone on 2026-12-25, all with sign-off
 1.6d. Sign-off refuses the start
 (``frozen.start is the final layout itself``) because the ECO leaves the top's layout exactly
 as it was, so ``signoff/pending`` lists it as a tool row and ``make eco1-top-unchanged`` (a byte
