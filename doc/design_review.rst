@@ -27,9 +27,9 @@ First round
        gives 3 (and b0 1), and one symbol per window came out twice while another never did.
      - serious
      - Position p is written at step p + 6 and settled by the compare at step p + 7 against
-       the best path with the other bit. Tail steps keep exchanging. With our ``>> 2`` scaling
-       the worked case reads 40, 44, 52, 80 and gives b1 = 3, b0 = 1 (the unscaled metrics
-       give 0, 0).
+       the best path with the other bit. Tail steps keep exchanging. With the design's
+       ``>> 2`` scaling the worked case reads 40, 44, 52, 80 and gives b1 = 3, b0 = 1 (the
+       unscaled metrics give 0, 0).
      - ``test_worked_metrics_of_first_review``, ``test_every_symbol_once_and_in_order``, the
        LLR compare in every bench run
    * - 2

@@ -35,7 +35,7 @@ Clock
 -----
 
 The lane clock enters at the southwest corner of the block and reaches every register of the
-block through one scripted trunk. We measure it flat, on the extracted netlists of the top and
+block through one scripted trunk. It is measured flat, on the extracted netlists of the top and
 all eight tiles (``make flat-timing`` in the release run of commit 3191b18, run record
 ``runs/release.rst``):
 
@@ -57,9 +57,9 @@ arrival at the register file's port registers as 81.4, 60.4 and 49.1 ps. Release
 Port budgets (425 ps into ``smp_*``, 470 ps before the edge on ``llr_*``, 1.0 ns on ``ahb_*``)
 count from the mean clock arrival at the block's port registers, not from the clock pin. The
 FFE's launching registers and the FEC decoder's capturing registers must therefore be clocked
-at the same phase as our port registers, which is the insertion delay above at each corner. A
-FEC decoder clocked near the phase of our corner entry would lose more than 500 ps of its budget
-at SS. This is the usual balancing of a hardened block's clock into the chip's tree.
+at the same phase as the block's port registers, which is the insertion delay above at each
+corner. A FEC decoder clocked near the phase of the block's corner entry would lose more than
+500 ps of its budget at SS. This is the usual balancing of a hardened block's clock into the chip's tree.
 
 ``hclk`` is asynchronous to the lane clock and enters on the south edge beside the AHB pins.
 The AHB budgets count from the mean arrival at the register file.

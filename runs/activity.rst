@@ -3,13 +3,13 @@ Power virus against the workload
 
 The sign-off power and IR checks of both levels take their activity from the bench run
 ``+test=virus`` on the final netlist, so that run must load the block more than any traffic
-does, the sustained workload included. We measured both runs at the tile and at the top, as
+does, the sustained workload included. Both runs were measured at the tile and at the top, as
 toggle rates of the main register groups and as power at TT by the sign-off method. The
 first virus was not the heaviest load. The workload drew 24.9 mW in the tile against its
 20.8 mW, so the virus test was strengthened. The design was not changed.
 
-How we measured
----------------
+How it was measured
+-------------------
 
 - ``make activity`` runs both bench runs in the four-state simulator, dumps the whole top from
   time zero to the end and passes the dumps to ``scripts/toggle_rates.py``. The script counts
@@ -158,7 +158,7 @@ rate lies within 5% of the mean over the 40 engines, so no engine is spared.
 IR drop
 -------
 
-We ran the top's IR check at the new virus power (``--only power,ir`` in
+The top's IR check ran at the new virus power (``--only power,ir`` in
 ``build/signoff/activity-top-virus``). It fails the top's share of 1.6%:
 
 .. code-block:: text

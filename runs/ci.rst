@@ -98,7 +98,7 @@ before the change, CI on an idle machine should take about 14.5 minutes.
      - about 14.5 min
      - 33 min 30 s, failed on the tile's coverage
 
-We could not measure the change on an idle machine. Both clean runs after it ran beside
+The change could not be measured on an idle machine. Both clean runs after it ran beside
 other sign-off runs on the same machine and were held to 6 cores at low priority. The load average
 was 11.2 at the start of the second run, 18 to 30 during it and 10.2 at its end, on 15
 cores, so every part ran three to four times slower than before. The top's bench

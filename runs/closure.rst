@@ -106,5 +106,5 @@ What is weak
   MB). Make streamed the top's GDS again on the way, because the later clone's scripts were
   newer than the build. The new file has the signed-off file's size (291,387,220 bytes) but not
   its hash, and the signed-off bytes were overwritten. Two further streams of the same DEF
-  differed from each other in 1,612 bytes, all in the records' dates, which we take to be the
+  differed from each other in 1,612 bytes, all in the records' dates, which are taken to be the
   only difference. The GDS is now streamed without dates (commit 7e4ecdf).

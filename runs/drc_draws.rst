@@ -3,7 +3,7 @@ DRC draws of release 1.1
 
 The DRC check of each sign-off run cuts the die into windows of 10 um and runs the kit's deck
 on a fifth of them: 47 of the tile's 231 and 422 of the top's 2,107. A seed draws another
-fifth. For release 1.1 we ran four more draws at each level, each with its own output folder.
+fifth. For release 1.1 four more draws ran at each level, each with its own output folder.
 
 .. code-block:: text
 

@@ -3,9 +3,9 @@ Power grid under the stronger power virus
 
 The first grid passed its IR shares on the first power virus, which drew 20.8 mW a tile. That
 virus was not the heaviest load (``runs/activity.rst``), and on the stronger one (34 mW a
-tile, 288 mW for the block) the first grid's top read 2.28% on VSS against its 1.6% share. We
-changed the grid of both levels and the clock tree at the southwest corner, and rebuilt the
-block from a clean checkout with ``make signoff``.
+tile, 288 mW for the block) the first grid's top read 2.28% on VSS against its 1.6% share. The
+grid of both levels and the clock tree at the southwest corner then changed, and the block
+was rebuilt from a clean checkout with ``make signoff``.
 
 Before and after
 ----------------
@@ -71,7 +71,8 @@ stood 1.63 um from the end of the rows, where the west tap's clock buffers and t
 distributor's registers sit. On the release map the VDD drop along the row at y = 337.8 um
 climbs from 2.04 mV at x = 17 um to 3.01 mV at the column.
 
-We gave the west strip an M7 stripe of its own in ``flow/top/pdn.tcl``: straps of 0.416 um,
+The first change gave the west strip an M7 stripe of its own in ``flow/top/pdn.tcl``: straps
+of 0.416 um,
 the next width that the kit allows below 0.544 um, at a 1.8 um pitch for each net, with a VDD
 strap against the halo and a VSS strap 0.9 um before it. The rest of the die keeps the wide
 straps where they were. The stacks use the same via arrays with five cuts in place of seven.
@@ -102,7 +103,7 @@ Along the row at y = 338.9 um the VDD drop climbs smoothly from 1.41 mV at the w
 2.1 mV near the column, and rows with heavy cells add only 0.2 to 0.3 mV to that. The worst
 VSS node (x = 19.3 um, y = 320.2 um) lies 4 um below the north row's supply entry line, on a
 slope from 2.5 mV at x = 3 um to 3.9 mV at x = 20 um. Both slopes follow the first column's
-tile current, which we read as the current that enters along the M8 entry pair, so the upper
+tile current, read here as the current that enters along the M8 entry pair, so the upper
 grid sets most of the drop there.
 
 A variant with the last VSS strap 0.51 um from the VDD strap at the edge gave 4.19 mV for VSS
@@ -211,7 +212,7 @@ The last column's build had the routed pass's multi-step moves but not yet its s
 Entry pair cut at the west strip
 --------------------------------
 
-The strip's VDD slope follows the first column's current along the entry lines, so we cut the
+The strip's VDD slope follows the first column's current along the entry lines, so a trial cut the
 entry pair of M8 straps at the first column's halo and removed its vias and pin shapes west of
 there, so that the strip's M7 and M9 straps no longer joined it. The strip's worst VDD node
 moved from 2.61 to 2.60 mV and the top's worst node rose from 7.69 to 7.70 mV, so the cut was

@@ -128,7 +128,7 @@ The top's draw has its own mutant 21 in the same always block::
     in the logic of g_tile[4].u_tile.g_engine[3].u_engine.u_acs.loser (Yosys's $mux, pin B, bit 6 of 12)"
 
 Bits 4 to 7 of that 12-bit mux load rank 1 of one target state's loser select, so in the final
-copy that rank selects source 2 as well as the best state. We found the target state by
+copy that rank selects source 2 as well as the best state. The target state was found by
 tracing the mutated netlist. The mux loads one 4-bit register, which is ANDed with the four
 rows' survivor bits of every position. Those terms feed the reliabilities of a single row,
 and that row's reliability registers also feed the engine's result. The row's survivor bits

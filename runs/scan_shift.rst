@@ -85,7 +85,7 @@ The end of the top's run::
 Bad inputs
 ----------
 
-We ran the check on three scratch copies of the tile's netlist under ``build/scan/bad``, with
+The check ran on three scratch copies of the tile's netlist under ``build/scan/bad``, with
 ``tests/scan/shift.tcl`` called as ``make scan-tile`` calls it. Each failed as it should.
 
 .. list-table::

@@ -1,7 +1,7 @@
 Synthesis of the tile and the top
 =================================
 
-We synthesize at the slow corner (SS) with the LVT and RVT libraries and the functional
+Synthesis runs at the slow corner (SS) with the LVT and RVT libraries and the functional
 constraints of each level. Registers keep their names and polarity, clock gates are the kit's
 ICG, and no flop without a scan twin is used. The top is synthesized with ``mlse_tile`` as a
 black box. SLVT was left out: a trial with it put 24.6% of the tile's cells on SLVT, just

@@ -10,7 +10,7 @@ Cause and fix
 
 The first run compared the placed netlist with a reference read from RTL that had moved on
 since synthesis, and ended after eight minutes with 10,952 registers that had no partner.
-We then proved the synthesized netlist of the same RTL, which showed the real causes:
+A second run then proved the synthesized netlist of the same RTL, which showed the real causes:
 
 - The 16 clock gates. The RTL's latch and AND gate found no partner in the ICG cells::
 

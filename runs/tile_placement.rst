@@ -29,7 +29,7 @@ height of the tile, with every window buffer at the west edge. That met timing, 
 not give the lanes the short crossing that the floorplan was drawn for, and it spreads the
 exchange arrays over the whole width, where a denser grid column can't follow them.
 
-We now fence each engine in a band of 40.4 um, engine 0 at the north, for global placement
+The flow now fences each engine in a band of 40.4 um, engine 0 at the north, for global placement
 only. The lane stage and the capture decode stay in a 6 um strip at the east pins and a
 1.08 um strip at the west pins. The fences are removed after global placement, so repair
 buffers go where they are needed. This needed the engine's cells to carry its path in their

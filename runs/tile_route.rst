@@ -97,7 +97,7 @@ passed.
 What failed or was not checked
 ------------------------------
 
-- The final tile has not had a whole sign-off run. On it we ran ``--only
+- The final tile has not had a whole sign-off run. The runs on it were ``--only
   slack,electrical,structure`` (11 minutes) and ``--only routing,drc,lvs,placement``
   (21 minutes), and all passed. The grid, IR, power, equivalence, gate simulation, clock,
   SDC and constraint checks passed on the first routed tile and were not repeated.

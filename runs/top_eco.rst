@@ -57,9 +57,9 @@ Fix
 ---
 
 ``eco.tcl`` takes out the second delay buffer ahead of ``u_win_dist.g_row[1].u_launch_gate``
-and ahead of ``lane_clk_east_strip``. We keep the last buffer of each chain because it drives
+and ahead of ``lane_clk_east_strip``. The last buffer of each chain stays because it drives
 the long wire into the gate or tap. Each removal moves its branch about 19 ps earlier at SS
-and 10 ps at FF. We found these two branches by checking the worst slack from and to each
+and 10 ps at FF. These two branches were found by checking the worst slack from and to each
 affected group in flat timing before the change.
 
 - Hold from the east strip to other groups was 38.1 ps at FF, and from the second launch gate

@@ -72,7 +72,7 @@ has kept its exact position since.
 Grid
 ----
 
-No activity for the power-virus run exists at the top yet, so we estimated the static drop
+No activity for the power-virus run exists at the top yet, so the static drop was estimated
 with the router's own analysis, the bumps as sources and 75 mW at each tile. That figure is
 the placed tile's 41 mW at SS with 30% activity on every net, raised for its clock tree and by
 the 1.25 margin, and is an estimate only. The first grid had 0.544 um M7 straps every 5.4 um

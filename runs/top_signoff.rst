@@ -1,7 +1,7 @@
 First sign-off run of the routed top
 ====================================
 
-We ran the sign-off command once on the routed top with the layout, timing, decks, logic and
+The sign-off command ran once on the routed top with the layout, timing, decks, logic and
 levels groups (``signoff run signoff/mlse_top.toml --only layout,timing,decks,logic,levels
 -j 4``). The bench, coverage, mutant and gate-level groups ran separately for the project,
 so they were left out here. The run ended SIGNOFF FAIL on structure, crossings, drc, lvs
@@ -64,7 +64,8 @@ IR drop
 
 The grid was not changed. Its drop stays far under the top's share of 1.6% at the virus power,
 so no hot spot called for more straps. The maps in ``doc/img/ir_top_*.png`` are from this run,
-full scale at 1.6%. Our own analysis of the same database, with the sign-off's sheet and via
+full scale at 1.6%. The project's own analysis of the same database, with the sign-off's sheet
+and via
 resistances and bump points, the tiles at 20.72 mW each and the top's cells at the timer's
 default activity, is an estimate until the next run:
 
