@@ -138,7 +138,7 @@ Second round
      - serious
      - A positive LLR means bit 0. A clean level -3 symbol comes out as +15, +15 at SCALE 8.
      - ``test_llr_polarity``, ``test_llr_scaling``, the polarity case of ``+test=regs``
-       (noiseless levels against LLRs written by hand, at SCALE 8 and 3)
+       (noiseless levels against literal LLRs in the bench, at SCALE 8 and 3)
    * - 3
      - The first windows after a lane reset could run with a configuration that had not yet
        arrived from the register file.
@@ -226,8 +226,8 @@ Found in the landed work
      - fix
      - covered by
    * - 1
-     - The top's configuration fixed each tile's power at 20.72 mW by hand, so a changed tile
-       left the top's IR run on a stale figure.
+     - The top's configuration held each tile's power as a fixed figure of 20.72 mW, so a
+       changed tile left the top's IR run on a stale figure.
      - moderate
      - The fixed figure is gone. Each tile copy now draws the power of the tile's own sign-off
        run in ``build/signoff/mlse_tile``, which sign-off takes by default for a hardened

@@ -348,7 +348,7 @@ equivalent by ``tb/final_copy_proof.sby`` as above. The gate-level check ran the
 the tile's synthesized and routed netlists of a fresh ``make gds-tile``, each from three
 random starts and from all ones (``--only gatesim -j 4``).
 
-The new checks were seen to fail. With the mutant written by hand into a scratch copy of
+The new checks were seen to fail. With the mutant edited into a scratch copy of
 ``lane_stage``, every one of the nine runs fails at its first capture (``cycle 5: a window
 was forwarded (hops 3 engine 0) where none may be``). With one bit of an engine result and
 one forwarded hop count changed in a scratch copy of ``tile_gaps.exp``, the gaps run fails on
