@@ -1,5 +1,5 @@
-DRC draws of release 1.1
-========================
+DRC draws of releases 1.1 and 1.2
+=================================
 
 The DRC check of each sign-off run cuts the die into windows of 10 um and runs the kit's deck
 on a fifth of them: 47 of the tile's 231 and 422 of the top's 2,107. A seed draws another
@@ -83,3 +83,78 @@ sign-off run in ``make signoff``, was ended by the kernel for lack of memory at 
 release 1.1 layouts (commits 4957648 and ea61744) got no finished top draw: the first failed
 ``M5.W.3`` in its own default draw, under the narrow M7 straps that were then withdrawn
 (``runs/ir_grid.rst``), and draws beside its sign-off runs ran the machine out of memory.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the inside of the tile: ECO 1 adds 3,073 cells and removes 1,353, and the
+threshold swap gives 2,581 gates the SLVT cell in place (``runs/eco1.rst``). The top's GDS is
+streamed again with the ECO'd tile in every copy. The release build's sign-off runs checked
+only the default draw at each level, so more draws ran on 2026-12-25 on the working build of
+the checkout, whose ECO'd tile GDS (SHA-256 starting a022de8718560392) and top GDS
+(073e89c762fe613b) are those of the release 1.2 build of commit ed4a7e1 byte for byte. Seed 0
+is the default draw of that build's ``--release`` runs.
+
+.. code-block:: text
+
+   signoff run signoff/mlse_tile_eco1.toml --only drc --seed N -j 1 --out build/signoff/drc-tile-eco1-seedN
+   signoff run signoff/mlse_top_eco1.toml --only drc --seed N -j J --out build/signoff/drc-top-eco1-seedN
+
+Tile, twelve more draws, four to six at a time beside one draw of the top, 1,612 to 1,965 s
+each:
+
+.. code-block:: text
+
+   draw            windows    new  markers    stock  verdict
+   seed0                47     47        0    29890  pass
+   seed1                47     35        0    28295  pass
+   seed2                47     26        0    30067  pass
+   seed3                47     21        0    29361  pass
+   seed4                47     20        0    29243  pass
+   seed5                47     12        0    28998  pass
+   seed6                47     14        0    29139  pass
+   seed7                47      9        0    29251  pass
+   seed8                47     11        0    29384  pass
+   seed9                47      6        0    28798  pass
+   seed10               47      7        0    28629  pass
+   seed11               47      2        0    30119  pass
+   seed12               47      0        0    28183  pass
+   windows checked at least once: 210
+
+All thirteen draws of the ECO'd tile are clean, and together they checked 210 of its 231
+windows at least once; 21 windows were never drawn. The stock markers of the thirteen draws lie
+in twelve rules: ``V4.M5.AUX.2``, ``V5.M6.AUX.2``, ``V2.M3.AUX.2``, ``M1.S.2``, ``LIG.S.4-5``,
+``M4.S.5``, ``M5.S.5``, ``M4.S.3``, ``M4.S.4``, ``GATE.S.1``, ``V0.S.1`` and ``LIG.LISD.S.7``.
+The default draw of release 1.1's tile in the same release build marks the same rules except
+``GATE.S.1``. Its 77 markers lie in two spots at the tile's north edge (x = 29 and 91 um,
+y = 202 um). The rule reads the gate and fin layers only, and both layers, merged over the
+whole tile, are the same in release 1.1's routed tile GDS and the ECO'd one, so these
+markers do not come from the ECO. That comparison was a one-off KLayout script, not one of the
+project's checks; on metal 1, which the ECO does change, it finds 23,007 polygons of
+difference. The deck's only rule on the threshold layers is
+``VT.AUX.2`` (LVT, SLVT and SRAMVT may not overlap), which no draw marks.
+
+Top, seven more draws, one or two at a time at 4 to 10 jobs each, 2,118 to 4,772 s each:
+
+.. code-block:: text
+
+   draw            windows    new  markers    stock  verdict
+   seed0               422    422        0  1099425  pass
+   seed1               422    278        0  1053082  pass
+   seed2               422    213        0  1079337  pass
+   seed3               422    185        0  1048640  pass
+   seed4               422    135        0  1101968  pass
+   seed5               422    134        0  1094154  pass
+   seed6               422    103        0  1090704  pass
+   seed7               422     93        0  1032264  pass
+   windows checked at least once: 1563
+
+All eight draws of release 1.2's top are clean, and together they checked 1,563 of its 2,107
+windows at least once. Seeds 0 to 4 draw the windows that release 1.1's five draws did (1,233
+at least once), now on the GDS with the ECO'd tile; seeds 5 to 7 add 330 windows that no draw
+of either release had checked. The stock markers of all eight draws lie in the same 17 rules as
+those of release 1.1's top in its default draw of the same release build.
+
+The tables are the output of ``scripts/drc_windows.py`` over the run folders, with seed 0 the
+release build's ``--release`` run folder of each level.
+

@@ -379,3 +379,43 @@ global placement's density overflow and no DRC count exists.
      - 0
      - 3,496
      - ``release.rst``
+   * - Release 1.2, tile, ``--release`` (ed4a7e1, fresh clone, second build)
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +52.4
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 12,577
+     - ``release.rst``
+   * - Release 1.2, top, ``--release`` (ed4a7e1, fresh clone, second build)
+     - top
+     - sign-off, SIGNOFF FAIL (frozen, tool row)
+     - +25.4
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 3,496
+     - ``release.rst``
+   * - Release 1.2, DRC with twelve more seeds on the release GDS
+     - tile
+     - drc only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (thirteen draws, 210 of 231 windows)
+     - 12,577
+     - ``drc_draws.rst``
+   * - Release 1.2, DRC with seven more seeds on the release GDS
+     - top
+     - drc only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (eight draws, 1,563 of 2,107 windows)
+     - 3,496
+     - ``drc_draws.rst``
