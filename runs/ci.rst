@@ -261,3 +261,18 @@ tile's bench (13 of 13), the top's bench (16 of 16), coverage and mutants of bot
 tile's scan shift (4 chains, 8,736 flops) and the flow chain all passed; the top's coverage
 check ended last, at 803 s of its run. CI runs no proof; ``make proofs`` is recorded in
 ``runs/mutants.rst``.
+
+CI with the installs of its recipes' tools
+------------------------------------------
+
+Commit 5331635 has ``.ci/run`` install NumPy beside pytest, and make, patch and cmp from apt
+where one is missing (none was on this machine, so the apt branch did not run). A clean clone
+of it, with an empty ``build/``, passed ``env -i PATH=$PATH HOME= bash .ci/run`` on
+2026-12-25 with exit status 0 in 1,009 s (16 min 49 s), while nothing else ran on the machine.
+The model's tests (50 passed) and the patched model's (87 passed), the tile's bench (12 of 12
+items), the patched tile's bench (13 of 13), the top's bench (16 of 16), coverage and mutants
+of both levels, the tile's scan shift (4 chains, 8,736 flops) and the flow chain all passed;
+the top's coverage check ended last, at 1,003 s of its run. A first clean run of the same
+commit, whose exit status was not captured, took 992 s with the same results. Both are 3 min
+slower than the run of commit 76ddd02, almost all of it in the top's coverage check (803 s
+then); the cause was not found.
