@@ -33,7 +33,8 @@
       "+test=alpha +seed=5",
       "+test=columns +seed=6",
       "+test=resets +seed=9 +verilator+rand+reset+2",
-      "+test=gaps +seed=3"
+      "+test=gaps +seed=3",
+      "+test=clean"
     ]
   },
   "spec": "doc/plan.rst",

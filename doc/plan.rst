@@ -110,10 +110,16 @@ Each state carries two 5-bit counts that move with its survivor,
 
 * The wrap count adds one when ``wrap(s*(t), t)`` is not zero, at steps 7 to 30. Those branches
   settle the wraps of payload symbols 0 to 23.
-* The error count adds one when t differs from the slicer decision, at steps 6 to 29.
+* The error count adds one when ``bm_i(s*(t), t)`` is larger than ``min_u bm_i(s*(t), u)``, at
+  steps 6 to 29.
 
-Every engine runs a one-tap decision-feedback slicer on the same samples. It starts from state
-0 before step 0 and decides ``slicer_i = argmin_t bm_i(slicer_(i-1), t)``, lowest t on a tie.
+From release 1.2 on, the count compares every branch with a one-tap slicer fed back from the
+branch's own source. The branch into t counts when another target u from the same source has a
+smaller metric, so t is not the slicer's decision after s*(t). When several targets tie for the
+smallest metric, the slicer's decision is taken as the branch's own t and nothing is counted. A
+window's error count is then the number of its payload symbols on the winning path that a
+symbol-by-symbol decision, fed back from that path, would have decided otherwise. Release 1.1
+compared every branch with one free-running slicer instead.
 
 Window result and LLR scaling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,10 +158,18 @@ Outside those bands, a steady noiseless stream still shows rare ties at A = 15, 
 (up to 35 symbols in 14,000). At alpha = 1/2 the candidates m = -1 and m = +1 coincide, so the
 wrap sign is unknown but the wrap count is unaffected.
 
-The slicer sees one previous symbol and takes the first wrap candidate on a near tie. On a clean
-stream it agrees with the trellis for A up to 28, but for most larger A (64 and 115 among them)
-it disagrees on well over half of the symbols. The error count is a useful channel figure only
-for small alpha.
+On a clean stream decoded correctly, the branch metric of the trellis's own symbol is the
+smallest from its source or ties with it, so the error count is zero. The model gives zero on
+steady-state noiseless streams at every A from 0 to 127 (7,200 payload symbols at each A, beta
+of 0.5 and 0.9), including A = 0, 20, 64, 90 and 115. The tie rule matters at A = 64, where a
+wrap of the previous symbol moves the sample by exactly two levels, so ``bm(s, u)`` equals
+``bm(s, u + 2)`` for every sample and source. A slicer that broke that tie towards the lower
+level would count every symbol at level +1 or +3 (36,208 of 71,880 in the model), although the
+trellis decodes them correctly.
+
+The count sees only symbols that disagree with a decision fed back from the decoded path. In the
+ambiguous bands (A = 40 to 45 and 120 to 127) a clean stream is decoded wrong on a self-consistent
+path and the count stays at zero. Elsewhere the count rises with the noise.
 
 Windows
 -------
@@ -195,6 +209,10 @@ The saturated differences never fall with the rank. For each position and bit th
 therefore takes the difference of the first loser in that order whose row holds the other bit,
 which is the minimum over all three losers and so the max-log value. The exchange needs no
 table or sort of its own.
+
+Beside the compare, the slicer registers ``nearest(s, t)`` for every branch, set when no other
+target from s has a smaller metric (16 flags an engine, from six compares per source). The
+exchange adds to the error count of t when ``nearest(s*(t), t)`` is clear.
 
 The exchange runs one cycle behind the ACS. Its rows and path counts are clocked only on
 payload and tail steps and on one final step. In the cycle after the last trellis step the ACS
@@ -462,7 +480,7 @@ estimate:
   of its 960 bits sits behind a 4:1 select, and every one of its 192 reliabilities takes the
   minimum over the three losers.
 * Synthesis uses only flops that have a scan twin, and these have only an inverted output
-  (``DFFHQN``), so every register costs a flop and an inverter. A tile has 8,736 registers.
+  (``DFFHQN``), so every register costs a flop and an inverter. A tile has 8,736 registers, and 8,806 from release 1.2.
 
 ``ENGINES_PER_TILE`` stays at 5, the smallest value accepted. Six engines would add about
 16,000 cells a tile and take the block further from 236,000. The design is neither padded nor
@@ -493,7 +511,8 @@ figure                 value
 =====================  ===================================================================
 die                    101.844 x 203.688 um
 utilization            57.4% sized, 60.3% placed (57% to 61% allowed), about 62% routed
-cells                  about 90,000 routed, 8,736 registers, 16 clock gates, no SLVT
+cells                  about 90,000 routed, 8,736 registers, 16 clock gates, no SLVT (from
+                       release 1.2: 8,806 registers and 2,581 SLVT gates, 2.8%)
 lane pins              480 pairs on M4, one every 0.41 um, west and east at equal heights
 clock pin              M5, at the middle of the north edge
 signal layers          M2 to M6
@@ -562,7 +581,10 @@ The reassembly's output select and scaling missed the clock by 53 ps in synthesi
 LVT and RVT alone repair ended anywhere from +9.5 ps to -110.4 ps on that path from one
 placement to the next. Repair at the top may therefore use SLVT cells. The floorplan check of
 the placed top counts 1,736 SLVT cells of 18,657 (9.3%), within the 25% cap, and the tile uses
-none.
+none. From release 1.2 on, the ECO of the error count gives 2,581 gates of the tile the SLVT
+flavour in place, those on paths within 46 ps of setup slack after its incremental route, so
+that coupling to the ECO's new wires costs no path outside the ECO any slack (2.8% of the
+tile's 92,190 cells).
 
 Clock
 ~~~~~
@@ -642,8 +664,9 @@ Verification
 ------------
 
 The testbench is self-checking and reads its stimulus and expected output from
-``tests/cases``, which ``model/gen_cases.py`` writes. The model tests run with
-``python3 -m pytest model``.
+``tests/cases``, which ``model/gen_cases.py`` writes. The plusarg ``+cases=DIR`` points both
+testbenches at another folder, such as the case files of another checkout. The model tests run
+with ``python3 -m pytest model``.
 
 Case files
 ~~~~~~~~~~
@@ -777,6 +800,7 @@ noise       every window of the top's noise run
 soft        every fourth window of the top's soft run, about 35 an engine at each A
 unmerged    every window of the top's unmerged run, no engine captured again at once
 alpha       240 windows with a new A each, among them noiseless ones at A = 0 and 127
+clean       100 noiseless windows cut from one stream at A = 115, every error count 0
 columns     the lanes of tile 1 in the top's cfgchange run and of tile 7 in its drops run
 resets      resets of 1 to 40 cycles into busy lanes, with input in the cycle rst_n falls
             and in the first two cycles after it rises, from random register values
@@ -801,7 +825,9 @@ Other checks
   after the first known one or no known bit within as many cycles as there are scan flops
   fails the chain, and the lengths must add up to the scan flops in the netlist. The tile's
   four chains have 2,184 flops each. The top's 35 chains hold 73,043 flops, with 1,462, 1,463
-  and 230 in chains 32, 33 and 34. CI runs ``scan-tile``.
+  and 230 in chains 32, 33 and 34. CI runs ``scan-tile``. From release 1.2 the ECO's 80 new
+  registers take the chain slots of the 10 removed slicer registers, so the tile's chains have
+  2,247, 2,191, 2,184 and 2,184 flops.
 * ``make flat-timing`` reads the top's and the tile's final netlists flat, with the tile's SPEF
   under each of the eight instances, in both modes at SS and FF. It fails on a negative setup
   or hold slack, an insertion delay of 595 ps or more, or skew over 100 ps.

@@ -283,6 +283,21 @@ def alpha():
     return case
 
 
+def clean():
+    # Noiseless windows cut from one stream at A = 115, leaving out the first, which starts on
+    # the zero samples before the stream. Every result must count no error.
+    rng = np.random.default_rng(40)
+    windows = 100
+    symbols = rng.integers(0, 4, model.WIN_PAYLOAD * (windows + 2) + model.WIN_HEAD)
+    stream = model.channel(symbols, 115 / 128, 0.6, 0.0, rng)
+    samples = [model.window_samples(stream, index) for index in range(1, windows + 1)]
+    case = TileCase(40)
+    case.idle(2)
+    case.local(made_windows(samples, [115] * windows), (36, 40))
+    case.drain()
+    return case
+
+
 def columns():
     # The lanes of tile 1 in the top's cfgchange run and of tile 7 in its drops run, where
     # the results of the tiles to the west pass through.
@@ -355,6 +370,7 @@ RUNS = {
     "soft": soft,
     "unmerged": unmerged,
     "alpha": alpha,
+    "clean": clean,
     "columns": columns,
     "resets": resets,
     "gaps": gaps,

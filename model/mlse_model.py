@@ -84,7 +84,7 @@ def exchange_maxlog(bits, rel, winner, delta):
     return bits_win, np.minimum(rel_win, lowered)
 
 
-def run_engines(samples, alpha_code, exchange=exchange_maxlog, toggles=False):
+def run_engines(samples, alpha_code, exchange=exchange_maxlog, toggles=False, error_rule="nearest"):
     samples = np.asarray(samples, dtype=np.int64)
     count = samples.shape[0]
     windows = np.arange(count)
@@ -96,6 +96,7 @@ def run_engines(samples, alpha_code, exchange=exchange_maxlog, toggles=False):
     wraps = np.zeros((count, STATES), dtype=np.int64)
     errors = np.zeros((count, STATES), dtype=np.int64)
     slicer = np.zeros(count, dtype=np.int64)
+    targets = np.arange(STATES)[None, :]
     flips = 0
 
     for step in range(WIN_LEN):
@@ -114,13 +115,24 @@ def run_engines(samples, alpha_code, exchange=exchange_maxlog, toggles=False):
         bits, rel = new_bits, new_rel
 
         # PATH COUNTS AND SLICER
-        slicer = np.argmin(bm[windows, slicer, :], axis=1)
+        # Release 1.1 compared with a free-running slicer, kept as error_rule "slicer".
+        # From release 1.2 a branch counts when its own metric exceeds the smallest from its
+        # source, so a tie never counts.
+        if error_rule == "nearest":
+            own = bm[windows[:, None], winner, targets]
+            nearest = bm.min(axis=2)[windows[:, None], winner]
+            missed = own > nearest
+        elif error_rule == "slicer":
+            slicer = np.argmin(bm[windows, slicer, :], axis=1)
+            missed = targets != slicer[:, None]
+        else:
+            raise ValueError(f"unknown error rule {error_rule!r}")
         wraps = wraps[windows[:, None], winner]
         errors = errors[windows[:, None], winner]
         if WIN_HEAD < step <= WIN_HEAD + WIN_PAYLOAD:
             wraps += np.take_along_axis(wrap, winner[:, None, :], axis=1)[:, 0, :] != 0
         if WIN_HEAD <= step < WIN_HEAD + WIN_PAYLOAD:
-            errors += np.arange(STATES)[None, :] != slicer[:, None]
+            errors += missed
 
     best = np.argmin(metric, axis=1)
     best_bits = bits[windows, best].astype(np.int64)
@@ -217,7 +229,7 @@ class Lane:
         })
 
 
-def run_commands(commands, toggles=False):
+def run_commands(commands, toggles=False, error_rule="nearest"):
     lane = Lane()
     for command in commands:
         if command[0] == "C":
@@ -230,7 +242,8 @@ def run_commands(commands, toggles=False):
     launched = [window for segment in lane.segments for window in segment if not window["dropped"]]
     if launched:
         result = run_engines(np.array([window["samples"] for window in launched]),
-                             np.array([window["alpha"] for window in launched]), toggles=toggles)
+                             np.array([window["alpha"] for window in launched]), toggles=toggles,
+                             error_rule=error_rule)
         for position, window in enumerate(launched):
             window["raw"] = result["llr"][position]
             window["wraps"] = int(result["wraps"][position])

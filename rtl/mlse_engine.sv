@@ -170,13 +170,12 @@ module mlse_engine
   );
 
   // SLICER
-  logic [1:0] slicer;
+  logic [STATES-1:0][STATES-1:0] slicer;
 
   mlse_slicer u_slicer (
     .clk           (engine_clk),
-    .first         (acs_first),
     .branch_metric (branch_metric),
-    .decision      (slicer)
+    .nearest       (slicer)
   );
 
   // REGISTER EXCHANGE

@@ -12,7 +12,7 @@ module mlse_exchange
   input  logic [STATES-1:0][LOSERS-1:0][STATES-1:0]             loser,           // [target][rank][source], one-hot
   input  logic [STATES-1:0][LOSERS-1:0][REL_W-1:0]              loser_delta,     // [target][rank]
   input  logic [STATES-1:0]                                     survivor_wrap,   // [target]
-  input  logic [1:0]                                            slicer,
+  input  logic [STATES-1:0][STATES-1:0]                         slicer,          // [source][target]
   output logic [WIN_PAYLOAD-1:0][1:0]                           result_bits,     // [position][b1 b0]
   output logic [WIN_PAYLOAD-1:0][1:0][REL_W-1:0]                result_reliability,
   output logic [COUNT_W-1:0]                                    result_wraps,
@@ -95,6 +95,7 @@ module mlse_exchange
   logic                             first;
   logic                             count_wraps;
   logic                             count_errors;
+  logic [STATES-1:0]                slicer_agrees;   // [target]
   logic [STATES-1:0][COUNT_W-1:0]   wrap_next;
   logic [STATES-1:0][COUNT_W-1:0]   error_next;
 
@@ -104,8 +105,12 @@ module mlse_exchange
 
   always_comb begin
     for (int t = 0; t < STATES; t++) begin
-      wrap_next[t]  = '0;
-      error_next[t] = '0;
+      wrap_next[t]     = '0;
+      error_next[t]    = '0;
+      slicer_agrees[t] = 1'b0;
+      for (int s = 0; s < STATES; s++) begin
+        slicer_agrees[t] = slicer_agrees[t] | (slicer[s][t] & decision[t][s]);
+      end
       if (!first) begin
         for (int s = 0; s < STATES; s++) begin
           wrap_next[t]  = wrap_next[t]  | (wrap_count[s]  & {COUNT_W{decision[t][s]}});
@@ -113,7 +118,7 @@ module mlse_exchange
         end
       end
       wrap_next[t]  = wrap_next[t]  + COUNT_W'(count_wraps && survivor_wrap[t]);
-      error_next[t] = error_next[t] + COUNT_W'(count_errors && (slicer != 2'(t)));
+      error_next[t] = error_next[t] + COUNT_W'(count_errors && !slicer_agrees[t]);
     end
   end
 

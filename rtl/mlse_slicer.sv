@@ -1,31 +1,34 @@
-// One-tap decision-feedback slicer run beside the trellis.
+// Nearest targets of each source state by the branch metrics, taken beside the compare.
 module mlse_slicer
   import mlse_pkg::*;
 #(
   localparam int METRIC_W = 9
 ) (
   input  logic                                        clk,
-  input  logic                                        first,
   input  logic [STATES-1:0][STATES-1:0][METRIC_W-1:0] branch_metric,   // [source][target]
-  output logic [1:0]                                  decision
+  output logic [STATES-1:0][STATES-1:0]               nearest          // [source][target]
 );
 
-  logic [1:0] prior;
-  logic [1:0] decision_next;
-
-  assign prior = first ? 2'd0 : decision;
+  // NEAREST TARGETS
+  // A target is nearest when no other target from the same source has a smaller metric, so
+  // every target of a tie is marked. The six pairwise compares run side by side.
+  logic [STATES-1:0][STATES-1:0] nearest_next;
 
   always_comb begin
-    decision_next = 2'd0;
-    for (int t = 1; t < STATES; t++) begin
-      if (branch_metric[prior][t] < branch_metric[prior][decision_next]) begin
-        decision_next = 2'(t);
+    for (int s = 0; s < STATES; s++) begin
+      for (int t = 0; t < STATES; t++) begin
+        nearest_next[s][t] = 1'b1;
+        for (int u = 0; u < STATES; u++) begin
+          if (branch_metric[s][u] < branch_metric[s][t]) begin
+            nearest_next[s][t] = 1'b0;
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    decision <= decision_next;
+    nearest <= nearest_next;
   end
 
 endmodule

@@ -13,7 +13,7 @@ module final_copy_proof
   input  logic [STATES-1:0][LOSERS-1:0][STATES-1:0] loser,
   input  logic [STATES-1:0][LOSERS-1:0][REL_W-1:0]  loser_delta,
   input  logic [STATES-1:0]                         survivor_wrap,
-  input  logic [1:0]                                slicer,
+  input  logic [STATES-1:0][STATES-1:0]             slicer,
   input  logic [STATES-1:0][STATES-1:0]             decision_change,
   input  logic [STATES-1:0][LOSERS-1:0][STATES-1:0] loser_change
 );

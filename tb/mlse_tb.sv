@@ -83,6 +83,20 @@ module mlse_tb;
 
   // RUN STATE
   string test_name = "";
+  // The case files lie in the tree that holds this bench, so a patched copy reads its own.
+  function automatic string tree_cases();
+    string file;
+    int cut;
+    file = `__FILE__;
+    cut = -1;
+    for (int i = 0; i + 2 < file.len(); i++) begin
+      if (file.substr(i, i + 2) == "tb/") cut = i;
+    end
+    if (cut <= 0) return "tests/cases";
+    return {file.substr(0, cut - 1), "tests/cases"};
+  endfunction
+
+  string case_dir = "tests/cases";
   int seed = 1;
   int errors = 0;
   int notes = 0;
@@ -183,7 +197,7 @@ module mlse_tb;
     logic [31:0] error_count;
     logic [31:0] overruns;
 
-    path = {"tests/cases/", name, ".stim"};
+    path = {case_dir, "/", name, ".stim"};
     fd = $fopen(path, "r");
     if (fd == 0) begin
       fail($sformatf("cannot open %s", path));
@@ -211,7 +225,7 @@ module mlse_tb;
     end
     $fclose(fd);
 
-    path = {"tests/cases/", name, ".exp"};
+    path = {case_dir, "/", name, ".exp"};
     fd = $fopen(path, "r");
     if (fd == 0) begin
       fail($sformatf("cannot open %s", path));
@@ -252,7 +266,7 @@ module mlse_tb;
     $fclose(fd);
 
     if (stim.size() == 0)
-      fail($sformatf("tests/cases/%s.stim holds no command", name));
+      fail($sformatf("%s/%s.stim holds no command", case_dir, name));
     if (segment_first.size() != stim_resets + 1)
       fail($sformatf("%s.stim has %0d resets but %s.exp has %0d", name, stim_resets, name, segment_first.size() - 1));
   endtask
@@ -1566,6 +1580,8 @@ module mlse_tb;
       name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("cases=%s", case_dir))
+      case_dir = tree_cases();
     if (!$value$plusargs("period_ns=%f", lane_period))
       lane_period = 0.941176;
     void'($urandom(seed));

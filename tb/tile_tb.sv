@@ -62,6 +62,20 @@ module tile_tb;
 
   // RUN STATE
   string test_name = "";
+  // The case files lie in the tree that holds this bench, so a patched copy reads its own.
+  function automatic string tree_cases();
+    string file;
+    int cut;
+    file = `__FILE__;
+    cut = -1;
+    for (int i = 0; i + 2 < file.len(); i++) begin
+      if (file.substr(i, i + 2) == "tb/") cut = i;
+    end
+    if (cut <= 0) return "tests/cases";
+    return {file.substr(0, cut - 1), "tests/cases"};
+  endfunction
+
+  string case_dir = "tests/cases";
   int seed = 1;
   int errors = 0;
   real lane_period = 0.941176;
@@ -133,7 +147,7 @@ module tile_tb;
     command_t command;
     event_t expected;
 
-    path = {"tests/cases/tile_", name, ".stim"};
+    path = {case_dir, "/tile_", name, ".stim"};
     fd = $fopen(path, "r");
     if (fd == 0) begin
       fail($sformatf("cannot open %s", path));
@@ -180,7 +194,7 @@ module tile_tb;
     end
     $fclose(fd);
 
-    path = {"tests/cases/tile_", name, ".exp"};
+    path = {case_dir, "/tile_", name, ".exp"};
     fd = $fopen(path, "r");
     if (fd == 0) begin
       fail($sformatf("cannot open %s", path));
@@ -210,9 +224,9 @@ module tile_tb;
     $fclose(fd);
 
     if (stim.size() == 0)
-      fail($sformatf("tests/cases/tile_%s.stim holds no command", name));
+      fail($sformatf("%s/tile_%s.stim holds no command", case_dir, name));
     if (results.size() == 0)
-      fail($sformatf("tests/cases/tile_%s.exp holds no result", name));
+      fail($sformatf("%s/tile_%s.exp holds no result", case_dir, name));
   endtask
 
   // LANE DRIVER
@@ -384,6 +398,8 @@ module tile_tb;
       name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("cases=%s", case_dir))
+      case_dir = tree_cases();
     if (!$value$plusargs("period_ns=%f", lane_period))
       lane_period = 0.941176;
     void'($urandom(seed));

@@ -100,10 +100,10 @@ $(TOP)/flat_%.check: $(TOP)/final.v $(TOP)/mlse_top.spef $(TILE)/9_route.v $(TIL
 # IR MAPS
 # Static drop of each rail from the sign-off run of each level. Both rails of a level share one
 # fixed full scale, the level's share of the limit at 0.7 V (1.6% is 11.2 mV in the top, 0.8% is
-# 5.6 mV in the tile), so maps of later grids can be set beside these. The maps are drawn from
-# the ECO'd design's runs, and IR_TOP_RUN and IR_TILE_RUN may name other run folders.
-IR_TOP_RUN ?= build/signoff/mlse_top_eco1
-IR_TILE_RUN ?= build/signoff/mlse_tile_eco1
+# 5.6 mV in the tile), so maps of later grids can be set beside these. IR_TOP_RUN and IR_TILE_RUN
+# may name other run folders.
+IR_TOP_RUN ?= build/signoff/mlse_top
+IR_TILE_RUN ?= build/signoff/mlse_tile
 IR_TOP_NOTE := Each tile's whole current enters at one node in the tile's middle, so those pixels \
 	are the run's model and not a measured hot spot.
 ir_rail = --supply $(if $(filter VSS,$(1)),0,0.7) --percent-of 0.7
