@@ -78,7 +78,8 @@ i:
 * ``cand_s(t) = pm(s) + bm_i(s, t)``.
 * The winner ``s*(t)`` is the s with the smallest candidate, the lowest s on a tie, and
   ``pm'(t) = cand_s*(t)``.
-* For every loser, ``Delta_s(t) = min(15, (cand_s(t) - cand_s*(t)) >> 2)`` (4 bits).
+* For every source, ``Delta_s(t) = min(63, cand_s(t) - cand_s*(t))`` (6 bits, zero for the
+  winner). The difference keeps the full resolution of the metrics.
 
 The spread between path metrics never exceeds 256, so the RTL may keep them modulo
 2^11 or wider and still decide and subtract exactly.
@@ -87,20 +88,23 @@ Register exchange
 ~~~~~~~~~~~~~~~~~
 
 The exchange holds four rows, one per state, of 24 positions. Position p stands for window
-symbol 6 + p and keeps two bits (b1, b0) with a 4-bit reliability each. Every row is zero at
-the window start. At step i, for every state t, position p and bit b, with
+symbol 6 + p and keeps two bits (b1, b0) with a 6-bit reliability each, in metric units. Every
+row is zero at the window start. At step i, for every state t, position p and bit b, with
 ``w = row(s*(t))``:
 
 * ``bit'(t, p, b) = bit(w, p, b)``.
-* ``rel'(t, p, b)`` is the smallest of ``rel(w, p, b)`` and ``Delta_s(t)`` over every loser s
-  whose row holds the other bit value at (p, b). With no such loser the value stays.
+* ``rel'(t, p, b)`` is the smallest, over all four sources s, of ``Delta_s(t)`` where the row
+  of s holds the other bit value at (p, b), and of ``min(63, Delta_s(t) + rel(s, p, b))``
+  where it holds the same value. The winner's own term is ``rel(w, p, b)``.
 
 After the exchange, a payload step (6 <= i <= 29) writes position p = i - 6 of every row t with
-the bits of t and reliability 15.
+the bits of t and reliability 63.
 
-Position p is therefore settled at step p + 7, where the compare decides its symbol. The first
-tail step settles the last position, and the remaining tail steps keep exchanging and lowering.
-The rule runs over all three losers, not only the runner-up, which is the max-log value.
+A row's reliability is the distance, saturated at 63, from the state's path metric to the best
+path into that state whose bit at (p, b) differs. The second term of the rule (Battail's
+update) carries the paths that left through a loser with the same bit and differ further back.
+The first tail step settles the last position, and the remaining tail steps keep exchanging and
+lowering.
 
 Path counts and slicer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -124,12 +128,18 @@ compared every branch with one free-running slicer instead.
 Window result and LLR scaling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After step 35 the best state is the one with the smallest path metric, lowest on a tie. Its row
-gives the window result:
+After step 35 the best state ``b`` is the one with the smallest path metric, lowest on a tie.
+A final copy lowers its row once more against the four end states, with
+``D(s) = min(63, pm(s) - pm(b))`` in place of ``Delta_s(t)`` and row b as the winner, so that
+paths ending in the other three states count too. The lowered row gives the window result:
 
-* the raw LLR of every bit is +rel when the bit is 0 and -rel when it is 1, so a positive LLR
-  means the bit is more likely 0 (ln P(b=0)/P(b=1)),
-* its wrap count and its error count.
+* the raw LLR of every bit is +q when the bit is 0 and -q when it is 1, with ``q = rel >> 2``
+  (0 to 15), so a positive LLR means the bit is more likely 0 (ln P(b=0)/P(b=1)),
+* the wrap count and the error count of state b.
+
+The raw LLR is thus the max-log value ``min(15, (M' - M*) >> 2)``, where M* is the smallest sum
+of ``bm`` along any path through the window and M' the smallest along the paths whose symbol at
+that position has the other bit value.
 
 The reassembly scales with the 4-bit SCALE value S in eighths and saturates once::
 
@@ -195,20 +205,17 @@ four targets. The branch-metric stage forms the sixteen distances, picks the wra
 branch and registers ``bm`` and ``m*``.
 
 The ACS stage closes in one cycle on 11-bit modular path metrics. It compares every pair of
-candidates into a state once. The sign of ``a - b - 1`` is the decision with ties to the lower
-source, and the same sum gives the quarter difference without a negation. For every state it
-registers:
+candidates into a state once, forming both differences side by side. The sign of ``b - a``
+is the decision with ties to the lower source, and the other difference gives the size of
+``a - b`` without a negation. For every state it registers:
 
 * the one-hot winner ``s*(t)``,
-* the one-hot source of each of the three losers, in candidate order (ties to the lower
-  source),
-* the three differences ``Delta_s(t)`` in the same order,
+* the four differences ``Delta_s(t)``, one per source, zero for the winner,
 * the wrap of the surviving branch.
 
-The saturated differences never fall with the rank. For each position and bit the exchange
-therefore takes the difference of the first loser in that order whose row holds the other bit,
-which is the minimum over all three losers and so the max-log value. The exchange needs no
-table or sort of its own.
+For each position and bit the exchange forms the four terms of the rule, one adder and a mask
+each, and keeps the smallest by a tree of three compares. That is 16 adders and 12 compares for
+each of the 48 bits of a position, about 25,000 cells an engine.
 
 Beside the compare, the slicer registers ``nearest(s, t)`` for every branch, set when no other
 target from s has a smaller metric (16 flags an engine, from six compares per source). The
@@ -216,13 +223,14 @@ exchange adds to the error count of t when ``nearest(s*(t), t)`` is clear.
 
 The exchange runs one cycle behind the ACS. Its rows and path counts are clocked only on
 payload and tail steps and on one final step. In the cycle after the last trellis step the ACS
-loads the best state into every select, the winner's and all three ranks', so the final step
-copies the best row into every row and lowers nothing. The result is read from row 0, with no
-wide select and no result register. The rows keep it while the next window runs its six head
-steps, which write no position.
+compares the four path metrics pairwise, loads the best state into every winner select and the
+end-state differences ``D(s)`` into every row's differences. The final step then copies the
+best row, lowered once more, into every row. The result is read from row 0, with no wide
+select and no result register, as the top four bits of each reliability. The rows keep it
+while the next window runs its six head steps, which write no position.
 
 At most one engine of a tile finishes in a cycle. The lane stage ORs the engines' rows and
-counts together and forms the raw LLRs once per tile (+rel for bit 0, -rel for bit 1), in front
+counts together and forms the raw LLRs once per tile (+q for bit 0, -q for bit 1), in front
 of the result lane register.
 
 Every engine has three clock gates: one for the read, metric and ACS registers, one for the
@@ -845,8 +853,9 @@ Five cases found after the plan was fixed are settled as follows.
   run carry literal expected values.
 * First windows after a lane reset. The lane side is not ready until a full configuration has
   arrived after the reset.
-* Reliability over all losing paths. The exchange lowers against every loser with the other
-  bit, which is the max-log value.
+* Reliability over all losing paths. The exchange lowers against every loser, with Battail's
+  update for a loser with the same bit, and once more against the end states, on differences
+  of full resolution, which is the max-log value.
 * I/O clock reference. Port budgets count from the mean clock arrival at the port registers,
   and integration balances the FFE and FEC clocks to the measured insertion delay.
 

@@ -3,8 +3,7 @@ module mlse_acs
   import mlse_pkg::*;
 #(
   localparam int METRIC_W = 9,
-  localparam int PATH_W   = 11,
-  localparam int LOSERS   = STATES - 1
+  localparam int PATH_W   = 11
 ) (
   input  logic                                        clk,
   input  logic                                        first,
@@ -12,14 +11,34 @@ module mlse_acs
   input  logic [STATES-1:0][STATES-1:0][METRIC_W-1:0] branch_metric,   // [source][target]
   input  logic [STATES-1:0][STATES-1:0]               branch_wrap,     // [source][target]
   output logic [STATES-1:0][STATES-1:0]               decision,        // [target][source], one-hot
-  output logic [STATES-1:0][LOSERS-1:0][STATES-1:0]   loser,           // [target][rank][source], one-hot
-  output logic [STATES-1:0][LOSERS-1:0][REL_W-1:0]    loser_delta,     // [target][rank]
+  output logic [STATES-1:0][STATES-1:0][DELTA_W-1:0]  delta,           // [target][source], saturated
   output logic [STATES-1:0]                           survivor_wrap    // [target]
 );
 
   // Path metrics wrap modulo 2^PATH_W. Their spread stays within 256 and a candidate's within
   // 512, so the sign of a difference orders them exactly.
   logic [STATES-1:0][PATH_W-1:0] path_metric;
+
+  // Both differences are formed side by side, so the size needs no negation after the compare.
+  function automatic logic at_most(input logic [PATH_W-1:0] a, input logic [PATH_W-1:0] b);
+    logic [PATH_W-1:0] rise;
+    rise = b - a;
+    return !rise[PATH_W-1];
+  endfunction
+
+  // |a - b| saturated at the largest reliability. Each difference is saturated before the
+  // select, which keeps the select last on the path.
+  function automatic logic [DELTA_W-1:0] saturated_size(input logic [PATH_W-1:0] a, input logic [PATH_W-1:0] b);
+    logic [PATH_W-1:0]  rise;
+    logic [PATH_W-1:0]  fall;
+    logic [DELTA_W-1:0] rise_size;
+    logic [DELTA_W-1:0] fall_size;
+    rise = b - a;
+    fall = a - b;
+    rise_size = (rise[PATH_W-1:DELTA_W] != '0) ? '1 : rise[DELTA_W-1:0];
+    fall_size = (fall[PATH_W-1:DELTA_W] != '0) ? '1 : fall[DELTA_W-1:0];
+    return rise[PATH_W-1] ? fall_size : rise_size;
+  endfunction
 
   // CANDIDATES
   logic [STATES-1:0][STATES-1:0][PATH_W-1:0] candidate;   // [target][source]
@@ -34,25 +53,17 @@ module mlse_acs
 
   // PAIRWISE COMPARE
   // beats[t][a][b] for a < b: source a is at most source b, so ties go to the lower source.
-  // The compare forms a - b - 1, whose sign alone is that decision. The size of a - b is then
-  // the complement on a negative side and one more on the other, which saves the negation.
-  logic [STATES-1:0][STATES-1:0][STATES-1:0]            beats;
-  logic [STATES-1:0][STATES-1:0][STATES-1:0][REL_W-1:0] quarter;
+  logic [STATES-1:0][STATES-1:0][STATES-1:0]              beats;
+  logic [STATES-1:0][STATES-1:0][STATES-1:0][DELTA_W-1:0] span;   // [target][a][b], a < b
 
   always_comb begin
-    beats   = '0;
-    quarter = '0;
+    beats = '0;
+    span  = '0;
     for (int t = 0; t < STATES; t++) begin
       for (int a = 0; a < STATES; a++) begin
         for (int b = a + 1; b < STATES; b++) begin
-          logic [PATH_W-1:0] less;
-          logic [PATH_W-1:0] folded;
-          logic [REL_W:0]    rounded;
-          less = candidate[t][a] + ~candidate[t][b];
-          folded = less ^ {PATH_W{less[PATH_W-1]}};
-          rounded = (REL_W+1)'(folded[REL_W+1:2]) + (REL_W+1)'(!less[PATH_W-1] && less[1:0] == 2'b11);
-          beats[t][a][b] = less[PATH_W-1];
-          quarter[t][a][b] = (folded[PATH_W-1:REL_W+2] != '0 || rounded[REL_W]) ? '1 : rounded[REL_W-1:0];
+          beats[t][a][b] = at_most(candidate[t][a], candidate[t][b]);
+          span[t][a][b]  = saturated_size(candidate[t][a], candidate[t][b]);
         end
       end
     end
@@ -90,36 +101,17 @@ module mlse_acs
     survivor_wrap <= wrap_next;
   end
 
-  // LOSER RANKING
-  // The losers into each state are ranked by their candidates, ties to the lower source. Their
-  // differences rise with the rank, so the exchange takes the first loser with the other bit.
-  logic [STATES-1:0][LOSERS-1:0][STATES-1:0] loser_next;
-  logic [STATES-1:0][LOSERS-1:0][REL_W-1:0]  loser_delta_next;
+  // DIFFERENCES TO THE SURVIVOR
+  // Each source's candidate against the survivor of its target, zero for the survivor itself.
+  logic [STATES-1:0][STATES-1:0][DELTA_W-1:0] delta_next;   // [target][source]
 
   always_comb begin
     for (int t = 0; t < STATES; t++) begin
       for (int s = 0; s < STATES; s++) begin
-        logic [1:0] place;
-        place = '0;
+        delta_next[t][s] = '0;
         for (int o = 0; o < STATES; o++) begin
-          if (o < s) begin
-            place = place + 2'(beats[t][o][s]);
-          end else if (o > s) begin
-            place = place + 2'(!beats[t][s][o]);
-          end
-        end
-        for (int k = 0; k < LOSERS; k++) begin
-          loser_next[t][k][s] = (place == 2'(k + 1));
-        end
-      end
-
-      for (int k = 0; k < LOSERS; k++) begin
-        loser_delta_next[t][k] = '0;
-        for (int a = 0; a < STATES; a++) begin
-          for (int b = a + 1; b < STATES; b++) begin
-            logic pair;
-            pair = (decision_next[t][a] && loser_next[t][k][b]) || (decision_next[t][b] && loser_next[t][k][a]);
-            loser_delta_next[t][k] = loser_delta_next[t][k] | (quarter[t][a][b] & {REL_W{pair}});
+          if (o != s) begin
+            delta_next[t][s] = delta_next[t][s] | (span[t][(o < s) ? o : s][(o < s) ? s : o] & {DELTA_W{decision_next[t][o]}});
           end
         end
       end
@@ -127,37 +119,59 @@ module mlse_acs
   end
 
   // BEST STATE
-  logic [1:0] best_next;
+  // The same pairwise compare on the path metrics, ties to the lower state, and each state's
+  // difference to the best.
+  logic [STATES-1:0][STATES-1:0]              metric_beats;
+  logic [STATES-1:0][STATES-1:0][DELTA_W-1:0] metric_span;
+  logic [STATES-1:0]                          best_next;     // one-hot
+  logic [STATES-1:0][DELTA_W-1:0]             final_delta;   // [state]
 
   always_comb begin
-    logic signed [PATH_W-1:0] lead;
-    best_next = 2'd0;
-    for (int s = 1; s < STATES; s++) begin
-      lead = signed'(path_metric[s] - path_metric[best_next]);
-      if (lead < 0) begin
-        best_next = 2'(s);
+    metric_beats = '0;
+    metric_span  = '0;
+    for (int a = 0; a < STATES; a++) begin
+      for (int b = a + 1; b < STATES; b++) begin
+        metric_beats[a][b] = at_most(path_metric[a], path_metric[b]);
+        metric_span[a][b]  = saturated_size(path_metric[a], path_metric[b]);
+      end
+    end
+
+    for (int s = 0; s < STATES; s++) begin
+      best_next[s] = 1'b1;
+      for (int o = 0; o < STATES; o++) begin
+        if (o < s) begin
+          best_next[s] = best_next[s] && !metric_beats[o][s];
+        end else if (o > s) begin
+          best_next[s] = best_next[s] && metric_beats[s][o];
+        end
+      end
+    end
+
+    for (int s = 0; s < STATES; s++) begin
+      final_delta[s] = '0;
+      for (int o = 0; o < STATES; o++) begin
+        if (o != s) begin
+          final_delta[s] = final_delta[s] | (metric_span[(o < s) ? o : s][(o < s) ? s : o] & {DELTA_W{best_next[o]}});
+        end
       end
     end
   end
 
   // EXCHANGE SELECTS
-  // In the cycle after the last step every state selects the best state's row, and so does
-  // every rank, so no loser holds the other bit and nothing is lowered. This is the
-  // exchange's final copy. The next window may already be in its first step here, but the
-  // exchange ignores the selects of head steps.
+  // In the cycle after the last step every state selects the best state's row against the
+  // differences of the end states to the best. The exchange lowers the copy once more with
+  // them, which settles the paths that end in the other three states. The next window may
+  // already be in its first step here, but the exchange ignores the selects of head steps.
   always_ff @(posedge clk) begin
     for (int t = 0; t < STATES; t++) begin
       if (last) begin
-        decision[t] <= STATES'(1 << best_next);
-        for (int k = 0; k < LOSERS; k++) begin
-          loser[t][k] <= STATES'(1 << best_next);
-        end
+        decision[t] <= best_next;
+        delta[t]    <= final_delta;
       end else begin
         decision[t] <= decision_next[t];
-        loser[t]    <= loser_next[t];
+        delta[t]    <= delta_next[t];
       end
     end
-    loser_delta <= loser_delta_next;
   end
 
 endmodule

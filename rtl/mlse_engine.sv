@@ -3,8 +3,7 @@ module mlse_engine
   import mlse_pkg::*;
 #(
   localparam int STEP_W   = $clog2(WIN_LEN),
-  localparam int METRIC_W = 9,
-  localparam int LOSERS   = STATES - 1
+  localparam int METRIC_W = 9
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -153,8 +152,7 @@ module mlse_engine
 
   // ADD COMPARE SELECT
   logic [STATES-1:0][STATES-1:0]              decision;
-  logic [STATES-1:0][LOSERS-1:0][STATES-1:0]  loser;
-  logic [STATES-1:0][LOSERS-1:0][REL_W-1:0]   loser_delta;
+  logic [STATES-1:0][STATES-1:0][DELTA_W-1:0] delta;
   logic [STATES-1:0]                          survivor_wrap;
 
   mlse_acs u_acs (
@@ -164,8 +162,7 @@ module mlse_engine
     .branch_metric (branch_metric),
     .branch_wrap   (branch_wrap),
     .decision      (decision),
-    .loser         (loser),
-    .loser_delta   (loser_delta),
+    .delta         (delta),
     .survivor_wrap (survivor_wrap)
   );
 
@@ -192,8 +189,7 @@ module mlse_engine
     .step               (exchange_index),
     .final_step         (result_ready),
     .decision           (decision),
-    .loser              (loser),
-    .loser_delta        (loser_delta),
+    .delta              (delta),
     .survivor_wrap      (survivor_wrap),
     .slicer             (slicer),
     .result_bits        (res_bits),

@@ -2,15 +2,13 @@
 module mlse_exchange
   import mlse_pkg::*;
 #(
-  localparam int STEP_W = $clog2(WIN_LEN),
-  localparam int LOSERS = STATES - 1
+  localparam int STEP_W = $clog2(WIN_LEN)
 ) (
   input  logic                                                  clk,
   input  logic [STEP_W-1:0]                                     step,
   input  logic                                                  final_step,
   input  logic [STATES-1:0][STATES-1:0]                         decision,        // [target][source], one-hot
-  input  logic [STATES-1:0][LOSERS-1:0][STATES-1:0]             loser,           // [target][rank][source], one-hot
-  input  logic [STATES-1:0][LOSERS-1:0][REL_W-1:0]              loser_delta,     // [target][rank]
+  input  logic [STATES-1:0][STATES-1:0][DELTA_W-1:0]            delta,           // [target][source]
   input  logic [STATES-1:0]                                     survivor_wrap,   // [target]
   input  logic [STATES-1:0][STATES-1:0]                         slicer,          // [source][target]
   output logic [WIN_PAYLOAD-1:0][1:0]                           result_bits,     // [position][b1 b0]
@@ -26,35 +24,44 @@ module mlse_exchange
 
   // ROWS
   logic [STATES-1:0][WIN_PAYLOAD-1:0][1:0]            survivor_bit;   // [state][position][b1 b0]
-  logic [STATES-1:0][WIN_PAYLOAD-1:0][1:0][REL_W-1:0] reliability;
+  logic [STATES-1:0][WIN_PAYLOAD-1:0][1:0][DELTA_W-1:0] reliability;
   logic [STATES-1:0][COUNT_W-1:0]                     wrap_count;
   logic [STATES-1:0][COUNT_W-1:0]                     error_count;
 
-  assign result_bits        = survivor_bit[0];
-  assign result_reliability = reliability[0];
+  assign result_bits = survivor_bit[0];
+
+  // Reliabilities are kept in metric units and quantized only here.
+  for (genvar p = 0; p < WIN_PAYLOAD; p++) begin : g_result
+    for (genvar b = 0; b < 2; b++) begin : g_bit
+      assign result_reliability[p][b] = reliability[0][p][b][DELTA_W-1 -: REL_W];
+    end
+  end
   assign result_wraps       = wrap_count[0];
   assign result_errors      = error_count[0];
 
   // FINAL STEP
-  // After the last trellis step the selects copy the best state's row into every row with no
-  // lowering, so the result is read from row 0 and needs no wide select. Only the payload
-  // write and the counts need to know.
+  // After the last trellis step the selects copy the best state's row into every row, lowered
+  // against the other end states, so the result is read from row 0 and needs no wide select.
+  // Only the payload write and the counts need to know.
   logic trellis_step;
 
   assign trellis_step = !final_step;
 
   // EXCHANGE AND PAYLOAD WRITE
-  logic [STATES-1:0][WIN_PAYLOAD-1:0][1:0]            bit_next;
-  logic [STATES-1:0][WIN_PAYLOAD-1:0][1:0][REL_W-1:0] rel_next;
+  // Every source bids for each position: its difference to the survivor alone where its bit
+  // differs from the survivor's, and that difference plus its own reliability where the bits
+  // agree. The survivor's own bid is its reliability.
+  logic [STATES-1:0][WIN_PAYLOAD-1:0][1:0]              bit_next;
+  logic [STATES-1:0][WIN_PAYLOAD-1:0][1:0][DELTA_W-1:0] rel_next;
 
   always_comb begin
     for (int p = 0; p < WIN_PAYLOAD; p++) begin
       for (int b = 0; b < 2; b++) begin
-        logic [STATES-1:0] column;
-        logic              kept_bit;
-        logic [REL_W-1:0]  kept_rel;
-        logic [LOSERS-1:0] differs;
-        logic [REL_W-1:0]  other;
+        logic [STATES-1:0]              column;
+        logic                           kept_bit;
+        logic [STATES-1:0][DELTA_W-1:0] bid;
+        logic [DELTA_W-1:0]             low_pair;
+        logic [DELTA_W-1:0]             high_pair;
 
         for (int s = 0; s < STATES; s++) begin
           column[s] = survivor_bit[s][p][b];
@@ -62,23 +69,18 @@ module mlse_exchange
 
         for (int t = 0; t < STATES; t++) begin
           kept_bit = |(decision[t] & column);
-          kept_rel = '0;
+
           for (int s = 0; s < STATES; s++) begin
-            kept_rel = kept_rel | (reliability[s][p][b] & {REL_W{decision[t][s]}});
+            logic [DELTA_W:0] sum;
+            sum = (DELTA_W+1)'(delta[t][s]) + (DELTA_W+1)'(reliability[s][p][b] & {DELTA_W{column[s] == kept_bit}});
+            bid[s] = sum[DELTA_W] ? '1 : sum[DELTA_W-1:0];
           end
 
-          for (int k = 0; k < LOSERS; k++) begin
-            differs[k] = (|(loser[t][k] & column)) ^ kept_bit;
-          end
-          other = '1;
-          for (int k = LOSERS - 1; k >= 0; k--) begin
-            if (differs[k]) begin
-              other = loser_delta[t][k];
-            end
-          end
+          low_pair  = (bid[1] < bid[0]) ? bid[1] : bid[0];
+          high_pair = (bid[3] < bid[2]) ? bid[3] : bid[2];
 
           bit_next[t][p][b] = kept_bit;
-          rel_next[t][p][b] = (other < kept_rel) ? other : kept_rel;
+          rel_next[t][p][b] = (high_pair < low_pair) ? high_pair : low_pair;
 
           if (trellis_step && step == STEP_W'(p + WIN_HEAD)) begin
             bit_next[t][p][b] = state_bit(2'(t), 1'(b));

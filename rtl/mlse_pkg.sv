@@ -10,6 +10,7 @@ package mlse_pkg;
   localparam int ALPHA_W      = 7;
   localparam int SCALE_W      = 4;
   localparam int REL_W        = 4;
+  localparam int DELTA_W      = 6;
   localparam int LLR_W        = 5;
   localparam int COUNT_W      = 5;
 

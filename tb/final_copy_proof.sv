@@ -4,18 +4,16 @@ module final_copy_proof
 #(
   parameter  int FIRST_CHANGED = 1,   // lowest state whose final-copy selects may differ
   parameter  bit ROW_LEMMAS    = 1,   // off for a search of counterexamples
-  localparam int STEP_W        = $clog2(WIN_LEN),
-  localparam int LOSERS        = STATES - 1
+  localparam int STEP_W        = $clog2(WIN_LEN)
 ) (
   input  logic                                      clk,
   input  logic                                      restart,
   input  logic [STATES-1:0][STATES-1:0]             decision,
-  input  logic [STATES-1:0][LOSERS-1:0][STATES-1:0] loser,
-  input  logic [STATES-1:0][LOSERS-1:0][REL_W-1:0]  loser_delta,
+  input  logic [STATES-1:0][STATES-1:0][DELTA_W-1:0] delta,
   input  logic [STATES-1:0]                         survivor_wrap,
   input  logic [STATES-1:0][STATES-1:0]             slicer,
   input  logic [STATES-1:0][STATES-1:0]             decision_change,
-  input  logic [STATES-1:0][LOSERS-1:0][STATES-1:0] loser_change
+  input  logic [STATES-1:0][STATES-1:0][DELTA_W-1:0] delta_change
 );
 
   // STEP SEQUENCE
@@ -39,16 +37,16 @@ module final_copy_proof
   end
 
   // CHANGED SELECTS
-  logic [STATES-1:0][STATES-1:0]             changed_decision;
-  logic [STATES-1:0][LOSERS-1:0][STATES-1:0] changed_loser;
+  logic [STATES-1:0][STATES-1:0]              changed_decision;
+  logic [STATES-1:0][STATES-1:0][DELTA_W-1:0] changed_delta;
 
   always_comb begin
     for (int t = 0; t < STATES; t++) begin
       changed_decision[t] = decision[t];
-      changed_loser[t]    = loser[t];
+      changed_delta[t]    = delta[t];
       if (final_step && t >= FIRST_CHANGED) begin
         changed_decision[t] = decision[t] ^ decision_change[t];
-        changed_loser[t]    = loser[t] ^ loser_change[t];
+        changed_delta[t]    = delta[t] ^ delta_change[t];
       end
     end
   end
@@ -69,8 +67,7 @@ module final_copy_proof
     .step               (step),
     .final_step         (final_step),
     .decision           (decision),
-    .loser              (loser),
-    .loser_delta        (loser_delta),
+    .delta              (delta),
     .survivor_wrap      (survivor_wrap),
     .slicer             (slicer),
     .result_bits        (kept_bits),
@@ -84,8 +81,7 @@ module final_copy_proof
     .step               (step),
     .final_step         (final_step),
     .decision           (changed_decision),
-    .loser              (changed_loser),
-    .loser_delta        (loser_delta),
+    .delta              (changed_delta),
     .survivor_wrap      (survivor_wrap),
     .slicer             (slicer),
     .result_bits        (changed_bits),
