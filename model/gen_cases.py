@@ -168,26 +168,19 @@ def final_rows(windows, alpha_code):
     return metric, bits, rel
 
 
-def stray_loser_shows(windows, alpha_code):
-    # An engine that is not captured again at once repeats the last sample through the ACS in
-    # its final copy. A stray rank-1 select of row 2 into state 0 there lowers the result to
-    # the third candidate's difference wherever the best row holds 0 and row 2 holds 1.
+def end_states_show(windows, alpha_code):
+    # True where the final lowering over the four end states changes an LLR, which a final
+    # step that only copied the best row would miss.
     metric, bits, rel = final_rows(windows, alpha_code)
-    offsets = model.branch_offsets(np.full(len(windows), alpha_code))
-    bm, _ = model.branch_metrics(windows[:, -1], offsets)
-    into_zero = np.sort(metric + bm[:, :, 0], axis=1)
-    third = np.minimum(model.REL_MAX, (into_zero[:, 2] - into_zero[:, 0]) >> 2)
-    best = np.argmin(metric, axis=1)
-    index = np.arange(len(windows))
-    best_bits = bits[index, best]
-    exposed = (best_bits == 0) & (bits[:, 2] == 1) & (rel[index, best] > third[:, None, None])
-    return exposed.any(axis=(1, 2)) & (best != 2)
+    best, _, lowered = model.final_lowering(metric, bits, rel)
+    copied = rel[np.arange(len(windows)), best]
+    return ((copied >> 2) != (lowered >> 2)).any(axis=(1, 2))
 
 
 def unmerged():
     # Near alpha = 1 the rows of a window often still differ at its end. Each window's payload
-    # and tail are drawn again until a stray final-copy select of row 2 into state 0 would
-    # change its LLRs (stray_loser_shows), and a window is left as drawn after 64 tries.
+    # and tail are drawn again until the final lowering changes one of its LLRs
+    # (end_states_show), and a window is left as drawn after 64 tries.
     case = Case(22)
     case.config(112, 8)
     symbols = case.rng.integers(0, 4, model.WIN_HEAD + 1)
@@ -200,7 +193,7 @@ def unmerged():
         chunks = [model.channel(np.concatenate((symbols[-1:], row)), 112 / 128, 0.0, 0.2, case.rng)[1:]
                   for row in drawn]
         head = np.broadcast_to(stream[len(stream) - 2 * model.WIN_HEAD:], (tries, 2 * model.WIN_HEAD))
-        shows = stray_loser_shows(np.concatenate((head, chunks), axis=1), 112)
+        shows = end_states_show(np.concatenate((head, chunks), axis=1), 112)
         pick = int(np.argmax(shows))
         symbols = np.concatenate((symbols, drawn[pick]))
         stream = np.concatenate((stream, chunks[pick]))

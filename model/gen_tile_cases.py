@@ -255,8 +255,8 @@ def soft():
 
 
 def unmerged():
-    # An engine that waits before its next window repeats its final copy, which the stray
-    # select of this case shows, so no engine is taken again at once.
+    # An engine that waits before its next window may repeat its final step, and the windows
+    # of this case depend on the lowering in that step, so no engine is taken again at once.
     case = TileCase(35)
     case.idle(2)
     case.local(top_windows("unmerged"), (37, 40))

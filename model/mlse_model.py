@@ -9,8 +9,8 @@ WIN_LEN = 36
 WIN_HEAD = 6
 WIN_PAYLOAD = 24
 BEAT_SAMPLES = 25
-REL_MAX = 15
-REL_W = 4
+REL_MAX = 63        # path metric units, so sums of differences stay exact
+REL_W = 6
 LLR_MAX = 15
 COUNT_MAX = (1 << 32) - 1
 ENGINES_PER_TILE = 5
@@ -22,7 +22,7 @@ ENABLE_ALL = (1 << ROW_ENGINES) - 1
 EXCHANGE_BITS = STATES * WIN_PAYLOAD * 2 * (1 + REL_W)
 IDLE_GAP = 1000     # lane cycles a C line stands for; any figure above ENGINE_BUSY gives the same result
 
-POPCOUNT4 = np.array([bin(value).count("1") for value in range(16)], dtype=np.int64)
+POPCOUNT = np.array([bin(value).count("1") for value in range(1 << REL_W)], dtype=np.int64)
 
 
 def wrap6(value):
@@ -71,17 +71,31 @@ def acs_step(metric, bm):
     candidate = metric[:, :, None] + bm
     winner = np.argmin(candidate, axis=1)
     best = np.take_along_axis(candidate, winner[:, None, :], axis=1)[:, 0, :]
-    delta = np.minimum(REL_MAX, (candidate - best[:, None, :]) >> 2)
+    delta = np.minimum(REL_MAX, candidate - best[:, None, :])
     return best, winner, delta
+
+
+def lower(bits, rel, keep, spread):
+    # Each row bounds a kept bit by its difference from the kept row, plus its own reliability
+    # where it holds the same bit (Battail's update). The kept row itself has difference 0.
+    same = bits == keep[..., None, :, :]
+    through = spread[..., None, None] + np.where(same, rel, 0)
+    return np.minimum(REL_MAX, through).min(axis=-3)
 
 
 def exchange_maxlog(bits, rel, winner, delta):
     windows = np.arange(bits.shape[0])[:, None]
     bits_win = bits[windows, winner]
-    rel_win = rel[windows, winner]
-    differ = bits[:, None] != bits_win[:, :, None]                      # [window, t, s, p, b]
-    lowered = np.where(differ, delta.transpose(0, 2, 1)[:, :, :, None, None], REL_MAX).min(axis=2)
-    return bits_win, np.minimum(rel_win, lowered)
+    rel_win = lower(bits[:, None], rel[:, None], bits_win, delta.transpose(0, 2, 1))
+    return bits_win, rel_win
+
+
+def final_lowering(metric, bits, rel):
+    windows = np.arange(bits.shape[0])
+    best = np.argmin(metric, axis=1)
+    spread = np.minimum(REL_MAX, metric - metric[windows, best][:, None])
+    best_bits = bits[windows, best]
+    return best, best_bits, lower(bits, rel, best_bits, spread)
 
 
 def run_engines(samples, alpha_code, exchange=exchange_maxlog, toggles=False, error_rule="nearest"):
@@ -111,7 +125,7 @@ def run_engines(samples, alpha_code, exchange=exchange_maxlog, toggles=False, er
             new_rel[:, :, step - WIN_HEAD, :] = REL_MAX
         if toggles:
             flips += int(np.count_nonzero(new_bits != bits))
-            flips += int(POPCOUNT4[new_rel ^ rel].sum())
+            flips += int(POPCOUNT[new_rel ^ rel].sum())
         bits, rel = new_bits, new_rel
 
         # PATH COUNTS AND SLICER
@@ -134,11 +148,12 @@ def run_engines(samples, alpha_code, exchange=exchange_maxlog, toggles=False, er
         if WIN_HEAD <= step < WIN_HEAD + WIN_PAYLOAD:
             errors += missed
 
-    best = np.argmin(metric, axis=1)
-    best_bits = bits[windows, best].astype(np.int64)
-    best_rel = rel[windows, best]
+    # FINAL LOWERING
+    best, best_bits, best_rel = final_lowering(metric, bits, rel)
+    best_bits = best_bits.astype(np.int64)
+    magnitude = best_rel >> 2
     result = {
-        "llr": np.where(best_bits == 0, best_rel, -best_rel),
+        "llr": np.where(best_bits == 0, magnitude, -magnitude),
         "bits": best_bits,
         "wraps": wraps[windows, best],
         "errors": errors[windows, best],

@@ -22,12 +22,14 @@ def noiseless_windows(alpha_code, beta, windows, seed, symbols=None, wraps=None)
     return symbols, samples, result, truth
 
 
-def exchange_from(metrics, row_bits, exchange=model.exchange_maxlog):
+def exchange_from(metrics, row_bits, row_rel=None, exchange=model.exchange_maxlog):
     # One ACS and exchange step with zero branch metrics, so the candidates into
     # every state are the given path metrics.
     bits = np.zeros((1, model.STATES, model.WIN_PAYLOAD, 2), dtype=np.uint8)
     bits[0, :, 0, :] = row_bits
     rel = np.full(bits.shape, model.REL_MAX, dtype=np.int64)
+    if row_rel is not None:
+        rel[0, :, 0, :] = row_rel
     bm = np.zeros((1, model.STATES, model.STATES), dtype=np.int64)
     _, winner, delta = model.acs_step(np.array([metrics]), bm)
     _, new_rel = exchange(bits, rel, winner, delta)
@@ -86,13 +88,14 @@ def test_rotation_alias_near_one_third():
 
 # DIRECTED EXCHANGE CASES
 def test_worked_metrics_of_first_review():
-    np.testing.assert_array_equal(exchange_from([40, 44, 52, 80], model.SYMBOL_BITS), [3, 1])
-    np.testing.assert_array_equal(exchange_from([10, 11, 13, 20], model.SYMBOL_BITS), [0, 0])
+    np.testing.assert_array_equal(exchange_from([40, 44, 52, 80], model.SYMBOL_BITS), [12, 4])
+    np.testing.assert_array_equal(exchange_from([40, 44, 52, 80], model.SYMBOL_BITS) >> 2, [3, 1])
+    np.testing.assert_array_equal(exchange_from([10, 11, 13, 20], model.SYMBOL_BITS) >> 2, [0, 0])
 
 
 def test_reliability_over_all_losing_paths():
     rows = np.array([[0, 0], [0, 1], [1, 0], [1, 1]])
-    np.testing.assert_array_equal(exchange_from([40, 44, 48, 160], rows), [2, 1])
+    np.testing.assert_array_equal(exchange_from([40, 44, 48, 160], rows) >> 2, [2, 1])
 
 
 def test_wrap_through_alpha():
@@ -113,10 +116,43 @@ def test_wrap_through_alpha():
     assert (result["bits"][1:] != truth[1:]).sum() == 0
 
 
+def test_loser_with_the_same_bit_lowers():
+    # Candidates 100 and 112 hold the same bits, but the loser's b0 has a path with the other
+    # bit only 4 behind it. The best such path is 16 behind the survivor, which gives 4 where
+    # a rule that skips same-bit losers keeps 15.
+    rows = np.zeros((model.STATES, 2), dtype=np.uint8)
+    rel = [[63, 63], [63, 4], [63, 63], [63, 63]]
+    lowered = exchange_from([100, 112, 400, 400], rows, rel)
+    np.testing.assert_array_equal(lowered, [63, 16])
+    np.testing.assert_array_equal(lowered >> 2, [15, 4])
+
+
+def test_differences_saturate_at_six_bits():
+    rows = np.array([[0, 0], [1, 1], [1, 1], [1, 1]])
+    np.testing.assert_array_equal(exchange_from([0, 62, 63, 64], rows, [[63, 63], [0, 0], [0, 0], [0, 0]]),
+                                  [62, 62])
+    np.testing.assert_array_equal(exchange_from([0, 70, 80, 90], rows), [63, 63])
+    rows = np.zeros((model.STATES, 2), dtype=np.uint8)
+    np.testing.assert_array_equal(exchange_from([0, 30, 80, 90], rows, [[63, 63], [40, 33], [0, 0], [0, 0]]),
+                                  [63, 63])
+
+
+def test_final_lowering_over_end_states():
+    bits = np.zeros((1, model.STATES, model.WIN_PAYLOAD, 2), dtype=np.uint8)
+    rel = np.full(bits.shape, model.REL_MAX, dtype=np.int64)
+    bits[0, :, 0] = [[0, 0], [1, 0], [1, 1], [0, 1]]
+    rel[0, 3, 0] = [40, 2]
+    best, best_bits, lowered = model.final_lowering(np.array([[32, 110, 21, 25]]), bits, rel)
+    assert best[0] == 2
+    np.testing.assert_array_equal(best_bits[0, 0], [1, 1])
+    np.testing.assert_array_equal(lowered[0, 0], [4, 6])
+    np.testing.assert_array_equal(lowered[0, 1], [63, 63])
+
+
 def test_runner_up_rule_is_caught():
     assert exchange_from([40, 44, 48, 160], np.array([[0, 0], [0, 1], [1, 0], [1, 1]]),
-                         exchange_runner_up)[0] == model.REL_MAX
-    assert exchange_from([40, 44, 52, 80], model.SYMBOL_BITS, exchange_runner_up)[0] != 3
+                         exchange=exchange_runner_up)[0] == model.REL_MAX
+    assert exchange_from([40, 44, 52, 80], model.SYMBOL_BITS, exchange=exchange_runner_up)[0] >> 2 != 3
 
 
 # LLR FORMAT
