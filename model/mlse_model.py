@@ -223,11 +223,12 @@ class Lane:
         target = None
         for offset in range(ROW_ENGINES):
             position = (self.pointer[row] + offset) % ROW_ENGINES
-            if engine_enabled(self.enable[row], position):
+            free = self.cycle - self.last_launch[row][position] >= ENGINE_BUSY
+            if engine_enabled(self.enable[row], position) and free:
                 target = position
                 break
 
-        dropped = target is None or self.cycle - self.last_launch[row][target] < ENGINE_BUSY
+        dropped = target is None
         if not dropped:
             self.last_launch[row][target] = self.cycle
             self.pointer[row] = (target + 1) % ROW_ENGINES

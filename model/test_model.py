@@ -201,6 +201,80 @@ def test_no_drop_with_nineteen_per_row():
     assert dropped and all(window["row"] == 0 for window in dropped)
 
 
+def full_rate(lane, beats):
+    zeros = np.zeros(model.BEAT_SAMPLES, dtype=np.int64)
+    for _ in range(beats):
+        lane.beat(1, zeros)
+
+
+def test_enable_change_at_nineteen_takes_a_free_engine():
+    # South runs on r = 0 to 18 until its last window went to r = 4. The new set turns r = 5
+    # off and r = 19 on, and r = 6 to 18 are still busy, so only r = 19 can take the next one.
+    lane = model.Lane()
+    lane.enable = [0x7FFFF, model.ENABLE_ALL]
+    full_rate(lane, 200)
+    while [window for window in lane.windows if window["row"] == 0][-1]["engine"] != 4:
+        full_rate(lane, 1)
+    assert lane.pointer[0] == 5
+    count = len(lane.windows)
+    lane.enable[0] = 0xFFFBF
+    full_rate(lane, 2)
+    following = [window for window in lane.windows[count:] if window["row"] == 0][0]
+    assert not following["dropped"]
+    assert following["engine"] == 19
+    full_rate(lane, 2000)
+    assert not any(window["dropped"] for window in lane.windows)
+
+
+def test_no_drop_through_changes_of_nineteen_engine_sets():
+    rng = np.random.default_rng(26)
+    lane = model.Lane()
+    for _ in range(80):
+        for row in range(model.ROWS):
+            off = int(rng.integers(model.ROW_ENGINES + 1))
+            lane.enable[row] = model.ENABLE_ALL & ~(1 << off) if off < model.ROW_ENGINES else model.ENABLE_ALL
+        full_rate(lane, int(rng.integers(1, 400)))
+    assert len(lane.windows) > 10000
+    assert not any(window["dropped"] for window in lane.windows)
+
+
+def test_eighteen_engines_drop_only_when_all_are_busy():
+    # A steady row of 18 must drop what its capacity cannot take. Through changes of the set,
+    # every drop must find each enabled engine captured fewer than 36 cycles before.
+    lane = model.Lane()
+    lane.enable[0] = model.ENABLE_ALL & ~(1 << 12) & ~(1 << 3)
+    full_rate(lane, 3000)
+    dropped = [window for window in lane.windows if window["dropped"]]
+    capacity = 18 * (lane.cycle // model.ENGINE_BUSY + 1)
+    assert all(window["row"] == 0 for window in dropped)
+    assert len(dropped) >= len(lane.windows) // 2 - capacity > 0
+
+    rng = np.random.default_rng(18)
+    masks = []
+    for _ in range(60):
+        off = rng.choice(model.ROW_ENGINES, 2, replace=False)
+        lane.enable[0] = model.ENABLE_ALL & ~(1 << int(off[0])) & ~(1 << int(off[1]))
+        masks.append((len(lane.windows), lane.enable[0]))
+        full_rate(lane, int(rng.integers(1, 200)))
+    masks.append((len(lane.windows), None))
+
+    launches = {}
+    for window in lane.windows:
+        if not window["dropped"]:
+            launches.setdefault((window["row"], window["engine"]), []).append(window["cycle"])
+    checked = 0
+    for (first, mask), (last, _) in zip(masks, masks[1:]):
+        enabled = [position for position in range(model.ROW_ENGINES) if model.engine_enabled(mask, position)]
+        assert len(enabled) == 18
+        for window in lane.windows[first:last]:
+            if window["row"] == 0 and window["dropped"]:
+                checked += 1
+                for position in enabled:
+                    cycles = launches.get((0, position), [])
+                    assert any(0 <= window["cycle"] - cycle < model.ENGINE_BUSY for cycle in cycles)
+    assert checked > 0
+
+
 def test_drops_give_zeros_and_keep_alignment():
     commands = gen_cases.drops().commands
     segment = model.run_commands(commands)[0]
