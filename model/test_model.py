@@ -22,12 +22,14 @@ def noiseless_windows(alpha_code, beta, windows, seed, symbols=None, wraps=None)
     return symbols, samples, result, truth
 
 
-def exchange_from(metrics, row_bits, exchange=model.exchange_maxlog):
+def exchange_from(metrics, row_bits, row_rel=None, exchange=model.exchange_maxlog):
     # One ACS and exchange step with zero branch metrics, so the candidates into
     # every state are the given path metrics.
     bits = np.zeros((1, model.STATES, model.WIN_PAYLOAD, 2), dtype=np.uint8)
     bits[0, :, 0, :] = row_bits
     rel = np.full(bits.shape, model.REL_MAX, dtype=np.int64)
+    if row_rel is not None:
+        rel[0, :, 0, :] = row_rel
     bm = np.zeros((1, model.STATES, model.STATES), dtype=np.int64)
     _, winner, delta = model.acs_step(np.array([metrics]), bm)
     _, new_rel = exchange(bits, rel, winner, delta)
@@ -86,13 +88,14 @@ def test_rotation_alias_near_one_third():
 
 # DIRECTED EXCHANGE CASES
 def test_worked_metrics_of_first_review():
-    np.testing.assert_array_equal(exchange_from([40, 44, 52, 80], model.SYMBOL_BITS), [3, 1])
-    np.testing.assert_array_equal(exchange_from([10, 11, 13, 20], model.SYMBOL_BITS), [0, 0])
+    np.testing.assert_array_equal(exchange_from([40, 44, 52, 80], model.SYMBOL_BITS), [12, 4])
+    np.testing.assert_array_equal(exchange_from([40, 44, 52, 80], model.SYMBOL_BITS) >> 2, [3, 1])
+    np.testing.assert_array_equal(exchange_from([10, 11, 13, 20], model.SYMBOL_BITS) >> 2, [0, 0])
 
 
 def test_reliability_over_all_losing_paths():
     rows = np.array([[0, 0], [0, 1], [1, 0], [1, 1]])
-    np.testing.assert_array_equal(exchange_from([40, 44, 48, 160], rows), [2, 1])
+    np.testing.assert_array_equal(exchange_from([40, 44, 48, 160], rows) >> 2, [2, 1])
 
 
 def test_wrap_through_alpha():
@@ -113,10 +116,43 @@ def test_wrap_through_alpha():
     assert (result["bits"][1:] != truth[1:]).sum() == 0
 
 
+def test_loser_with_the_same_bit_lowers():
+    # Candidates 100 and 112 hold the same bits, but the loser's b0 has a path with the other
+    # bit only 4 behind it. The best such path is 16 behind the survivor, which gives 4 where
+    # a rule that skips same-bit losers keeps 15.
+    rows = np.zeros((model.STATES, 2), dtype=np.uint8)
+    rel = [[63, 63], [63, 4], [63, 63], [63, 63]]
+    lowered = exchange_from([100, 112, 400, 400], rows, rel)
+    np.testing.assert_array_equal(lowered, [63, 16])
+    np.testing.assert_array_equal(lowered >> 2, [15, 4])
+
+
+def test_differences_saturate_at_six_bits():
+    rows = np.array([[0, 0], [1, 1], [1, 1], [1, 1]])
+    np.testing.assert_array_equal(exchange_from([0, 62, 63, 64], rows, [[63, 63], [0, 0], [0, 0], [0, 0]]),
+                                  [62, 62])
+    np.testing.assert_array_equal(exchange_from([0, 70, 80, 90], rows), [63, 63])
+    rows = np.zeros((model.STATES, 2), dtype=np.uint8)
+    np.testing.assert_array_equal(exchange_from([0, 30, 80, 90], rows, [[63, 63], [40, 33], [0, 0], [0, 0]]),
+                                  [63, 63])
+
+
+def test_final_lowering_over_end_states():
+    bits = np.zeros((1, model.STATES, model.WIN_PAYLOAD, 2), dtype=np.uint8)
+    rel = np.full(bits.shape, model.REL_MAX, dtype=np.int64)
+    bits[0, :, 0] = [[0, 0], [1, 0], [1, 1], [0, 1]]
+    rel[0, 3, 0] = [40, 2]
+    best, best_bits, lowered = model.final_lowering(np.array([[32, 110, 21, 25]]), bits, rel)
+    assert best[0] == 2
+    np.testing.assert_array_equal(best_bits[0, 0], [1, 1])
+    np.testing.assert_array_equal(lowered[0, 0], [4, 6])
+    np.testing.assert_array_equal(lowered[0, 1], [63, 63])
+
+
 def test_runner_up_rule_is_caught():
     assert exchange_from([40, 44, 48, 160], np.array([[0, 0], [0, 1], [1, 0], [1, 1]]),
-                         exchange_runner_up)[0] == model.REL_MAX
-    assert exchange_from([40, 44, 52, 80], model.SYMBOL_BITS, exchange_runner_up)[0] != 3
+                         exchange=exchange_runner_up)[0] == model.REL_MAX
+    assert exchange_from([40, 44, 52, 80], model.SYMBOL_BITS, exchange=exchange_runner_up)[0] >> 2 != 3
 
 
 # LLR FORMAT
@@ -163,6 +199,80 @@ def test_no_drop_with_nineteen_per_row():
     segment = model.run_commands(stream_commands(symbols, 0, 8, south=mask))[0]
     dropped = [window for window in segment["windows"] if window["dropped"]]
     assert dropped and all(window["row"] == 0 for window in dropped)
+
+
+def full_rate(lane, beats):
+    zeros = np.zeros(model.BEAT_SAMPLES, dtype=np.int64)
+    for _ in range(beats):
+        lane.beat(1, zeros)
+
+
+def test_enable_change_at_nineteen_takes_a_free_engine():
+    # South runs on r = 0 to 18 until its last window went to r = 4. The new set turns r = 5
+    # off and r = 19 on, and r = 6 to 18 are still busy, so only r = 19 can take the next one.
+    lane = model.Lane()
+    lane.enable = [0x7FFFF, model.ENABLE_ALL]
+    full_rate(lane, 200)
+    while [window for window in lane.windows if window["row"] == 0][-1]["engine"] != 4:
+        full_rate(lane, 1)
+    assert lane.pointer[0] == 5
+    count = len(lane.windows)
+    lane.enable[0] = 0xFFFBF
+    full_rate(lane, 2)
+    following = [window for window in lane.windows[count:] if window["row"] == 0][0]
+    assert not following["dropped"]
+    assert following["engine"] == 19
+    full_rate(lane, 2000)
+    assert not any(window["dropped"] for window in lane.windows)
+
+
+def test_no_drop_through_changes_of_nineteen_engine_sets():
+    rng = np.random.default_rng(26)
+    lane = model.Lane()
+    for _ in range(80):
+        for row in range(model.ROWS):
+            off = int(rng.integers(model.ROW_ENGINES + 1))
+            lane.enable[row] = model.ENABLE_ALL & ~(1 << off) if off < model.ROW_ENGINES else model.ENABLE_ALL
+        full_rate(lane, int(rng.integers(1, 400)))
+    assert len(lane.windows) > 10000
+    assert not any(window["dropped"] for window in lane.windows)
+
+
+def test_eighteen_engines_drop_only_when_all_are_busy():
+    # A steady row of 18 must drop what its capacity cannot take. Through changes of the set,
+    # every drop must find each enabled engine captured fewer than 36 cycles before.
+    lane = model.Lane()
+    lane.enable[0] = model.ENABLE_ALL & ~(1 << 12) & ~(1 << 3)
+    full_rate(lane, 3000)
+    dropped = [window for window in lane.windows if window["dropped"]]
+    capacity = 18 * (lane.cycle // model.ENGINE_BUSY + 1)
+    assert all(window["row"] == 0 for window in dropped)
+    assert len(dropped) >= len(lane.windows) // 2 - capacity > 0
+
+    rng = np.random.default_rng(18)
+    masks = []
+    for _ in range(60):
+        off = rng.choice(model.ROW_ENGINES, 2, replace=False)
+        lane.enable[0] = model.ENABLE_ALL & ~(1 << int(off[0])) & ~(1 << int(off[1]))
+        masks.append((len(lane.windows), lane.enable[0]))
+        full_rate(lane, int(rng.integers(1, 200)))
+    masks.append((len(lane.windows), None))
+
+    launches = {}
+    for window in lane.windows:
+        if not window["dropped"]:
+            launches.setdefault((window["row"], window["engine"]), []).append(window["cycle"])
+    checked = 0
+    for (first, mask), (last, _) in zip(masks, masks[1:]):
+        enabled = [position for position in range(model.ROW_ENGINES) if model.engine_enabled(mask, position)]
+        assert len(enabled) == 18
+        for window in lane.windows[first:last]:
+            if window["row"] == 0 and window["dropped"]:
+                checked += 1
+                for position in enabled:
+                    cycles = launches.get((0, position), [])
+                    assert any(0 <= window["cycle"] - cycle < model.ENGINE_BUSY for cycle in cycles)
+    assert checked > 0
 
 
 def test_drops_give_zeros_and_keep_alignment():
