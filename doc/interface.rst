@@ -365,9 +365,10 @@ until they are cleared.
 From release 1.2 a window's error count is the number of its payload symbols on the decoded path
 whose branch metric is larger than the smallest from the same previous state, that is the
 symbols that a one-tap slicer fed back from the decoded path would have decided otherwise. A
-tie never counts. On a clean stream the count is zero at every A, and it rises with the noise.
-In the ambiguous bands of A (40 to 45 and 120 to 127) a wrongly decoded clean stream counts
-nothing. Release 1.1 compared every symbol with a free-running slicer, which disagreed with the
+tie never counts. On a clean stream decoded correctly the count is zero. The count is blind at
+some A: it stays at or near zero at A = 0 to 10, at the multiples of 16 and at most of A = 120
+to 127, whatever the noise, because there the trellis and the slicer agree or tie. Elsewhere
+it need not rise with the noise (detector specification, "Detection limits"). Release 1.1 compared every symbol with a free-running slicer, which disagreed with the
 trellis on most symbols of a clean stream for A above 28.
 * OVERRUN_COUNT adds one for every dropped window when its drop flag reaches the reassembly.
 

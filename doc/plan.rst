@@ -152,34 +152,64 @@ passes unchanged, so a clean level -3 symbol comes out as +15, +15.
 Detection limits
 ~~~~~~~~~~~~~~~~
 
-Noiseless streams decode without error at A = 0, 20, 64, 90 and 115. The model tests check this
-on steady-state windows. The first symbols after a reset follow the zero samples that stand in
-for the history, which no channel state produces, so they may be wrong.
+An error is a nonzero LLR of the wrong sign. A tie is an LLR of 0. Steady-state noiseless
+precoded streams give no error at any A from 0 to 127 in the model (14,016 symbols at each A,
+beta 0.5 and 0.9), and every symbol whose hard decision is wrong has a tie. The first symbols
+after a reset follow the zero samples that stand in for the history, which no channel state
+produces, so they may be wrong.
 
 Two bands of A are ambiguous for any detector that treats the wraps as free:
 
 * Near alpha = 1/3 (A = 40 to 45), raising every level one step modulo 8 and lowering each
   ``v_(k-1)`` by 6 moves the sample by ``2 - 6 alpha``. At A = 45 that is 0.11, inside the
-  dead zone of the ``>> 2`` metric, so a rotated path costs the same as the true one and the
-  tie goes to the lower state.
+  dead zone of the ``>> 2`` metric, so a rotated path costs the same as the true one.
 * Near alpha = 1 (A = 120 to 127) the wrap candidates of a branch fold onto each other.
 
-Outside those bands, a steady noiseless stream still shows rare ties at A = 15, 75 and 113
-(up to 35 symbols in 14,000). At alpha = 1/2 the candidates m = -1 and m = +1 coincide, so the
-wrap sign is unknown but the wrap count is unaffected.
+Outside those bands ties still come from the ``>> 2`` of ``bm`` and of the LLR, which hide
+paths of the free-wrap model that lie only a few squared sample LSBs from the true one (5 at
+A = 100). The share of symbols with a tie in at least one bit, on the same noiseless streams
+(``model/limits.py limits``), is:
+
+==========  ============  ============
+A           beta 0.5      beta 0.9
+==========  ============  ============
+0 to 12     0             0
+13 to 19    12 to 16%     21 to 30%
+20 to 22    0             0
+24 to 26    1.4 to 2.8%   0.8 to 1.8%
+27 to 30    47 to 94%     44 to 89%
+39          3.8%          3.3%
+40 to 45    96 to 100%    96 to 100%
+46          18.7%         17.7%
+57 to 60    0             4.9 to 7.8%
+69 to 71    0 to 54%      6.2 to 50%
+75 to 78    2.9 to 12%    5.1 to 12%
+81 to 83    16 to 22%     28 to 37%
+97 to 103   50 to 100%    46 to 100%
+111 to 115  0 to 0.1%     2.6 to 5.9%
+118 to 127  2.2 to 100%   2.2 to 100%
+==========  ============  ============
+
+Every other A has no tie or fewer than 1%. At alpha = 1/2 the candidates m = -1 and m = +1
+coincide, so the wrap sign is unknown but the wrap count is unaffected.
 
 On a clean stream decoded correctly, the branch metric of the trellis's own symbol is the
 smallest from its source or ties with it, so the error count is zero. The model gives zero on
 steady-state noiseless streams at every A from 0 to 127 (7,200 payload symbols at each A, beta
-of 0.5 and 0.9), including A = 0, 20, 64, 90 and 115. The tie rule matters at A = 64, where a
-wrap of the previous symbol moves the sample by exactly two levels, so ``bm(s, u)`` equals
-``bm(s, u + 2)`` for every sample and source. A slicer that broke that tie towards the lower
-level would count every symbol at level +1 or +3 (36,208 of 71,880 in the model), although the
-trellis decodes them correctly.
+of 0.5 and 0.9). The tie rule matters at A = 64, where a wrap of the previous symbol moves the
+sample by exactly two levels, so ``bm(s, u)`` equals ``bm(s, u + 2)`` for every sample and
+source. A slicer that broke that tie towards the lower level would count every symbol at level
++1 or +3 (36,208 of 71,880 in the model), although the trellis decodes them correctly.
 
-The count sees only symbols that disagree with a decision fed back from the decoded path. In the
-ambiguous bands (A = 40 to 45 and 120 to 127) a clean stream is decoded wrong on a self-consistent
-path and the count stays at zero. Elsewhere the count rises with the noise.
+The count sees only symbols that disagree with a decision fed back from the decoded path, so it
+is blind wherever that decision agrees or ties with the trellis. With noise sigma 0, 0.2, 0.4
+and 0.8 level units (beta 0.5, 1,440 payload symbols at each A and sigma,
+``model/limits.py count``) it reads zero at every noise at A = 0 to 10 but 3, 7 and 9 (at most 6
+there), at A = 16, 32, 64, 96 and 126, and at most 2 at A = 48, 80 and 112, although 20% to 77%
+of the symbols at those A are decoded wrong at sigma 0.8. In the ambiguous bands a clean stream
+is decoded wrong on a self-consistent path and the count stays near zero. Elsewhere the count
+need not rise with the noise: at A = 55 it reads 114, 71 and 53 at sigma 0.2, 0.4 and 0.8, and
+at A = 58 it reads 460, 413 and 342.
 
 Windows
 -------
