@@ -255,16 +255,20 @@ g = 5 tile + e. The engine-enable register bits are by g.
 Even windows go to the south row and odd windows to the north row. Each row keeps its own
 pointer over its enabled engines in the order of r.
 
-* The target is the first enabled engine at or after the pointer, wrapping round.
-* If the target is free, the window is launched and the pointer moves to the engine after it.
-* If the target captured a window fewer than 36 cycles earlier, the window is dropped. The
-  pointer stays, a drop flag enters the row's delay line and the overrun counter counts one.
-* A row without an enabled engine drops every window.
+* An engine that was sent a window fewer than 36 cycles earlier is busy, whether or not it is
+  still enabled.
+* The target is the first engine at or after the pointer, wrapping round, that is enabled and
+  free. The window is launched to it and the pointer moves to the engine after it.
+* If no enabled engine is free, the window is dropped. The pointer stays, a drop flag enters
+  the row's delay line and the overrun counter counts one. A row without an enabled engine
+  drops every window.
 
 A row's windows arrive 48/25 = 1.92 cycles apart on average, so with E enabled engines each one
-gets a window every 1.92 E cycles. That is at least 36 cycles for E >= 19, and no window is
-dropped while both rows have 19 or more. With 18 in a row that row drops windows even at full
-enable of the other.
+gets a window every 1.92 E cycles. That is at least 36 cycles for E >= 19. Any 19 consecutive
+windows of a row span at least 36 cycles, so at most 18 engines of the row are busy when a
+window arrives. No window is therefore dropped while both rows have 19 or more enabled,
+whichever engines they are and however often the enables change. With 18 in a row that row
+drops windows even at full enable of the other.
 
 Each row has a window lane and a result lane through its four tiles.
 
@@ -296,8 +300,10 @@ A counter holds the position at which the next window ends in the beat in the in
 and the row of that window. One log shifter cuts that window from the 60 symbols of the beat
 and its history. When a beat completes a pair, the second window always ends on the beat's last
 symbol and is a fixed slice, so one shifter serves both rows. Each row keeps its pointer as a
-mask of the engines at or after it and a busy counter per engine that runs 36 cycles from a
-launch. The launch register loads through a clock gate.
+mask of the engines at or after it, and each engine a busy counter that runs 36 cycles from a
+launch beside a busy flop that is set while the count is not zero. The flops feed a 20-wide
+find-first over the enabled, free engines, with no counter decode in that path. The launch
+register loads through a clock gate.
 
 The drop flags of both rows and the scale in force at the cut ride two delay lines of 46
 stages, side by side. That is the launch register, the 41 cycles of the engine and the four

@@ -90,10 +90,11 @@ module win_dist
     logic                              launch;
     logic [ROW_ENGINES-1:0]            enable;       // by round-robin index 4*e + col
     logic [ROW_ENGINES-1:0]            start_mask;   // engines at or after the pointer
+    logic [ROW_ENGINES-1:0]            available;    // enabled and free
     logic [ROW_ENGINES-1:0]            upper;
     logic [ROW_ENGINES-1:0]            candidates;
     logic [ROW_ENGINES-1:0]            target;
-    logic [ROW_ENGINES-1:0]            busy;
+    logic [ROW_ENGINES-1:0]            busy;         // count not zero, as a flop ahead of the search
     logic [ROW_ENGINES-1:0][BUSY_W-1:0] busy_count;
     logic [INDEX_W-1:0]                target_index;
     logic                              launch_clk;
@@ -111,9 +112,10 @@ module win_dist
       assign enable[index] = lane_enable[ENGINES_PER_TILE * TILE + index / COLS];
     end
 
-    // first enabled engine at or after the pointer
-    assign upper      = enable & start_mask;
-    assign candidates = (|upper) ? upper : enable;
+    // first free enabled engine at or after the pointer
+    assign available  = enable & ~busy;
+    assign upper      = available & start_mask;
+    assign candidates = (|upper) ? upper : available;
     assign target     = candidates & (~candidates + 1'b1);
 
     always_comb begin
@@ -125,7 +127,7 @@ module win_dist
       end
     end
 
-    assign launch    = want && |(target & ~busy);
+    assign launch    = want && |available;
     assign drop[row] = want && !launch;
 
     // pointer, held on a drop
@@ -139,14 +141,15 @@ module win_dist
 
     // busy engines
     for (genvar index = 0; index < ROW_ENGINES; index++) begin : g_busy
-      assign busy[index] = |busy_count[index];
-
       always_ff @(posedge lane_clk) begin
         if (!rst_n) begin
+          busy[index] <= 1'b0;
           busy_count[index] <= '0;
         end else if (launch && target[index]) begin
+          busy[index] <= 1'b1;
           busy_count[index] <= BUSY_W'(ENGINE_BUSY - 1);
         end else if (busy[index]) begin
+          busy[index] <= busy_count[index] != BUSY_W'(1);
           busy_count[index] <= busy_count[index] - 1'b1;
         end
       end
