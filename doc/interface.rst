@@ -290,14 +290,17 @@ south and col 0 west. Engine 2 of tile 5 (north row, col 1) is g = 27, bit 7 of 
 The STATUS bits are:
 
 * LANE_READY is the lane side's ready flag through a synchronizer, so it follows the lane by up
-  to three hclk cycles. The lane side is ready once it has loaded a configuration since its
-  last reset.
+  to three hclk cycles. It reads 0 while the crossing holds the hclk side's ends in reset (see
+  Resets). The lane side is ready once it has loaded a configuration since its last reset.
 * CONFIG_BUSY is 1 while a written value has not yet reached the lane side, and while either
   reset is being answered. When a STATUS read returns CONFIG_BUSY = 0, every value written
   before that read is in force on the lane side. It reads 1 after ahb_hresetn until the reset
   values have been sent.
 * SNAPSHOT_VALID is 1 once a counter snapshot has arrived since the last AHB reset. While it
   is 0 the three count registers read 0.
+
+The bits are sampled on hclk, so in the first three hclk cycles after hclk has been stopped
+they can still show the state from before the stop.
 
 AHB-Lite transfers
 ------------------
@@ -390,7 +393,8 @@ metastable first stages stayed within them.
    * - event
      - bound
      - simulated
-   * - written value in force on the lane, from the end of the write's data phase, handshake idle
+   * - written value in force on the lane, from the end of the write's data phase, handshake
+       idle (CONFIG_BUSY has read 0 since the last write, and no reset has ended since)
      - 7 ns
      - 5.3 ns
    * - the same behind a transfer in flight
@@ -399,21 +403,25 @@ metastable first stages stayed within them.
    * - CONFIG_BUSY low, from the end of the last write's data phase
      - 55 ns
      - 32.5 ns
+   * - CONFIG_BUSY low, from lane_rst_n rising
+     - 45 ns
+     - 33.1 ns
    * - interval between snapshots
      - 30 ns
      - 20.0 ns
    * - counters captured to snapshot readable
      - 10 ns
      - 7.2 ns
-   * - LANE_READY high, from lane_rst_n rising
-     - 60 ns
-     - 48.6 ns
+   * - LANE_READY high, from the later of lane_rst_n and ahb_hresetn rising
+     - 36 ns
+     - 22.4 ns
    * - reset values in force on the lane, from ahb_hresetn rising
      - 30 ns
-     - 27.7 ns
-   * - SNAPSHOT_VALID high, from ahb_hresetn rising
-     - 40 ns
-     - 32.5 ns
+     - 17.1 ns
+   * - SNAPSHOT_VALID high, from the later of ahb_hresetn rising and the end of the lane side's
+       hold after a lane reset (see Resets)
+     - 25 ns
+     - 14.9 ns
 
 Once no result or drop has reached the counters for 48 lane_clk cycles (45 ns), the count
 registers hold the final values.
@@ -424,14 +432,28 @@ Resets
 Each reset is synchronous in its own domain and needs its clock running. lane_rst_n passes a
 two-flop synchronizer first. ahb_hresetn is timed as an AHB input and used directly, so the
 register file takes a transfer whose address phase is in the first hclk cycle after it rises.
-Both must be asserted after power-up.
+Both must be asserted after power-up, each by the time its clock first runs, because a side
+whose clock has run without a reset cannot be told from one that has been reset.
 
 The minimum assertion is 40 lane_clk cycles (37.6 ns) for lane_rst_n and 4 hclk cycles (10 ns)
 for ahb_hresetn, as the detector specification derives them. Inside the crossing, each side
-holds its own end of both handshakes in reset for 32 lane_clk or 8 hclk cycles after its reset
-ends. The other side holds its end in reset for as long as it sees that, so a reset of either
-side closes both handshakes without a mixed word, and the register file sends its values
-again when both ends are released.
+raises a down flag at its own reset and holds its ends of both handshakes in reset until the
+other side has sent the flag back high and, once the flag is lowered, low again. The other
+side holds its ends in reset for as long as it sees the flag. A reset of either side therefore
+closes both handshakes without a mixed word, and the register file sends its values again
+when both ends are released. With both clocks running, the hclk side's hold ends at hclk edge
+3 to 6, counting the first edge that samples ahb_hresetn high as edge 0, and the lane side's
+at lane_clk edge 8 to 16, counting the first edge after lane_rst_n rises as edge 1. While the
+other side's clock is stopped, the hold lasts until that clock runs again. The lane side
+cannot be ready before lane_clk edge 14, so samples up to that edge are always ignored.
+
+hclk may stop between transfers. The lane side runs on, and a lane reset during the stop is
+answered when hclk runs again, with LANE_READY high within 36 ns of the first hclk edge after
+the stop.
+
+Either side may leave reset while the other's clock has not yet run since power-up. It then
+takes nothing from the other side until that side has been clocked and reset, so LANE_READY
+and SNAPSHOT_VALID stay 0 until then.
 
 .. list-table::
    :header-rows: 1
@@ -541,7 +563,9 @@ Where requests meet
      - The transfer ends. The lane may have loaded the word in flight, which is complete
        either way, and the reset values follow.
    * - ahb_hresetn asserted during a snapshot.
-     - The snapshot is dropped and SNAPSHOT_VALID is cleared.
+     - The snapshot is dropped and SNAPSHOT_VALID is cleared. If lane_clk is stopped across the
+       reset, the snapshot in flight is still dropped, because the hclk side takes none until
+       the lane side has seen the reset.
    * - AHB transfer while ahb_hresetn is low.
      - Ignored, with ahb_hreadyout high and OKAY.
    * - AHB transfer in the first hclk cycle after ahb_hresetn rises.

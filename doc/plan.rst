@@ -401,11 +401,33 @@ handshakes cross the clocks, with held data on the sending side:
   whenever the handshake is idle (96 bits).
 
 Held data changes only while its handshake is idle, and data flops are not reset, so a reset of
-either side ends a transfer without a mixed word. Apart from these two and the reset status,
-nothing crosses. After a lane reset ends, the lane side ignores samples and stays not ready
-(STATUS.LANE_READY reads 0) until it has received one complete configuration transfer. The
-synchronized lane reset status crosses to hclk and makes the register file send its values
-again, so after either reset both sides agree.
+either side ends a transfer without a mixed word. Apart from these two, the lane side's ready
+flag and the reset status below, nothing crosses. After a lane reset ends, the lane side ignores
+samples and stays not ready (STATUS.LANE_READY reads 0) until it has received one complete
+configuration transfer.
+
+The reset status of each side is a down flag that its own reset raises. The other side
+synchronizes the flag, and that copy comes back through a second synchronizer as an echo. A
+side lowers its flag once the echo is high, and keeps its ends of both handshakes in reset until
+the echo has fallen again. It also holds them in reset while it sees the other side's flag, and
+the register file marks a resend whenever the hclk side's ends are in reset. After either reset
+both sides therefore agree, and a lane reset is answered whenever hclk next runs, however long
+it was stopped.
+
+We chose a round trip over a flag of fixed length because it needs the other clock:
+
+* The echo rises and falls only after the other side has sampled the flag high and then low.
+  While it saw the flag high it held its own ends in reset, so whatever it sends after the
+  round trip starts from reset values.
+* A side whose clock has not run since power-up holds random but frozen flops, and its
+  synchronizer output can rise or fall but never both. The round trip cannot complete, so
+  nothing that side holds is taken.
+* The waiting side's own reset flushes its echo synchronizer, so a random start in that
+  synchronizer cannot fake the round trip. That needs two cycles of its own clock, which both
+  minimum reset lengths cover.
+
+STATUS.LANE_READY is shown only while the hclk side's ends are out of reset, because until its
+round trip the lane side's ready flag can be random.
 
 Lane reset
 ~~~~~~~~~~
@@ -424,16 +446,14 @@ item                                                                          cy
 synchronizer, two stages plus up to one cycle for the asynchronous edge       3
 reset register at each tile's edge                                            1
 longest valid chain, which is reset in place and clears in one cycle          1
-one full configuration handshake                                              30
-total                                                                         35
+echo synchronizer of the crossing, flushed in reset                           2
+total                                                                         7
 ============================================================================  ======
 
-A configuration transfer can be in flight when the reset is asserted. Holding the reset for one
-complete handshake makes sure that no request or acknowledge from before the reset is still
-crossing when the lane side leaves reset. The handshake is four crossings. Each crossing into
-lane_clk takes up to three lane_clk cycles and each crossing into hclk up to three hclk cycles,
-and each is launched from a register of its own clock. That gives 2 x (2.5 + 2.82) ns +
-2 x (0.94 + 7.5) ns = 27.5 ns, or 30 lane_clk cycles. The 5 cycles above the total are margin.
+A configuration transfer can be in flight when the reset is asserted. The round trip of the
+lane side's down flag after the reset waits out every request and acknowledge from before it
+(see Crossings), so the reset itself need not last a handshake. The 33 cycles above the total
+are margin.
 
 AHB reset
 ~~~~~~~~~
@@ -445,9 +465,9 @@ handshakes. The lane keeps running with its present configuration until the rese
 values arrives, and from the first window cut after that it uses them.
 
 The minimum assertion is 4 hclk cycles (10 ns). The synchronizers on the hclk side (the
-configuration acknowledge, the snapshot request and the lane status) are not reset and need two
-cycles to pass their present inputs, and one more cycle clears the handshake state. The fourth
-cycle is margin.
+configuration acknowledge, the snapshot request, the lane status and the echo) are not reset
+and need two cycles to pass their present inputs, and one more cycle clears the handshake
+state. The fourth cycle is margin.
 
 Ports in reset
 ~~~~~~~~~~~~~~

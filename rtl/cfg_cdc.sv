@@ -33,21 +33,20 @@ module cfg_cdc
   localparam int CONFIG_W   = 1 + ENGINES + SCALE_W + ALPHA_W;
   localparam int SNAPSHOT_W = 3 * 32;
 
-  // A reset of either side holds both ends of both handshakes in reset. Each side
-  // keeps its down flag for this many cycles after its own reset, so that the
-  // other side sees any reset and every request or acknowledge from before it
-  // has crossed before either handshake restarts (20 ns on hclk, 30 ns on lane_clk).
-  localparam int HOST_STRETCH = 7;
-  localparam int LANE_STRETCH = 31;
-
-  logic [2:0]            host_stretch;
+  // Each side keeps its down flag raised until the other side's copy of it comes back high,
+  // and keeps its ends in reset until that echo has fallen again. A side whose clock has not
+  // run since power-up never echoes, so nothing it holds is taken.
   logic                  host_down;
+  logic                  host_up;
   logic                  host_down_sync;
+  logic                  host_echo;
   logic                  host_link_rst_n;
-  logic [4:0]            lane_stretch;
   logic                  lane_down;
+  logic                  lane_up;
   logic                  lane_down_sync;
+  logic                  lane_echo;
   logic                  lane_link_rst_n;
+  logic                  ready_sync;
 
   logic                  config_request;
   logic                  config_acknowledge;
@@ -69,22 +68,22 @@ module cfg_cdc
   always_ff @(posedge hclk) begin
     if (!ahb_hresetn) begin
       host_down <= 1'b1;
-      host_stretch <= 3'(HOST_STRETCH);
-    end else if (host_stretch != '0) begin
-      host_stretch <= host_stretch - 1'b1;
-    end else begin
-      host_down <= 1'b0;
+      host_up <= 1'b0;
+    end else if (host_down) begin
+      host_down <= !host_echo;
+    end else if (!host_echo) begin
+      host_up <= 1'b1;
     end
   end
 
   always_ff @(posedge lane_clk) begin
     if (!lane_rst_n) begin
       lane_down <= 1'b1;
-      lane_stretch <= 5'(LANE_STRETCH);
-    end else if (lane_stretch != '0) begin
-      lane_stretch <= lane_stretch - 1'b1;
-    end else begin
-      lane_down <= 1'b0;
+      lane_up <= 1'b0;
+    end else if (lane_down) begin
+      lane_down <= !lane_echo;
+    end else if (!lane_echo) begin
+      lane_up <= 1'b1;
     end
   end
 
@@ -94,14 +93,26 @@ module cfg_cdc
     .q   (host_down_sync)
   );
 
+  sync_cell u_host_echo_sync (
+    .clk (hclk),
+    .d   (host_down_sync),
+    .q   (host_echo)
+  );
+
   sync_cell u_lane_down_sync (
     .clk (hclk),
     .d   (lane_down),
     .q   (lane_down_sync)
   );
 
-  assign host_link_rst_n = ahb_hresetn && !host_down && !lane_down_sync;
-  assign lane_link_rst_n = lane_rst_n && !lane_down && !host_down_sync;
+  sync_cell u_lane_echo_sync (
+    .clk (lane_clk),
+    .d   (lane_down_sync),
+    .q   (lane_echo)
+  );
+
+  assign host_link_rst_n = ahb_hresetn && host_up && !lane_down_sync;
+  assign lane_link_rst_n = lane_rst_n && lane_up && !host_down_sync;
 
   // CONFIGURATION, HCLK SIDE
   always_ff @(posedge hclk) begin
@@ -128,7 +139,7 @@ module cfg_cdc
     .acknowledge   (config_acknowledge)
   );
 
-  assign status_config_busy = config_pending || !config_idle;
+  assign status_config_busy = config_pending || !config_idle || !host_link_rst_n;
 
   // CONFIGURATION, LANE SIDE
   handshake_receive #(
@@ -159,8 +170,11 @@ module cfg_cdc
   sync_cell u_ready_sync (
     .clk (hclk),
     .d   (lane_ready),
-    .q   (status_lane_ready)
+    .q   (ready_sync)
   );
+
+  // Until the hclk side's round trip the lane side may never have run, so its flag is random.
+  assign status_lane_ready = ready_sync && host_up && !lane_down_sync;
 
   // SNAPSHOTS, LANE SIDE
   handshake_send #(

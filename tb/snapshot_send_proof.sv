@@ -111,14 +111,18 @@ module snapshot_send_proof
   end
 
   assign states_agree =
-    u_changed.host_stretch == u_kept.host_stretch &&
     u_changed.host_down == u_kept.host_down &&
-    u_changed.lane_stretch == u_kept.lane_stretch &&
+    u_changed.host_up == u_kept.host_up &&
     u_changed.lane_down == u_kept.lane_down &&
+    u_changed.lane_up == u_kept.lane_up &&
     u_changed.u_host_down_sync.first_stage == u_kept.u_host_down_sync.first_stage &&
     u_changed.u_host_down_sync.q == u_kept.u_host_down_sync.q &&
+    u_changed.u_host_echo_sync.first_stage == u_kept.u_host_echo_sync.first_stage &&
+    u_changed.u_host_echo_sync.q == u_kept.u_host_echo_sync.q &&
     u_changed.u_lane_down_sync.first_stage == u_kept.u_lane_down_sync.first_stage &&
     u_changed.u_lane_down_sync.q == u_kept.u_lane_down_sync.q &&
+    u_changed.u_lane_echo_sync.first_stage == u_kept.u_lane_echo_sync.first_stage &&
+    u_changed.u_lane_echo_sync.q == u_kept.u_lane_echo_sync.q &&
     u_changed.config_pending == u_kept.config_pending &&
     u_changed.clear_pending == u_kept.clear_pending &&
     u_changed.u_config_send.state == u_kept.u_config_send.state &&
