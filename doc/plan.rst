@@ -300,10 +300,12 @@ A counter holds the position at which the next window ends in the beat in the in
 and the row of that window. One log shifter cuts that window from the 60 symbols of the beat
 and its history. When a beat completes a pair, the second window always ends on the beat's last
 symbol and is a fixed slice, so one shifter serves both rows. Each row keeps its pointer as a
-mask of the engines at or after it, and each engine a busy counter that runs 36 cycles from a
-launch beside a busy flop that is set while the count is not zero. The flops feed a 20-wide
-find-first over the enabled, free engines, with no counter decode in that path. The launch
-register loads through a clock gate.
+mask of the engines at or after it. Each engine has a busy counter and a busy flop that is set
+while the count is not zero. The counters load from a one-hot register of the last launch,
+which also marks its engine busy in the cycle after the launch, so no counter sits behind the
+search. The search runs twice side by side, over the free enabled engines at or after the
+pointer and over all of them, and the wrap only selects one result. The launch register loads
+through a clock gate.
 
 The drop flags of both rows and the scale in force at the cut ride two delay lines of 46
 stages, side by side. That is the launch register, the 41 cycles of the engine and the four

@@ -92,9 +92,12 @@ module win_dist
     logic [ROW_ENGINES-1:0]            start_mask;   // engines at or after the pointer
     logic [ROW_ENGINES-1:0]            available;    // enabled and free
     logic [ROW_ENGINES-1:0]            upper;
-    logic [ROW_ENGINES-1:0]            candidates;
+    logic [ROW_ENGINES-1:0]            upper_below;  // upper less one, shared by both masks
+    logic [ROW_ENGINES-1:0]            lowest_below;
+    logic [ROW_ENGINES-1:0]            through;      // engines up to and including the target
     logic [ROW_ENGINES-1:0]            target;
-    logic [ROW_ENGINES-1:0]            busy;         // count not zero, as a flop ahead of the search
+    logic [ROW_ENGINES-1:0]            launched;     // target of the previous cycle's launch
+    logic [ROW_ENGINES-1:0]            busy;         // count not zero
     logic [ROW_ENGINES-1:0][BUSY_W-1:0] busy_count;
     logic [INDEX_W-1:0]                target_index;
     logic                              launch_clk;
@@ -113,10 +116,14 @@ module win_dist
     end
 
     // first free enabled engine at or after the pointer
-    assign available  = enable & ~busy;
-    assign upper      = available & start_mask;
-    assign candidates = (|upper) ? upper : available;
-    assign target     = candidates & (~candidates + 1'b1);
+    // The searches with and without the wrap run side by side, and the OR of upper only
+    // selects between them, so that it stays out of the carry chains.
+    assign available    = enable & ~busy & ~launched;
+    assign upper        = available & start_mask;
+    assign upper_below  = upper - 1'b1;
+    assign lowest_below = available - 1'b1;
+    assign through      = (|upper) ? upper ^ upper_below : available ^ lowest_below;
+    assign target       = (|upper) ? upper & ~upper_below : available & ~lowest_below;
 
     always_comb begin
       target_index = '0;
@@ -135,19 +142,29 @@ module win_dist
       if (!rst_n) begin
         start_mask <= '1;
       end else if (launch) begin
-        start_mask <= ~(target | (target - 1'b1));
+        start_mask <= ~through;
       end
     end
 
     // busy engines
+    // The counters load from launched one cycle after the launch, so that no counter sits
+    // behind the search, and start one lower to free the engine 36 cycles after its launch.
+    always_ff @(posedge lane_clk) begin
+      if (!rst_n) begin
+        launched <= '0;
+      end else begin
+        launched <= launch ? target : '0;
+      end
+    end
+
     for (genvar index = 0; index < ROW_ENGINES; index++) begin : g_busy
       always_ff @(posedge lane_clk) begin
         if (!rst_n) begin
           busy[index] <= 1'b0;
           busy_count[index] <= '0;
-        end else if (launch && target[index]) begin
+        end else if (launched[index]) begin
           busy[index] <= 1'b1;
-          busy_count[index] <= BUSY_W'(ENGINE_BUSY - 1);
+          busy_count[index] <= BUSY_W'(ENGINE_BUSY - 2);
         end else if (busy[index]) begin
           busy[index] <= busy_count[index] != BUSY_W'(1);
           busy_count[index] <= busy_count[index] - 1'b1;

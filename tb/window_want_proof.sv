@@ -99,6 +99,7 @@ module window_want_proof
   for (genvar row = 0; row < ROWS; row++) begin : g_row
     assign rows_agree[row] =
       u_changed.g_row[row].start_mask == u_kept.g_row[row].start_mask &&
+      u_changed.g_row[row].launched == u_kept.g_row[row].launched &&
       u_changed.g_row[row].busy == u_kept.g_row[row].busy &&
       u_changed.g_row[row].busy_count == u_kept.g_row[row].busy_count &&
       u_changed.g_row[row].hops == u_kept.g_row[row].hops &&
