@@ -37,8 +37,9 @@ reason = "the scan flops and chains of the top's own registers are added in its 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc.host_down", "u_cfg_cdc.lane_down", "u_cfg_cdc.lane_ready", "u_cfg_cdc.u_config_receive.acknowledge",
-        "u_cfg_cdc.u_config_send.request", "u_cfg_cdc.u_snapshot_receive.acknowledge", "u_cfg_cdc.u_snapshot_send.request"]
-reason = "request and acknowledge of the configuration and snapshot handshakes, and the reset status of each side, each into a sync_cell"
+        "u_cfg_cdc.u_config_send.request", "u_cfg_cdc.u_snapshot_receive.acknowledge", "u_cfg_cdc.u_snapshot_send.request",
+        "u_cfg_cdc.u_host_down_sync.q", "u_cfg_cdc.u_lane_down_sync.q"]
+reason = "request and acknowledge of the configuration and snapshot handshakes, the reset status of each side and its echo back, each into a sync_cell"
 
 [[crossing]]
 scheme = "reset"
