@@ -60,3 +60,29 @@ $(HANDOFF_ACTIVITY)/mlse_top_virus.vcd.gz: $(ACTIVITY_OUT)/virus.vcd
 	@mkdir -p $(@D)
 	gzip -c $< > $@.part
 	mv $@.part $@
+
+# CROSSING TIMING
+# The register file and the crossing alone, with the random synchronizer of tb/ in place of
+# the RTL's. Each seed draws its own hclk period and phase.
+CROSSING_OUT ?= $(SIM_OUT)/crossing
+CROSSING_SEEDS ?= 1 2 3 4 5 6 7 8
+CROSSING_TRIALS ?= 4000
+CROSSING_ARGS ?=
+CROSSING_RTL = rtl/mlse_pkg.sv tb/sync_cell_random.sv rtl/handshake_send.sv rtl/handshake_receive.sv \
+	rtl/ahb_regs.sv rtl/cfg_cdc.sv
+
+.PHONY: crossing-timing
+crossing-timing:
+	@rm -rf $(CROSSING_OUT)
+	@mkdir -p $(CROSSING_OUT)
+	@status=0; \
+	for seed in $(CROSSING_SEEDS); do \
+		poppy sim --timescale 1ns/1ps --threads 1 --top crossing_timing_tb --seed $$seed $(CROSSING_RTL) \
+			tb/crossing_timing_tb.sv +seed=$$seed +trials=$(CROSSING_TRIALS) $(CROSSING_ARGS) \
+			> $(CROSSING_OUT)/seed$$seed.log 2>&1 \
+			|| { echo "seed $$seed: $$(grep -m1 -E 'ERROR|FAIL' $(CROSSING_OUT)/seed$$seed.log)"; status=1; }; \
+	done; \
+	python3 scripts/crossing_timing.py $(foreach seed,$(CROSSING_SEEDS),$(CROSSING_OUT)/seed$(seed).log) || status=1; \
+	exit $$status
+
+CI_CHECKS += crossing-timing
