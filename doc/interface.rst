@@ -384,8 +384,11 @@ Timing of the crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The bounds come from counting cycles through the handshakes, with up to three receiving cycles
-for each synchronizer. A simulation of the control units with random clock phases and
-metastable first stages stayed within them.
+for each synchronizer. ``make crossing-timing`` simulates the register file and the crossing
+with random clock phases, and fails if any trial exceeds a bound. In that simulation the first
+stage of every synchronizer takes or misses at random a change that came less than one lane
+period before its edge, because a crossing path may take that long. The simulated column gives
+the worst figures of 32,000 trials.
 
 .. list-table::
    :header-rows: 1
@@ -397,32 +400,32 @@ metastable first stages stayed within them.
    * - written value in force on the lane, from the end of the write's data phase, handshake
        idle (CONFIG_BUSY has read 0 since the last write, and no reset has ended since)
      - 7 ns
-     - 5.3 ns
+     - 6.3 ns
    * - the same behind a transfer in flight
      - 32 ns
-     - 15.1 ns
+     - 26.3 ns
    * - CONFIG_BUSY low, from the end of the last write's data phase
      - 55 ns
-     - 32.5 ns
+     - 42.7 ns
    * - CONFIG_BUSY low, from lane_rst_n rising
      - 45 ns
-     - 33.1 ns
+     - 34.6 ns
    * - interval between snapshots
      - 30 ns
-     - 20.0 ns
+     - 22.6 ns
    * - counters captured to snapshot readable
      - 10 ns
-     - 7.2 ns
+     - 8.5 ns
    * - LANE_READY high, from the later of lane_rst_n and ahb_hresetn rising
      - 36 ns
-     - 22.4 ns
+     - 27.5 ns
    * - reset values in force on the lane, from ahb_hresetn rising
      - 30 ns
-     - 17.1 ns
+     - 21.2 ns
    * - SNAPSHOT_VALID high, from the later of ahb_hresetn rising and the end of the lane side's
        hold after a lane reset (see Resets)
      - 25 ns
-     - 14.9 ns
+     - 17.5 ns
 
 Once no result or drop has reached the counters for 48 lane_clk cycles (45 ns), the count
 registers hold the final values.
