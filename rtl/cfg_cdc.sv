@@ -35,13 +35,18 @@ module cfg_cdc
 
   // Each side keeps its down flag raised until the other side's copy of it comes back high,
   // and keeps its ends in reset until that echo has fallen again. A side whose clock has not
-  // run since power-up never echoes, so nothing it holds is taken.
+  // run since power-up never echoes, so nothing it holds is taken. The round trip is made
+  // twice, because the first can be completed by a synchronizer that holds a random 1 from
+  // power-up and is flushed in the other side's first edges, before that side's own reset
+  // has taken hold. The second starts from a flushed synchronizer.
   logic                  host_down;
+  logic                  host_second;
   logic                  host_up;
   logic                  host_down_sync;
   logic                  host_echo;
   logic                  host_link_rst_n;
   logic                  lane_down;
+  logic                  lane_second;
   logic                  lane_up;
   logic                  lane_down_sync;
   logic                  lane_echo;
@@ -68,22 +73,28 @@ module cfg_cdc
   always_ff @(posedge hclk) begin
     if (!ahb_hresetn) begin
       host_down <= 1'b1;
+      host_second <= 1'b0;
       host_up <= 1'b0;
     end else if (host_down) begin
       host_down <= !host_echo;
-    end else if (!host_echo) begin
-      host_up <= 1'b1;
+    end else if (!host_echo && !host_up) begin
+      host_down <= !host_second;
+      host_second <= 1'b1;
+      host_up <= host_second;
     end
   end
 
   always_ff @(posedge lane_clk) begin
     if (!lane_rst_n) begin
       lane_down <= 1'b1;
+      lane_second <= 1'b0;
       lane_up <= 1'b0;
     end else if (lane_down) begin
       lane_down <= !lane_echo;
-    end else if (!lane_echo) begin
-      lane_up <= 1'b1;
+    end else if (!lane_echo && !lane_up) begin
+      lane_down <= !lane_second;
+      lane_second <= 1'b1;
+      lane_up <= lane_second;
     end
   end
 
