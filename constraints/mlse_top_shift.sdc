@@ -22,9 +22,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-# Shift mode holds the scan enable and the scan mode high: every scan flop takes its scan
-# input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds scan_mode high. scan_en is left free, so that its tree is timed into every
+# scan flop, every clock gate's test enable and every tile.
 set_case_analysis 1 [get_ports scan_mode]
 
 # DRIVERS AND LOADS
@@ -43,14 +42,21 @@ set host_scan_in [get_ports {scan_in[34]}]
 set host_scan_out [get_ports {scan_out[34]}]
 set lane_scan_in [delete_from_list [get_ports {scan_in[*]}] $host_scan_in]
 set lane_scan_out [delete_from_list [get_ports {scan_out[*]}] $host_scan_out]
-set_input_delay {*}$lane -max 2000.0 [concat $lane_scan_in [get_ports {scan_en scan_mode}]]
-set_input_delay {*}$lane -min 0.0 [concat $lane_scan_in [get_ports {scan_en scan_mode}]]
+set_input_delay {*}$lane -max 2000.0 [concat $lane_scan_in [get_ports scan_mode]]
+set_input_delay {*}$lane -min 0.0 [concat $lane_scan_in [get_ports scan_mode]]
 set_output_delay {*}$lane -max 2000.0 $lane_scan_out
 set_output_delay {*}$lane -min 0.0 $lane_scan_out
 set_input_delay {*}$host -max 2000.0 $host_scan_in
 set_input_delay {*}$host -min 0.0 $host_scan_in
 set_output_delay {*}$host -max 2000.0 $host_scan_out
 set_output_delay {*}$host -min 0.0 $host_scan_out
+
+# SCAN ENABLE
+# scan_en drives the scan flops and clock gates of both clocks, so it is timed against each.
+set_input_delay {*}$lane -max 2000.0 [get_ports scan_en]
+set_input_delay {*}$lane -min 0.0 [get_ports scan_en]
+set_input_delay {*}$host -max 2000.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$host -min 0.0 -add_delay [get_ports scan_en]
 
 # FUNCTIONAL PORTS
 # The functional ports keep their functional shares of the period.

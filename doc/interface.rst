@@ -210,16 +210,48 @@ tile's registers, and lane outputs leave 706 ps for the channel and the next til
      - Result lane register. The tile's own finished result fills a cycle in which
        res_in_valid is low.
      - 706 ps out
-   * - scan_en, scan_mode
-     - 1, 1
+   * - scan_en
+     - 1
      - in
      - As at the top.
+     - 3.0 ns in (shift)
+   * - scan_mode
+     - 1
+     - in
+     - As at the top. Nothing in the tile reads it.
      - 2.0 ns in (shift)
    * - scan_in, scan_out
      - 4, 4
      - in, out
      - The tile's four chains, all on lane_clk.
      - 2.0 ns in and out (shift)
+
+Scan enable timing
+------------------
+
+scan_en is timed in shift mode only. Functional mode holds scan_en and scan_mode at 0 by case
+analysis. Shift mode holds scan_mode at 1 and leaves scan_en free, so that its tree is timed
+at 10 ns, for setup and hold, into the SE pin of every scan flop and the test enable of every
+clock gate.
+
+The top's tree gets 1.0 ns of the period to bring scan_en from the top's pin to the tile pins,
+so the tile takes it 3.0 ns after its own mean clock arrival. The tile's tree has the rest of
+the period. At the top the budget counts against both clocks, because scan_en reaches registers
+and clock gates of both.
+
+=========  ======  ========  =================================================================
+pin        latest  earliest  counted from
+=========  ======  ========  =================================================================
+top        2.0 ns  0 ps      mean arrival of lane_clk, and of hclk, at the top's registers
+tile       3.0 ns  0 ps      mean arrival of lane_clk at the tile's registers
+=========  ======  ========  =================================================================
+
+The earliest change is 0 ps after the mean clock arrival, as on every other port. At the clock
+pin that is the insertion delay that the integration notes give, so the driver of scan_en must
+be clocked at the phase of the block's registers, or hold scan_en for the insertion delay after
+the clock edge at the pin. Inside the block, the top's tree must not bring scan_en to a tile pin
+before the mean clock arrival at that tile's registers. The tile's timing view keeps the setup
+and hold arcs of scan_en, so the top's shift mode checks the two shares together.
 
 Registers
 ---------

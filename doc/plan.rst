@@ -369,11 +369,12 @@ lane_clk  0.941176 ns           10 ns            everything but the hclk side
 hclk      2.5 ns, asynchronous  10 ns            ahb_regs, the hclk side of cfg_cdc
 ========  ====================  ===============  ==================================
 
-In ``func`` mode scan_en and scan_mode are low. In ``shift`` mode both are high and both clocks
-run at 100 MHz. We use full scan with muxed scan flops. Every chain stays in one clock domain
-and none ends on the first stage of a synchronizer. The top has 35 chains: four per tile
-(``4 tile + j``), 32 and 33 for the top's lane_clk flops and 34 for the hclk flops. Scan outputs
-are tied low in the RTL and stitched in the flow.
+In ``func`` mode scan_en and scan_mode are held low. In ``shift`` mode scan_mode is held high,
+scan_en is left free so that its own tree is timed (interface specification, "Scan enable
+timing"), and both clocks run at 100 MHz. We use full scan with muxed scan flops. Every chain
+stays in one clock domain and none ends on the first stage of a synchronizer. The top has 35
+chains: four per tile (``4 tile + j``), 32 and 33 for the top's lane_clk flops and 34 for the
+hclk flops. Scan outputs are tied low in the RTL and stitched in the flow.
 
 Clock gates are instances of ``clock_gate`` (latch and AND, test enable on scan_en) and
 synchronizers are instances of ``sync_cell`` (two flops). ASAP7 scan flops have no asynchronous
