@@ -19,6 +19,8 @@ TILE := build/mlse_tile
 TOP := build/mlse_top
 TILE_SDC := constraints/mlse_tile_func.sdc
 TOP_SDC := constraints/mlse_top_func.sdc
+TILE_SHIFT_SDC := constraints/mlse_tile_shift.sdc
+TOP_SHIFT_SDC := constraints/mlse_top_shift.sdc
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage runs again after
@@ -54,7 +56,7 @@ $(TOP)/units/synth.v: $(TOP)/synth.stamp
 	$(call synthesize,mlse_top,$(@D),$(TOP_SDC),$(TOP_RTL),-blackbox mlse_tile -units)
 
 # TILE LAYOUT
-TILE_ENV := RESULTS=$(TILE) NETLIST=$(TILE)/synth.v SDC=$(TILE_SDC)
+TILE_ENV := RESULTS=$(TILE) NETLIST=$(TILE)/synth.v SDC=$(TILE_SDC) SHIFT_SDC=$(TILE_SHIFT_SDC)
 tile_stage = $(TILE_ENV) $(call place_and_route,flow/tile/$(1).tcl,$(TILE)/logs/$(1).log)
 
 $(TILE)/1_floorplan.stamp: $(TILE)/synth.v flow/common.tcl flow/tile/floorplan.tcl $(TILE_SDC) FORCE
@@ -88,7 +90,7 @@ $(TILE)/6_stitched.stamp: $(TILE)/5_global.odb flow/tile/scan_stitch.tcl FORCE
 $(TILE)/6_stitched.odb: $(TILE)/6_stitched.stamp
 	$(call tile_stage,scan_stitch)
 
-$(TILE)/7_placed.stamp: $(TILE)/6_stitched.odb flow/tile/place.tcl $(TILE_SDC) FORCE
+$(TILE)/7_placed.stamp: $(TILE)/6_stitched.odb flow/tile/place.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) FORCE
 	$(stamp)
 $(TILE)/7_placed.odb: $(TILE)/7_placed.stamp
 	$(call tile_stage,place)
@@ -99,27 +101,27 @@ doc/img/mlse_tile_placed.png: $(TILE)/7_placed.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(TILE)/7_placed.def IMAGE=$@ openroad -no_splash -exit scripts/picture.tcl > $(TILE)/logs/picture.log 2>&1
 
 # The stubs beside the tree's large buffers are drawn into the tree's database in place.
-$(TILE)/8_cts.stamp: $(TILE)/7_placed.odb flow/tile/corners.tcl flow/tile/cts.tcl flow/tile/stubs.tcl $(TILE_SDC) FORCE
+$(TILE)/8_cts.stamp: $(TILE)/7_placed.odb flow/tile/corners.tcl flow/tile/cts.tcl flow/tile/stubs.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) FORCE
 	$(stamp)
 $(TILE)/8_cts.odb: $(TILE)/8_cts.stamp
 	$(call tile_stage,cts)
 	@grep -E "^(worst slack|tns)" $(TILE)/logs/cts.log
 	$(call tile_stage,stubs)
 
-$(TILE)/9_detailed.stamp: $(TILE)/8_cts.odb flow/tile/corners.tcl flow/tile/route.tcl $(TILE_SDC) FORCE
+$(TILE)/9_detailed.stamp: $(TILE)/8_cts.odb flow/tile/corners.tcl flow/tile/route.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) FORCE
 	$(stamp)
 $(TILE)/9_detailed.odb: $(TILE)/9_detailed.stamp
 	$(call tile_stage,route)
 	@grep -E "^(worst slack|tns)" $(TILE)/logs/route.log
 	@grep "DRT-0199" $(TILE)/logs/route.log | tail -1
 
-$(TILE)/9_eco.stamp: $(TILE)/9_detailed.odb flow/tile/corners.tcl flow/tile/eco.tcl $(TILE_SDC) FORCE
+$(TILE)/9_eco.stamp: $(TILE)/9_detailed.odb flow/tile/corners.tcl flow/tile/eco.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) FORCE
 	$(stamp)
 $(TILE)/9_eco.odb: $(TILE)/9_eco.stamp
 	$(call tile_stage,eco)
 	@grep "DRT-0199" $(TILE)/logs/eco.log | tail -1
 
-$(TILE)/9_route.stamp: $(TILE)/9_eco.odb flow/tile/corners.tcl flow/tile/finish.tcl $(TILE_SDC) FORCE
+$(TILE)/9_route.stamp: $(TILE)/9_eco.odb flow/tile/corners.tcl flow/tile/finish.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) FORCE
 	$(stamp)
 $(TILE)/9_route.odb: $(TILE)/9_route.stamp
 	$(call tile_stage,finish)

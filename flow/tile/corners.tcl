@@ -21,12 +21,27 @@ foreach {corner suffix} {slow SS fast FF} {
 # CELLS
 set_dont_use {DFFHQx4* DFFLQ* DFFASR* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
-# Worst setup and hold slack of each corner.
+# MODES
+# The functional and shift constraints are read as two modes, each with a scene at SS and FF,
+# so that repair and the reports see both. Functional mode holds scan_en low, so only the shift
+# mode times the scan enable's tree. Commands without a scene stay in functional mode.
+proc read_modes {} {
+    read_sdc -mode func $::env(SDC)
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    define_scene shift_slow -mode shift -liberty [lmap library [get_libs *_SS_*] {get_name $library}]
+    define_scene shift_fast -mode shift -liberty [lmap library [get_libs *_FF_*] {get_name $library}]
+    foreach mode {shift func} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# Worst setup and hold slack of each scene.
 proc report_corner_slacks {} {
-    foreach corner {slow fast} {
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
         foreach delay {max min} {
-            with_output_to_variable text { report_checks -path_delay $delay -scenes $corner -format slack_only -digits 1 }
-            puts "worst slack $corner $delay [lindex $text end]"
+            with_output_to_variable text { report_checks -path_delay $delay -scenes $scene -format slack_only -digits 1 }
+            puts "worst slack $scene $delay [lindex $text end]"
         }
     }
 }

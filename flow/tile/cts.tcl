@@ -1,7 +1,6 @@
 source [file dirname [info script]]/corners.tcl
 read_db $results/7_placed.odb
 read_sdc $::env(SDC)
-unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M6 -clock M2-M6
 
@@ -16,9 +15,7 @@ report_clock_skew -digits 1
 # PORT BUDGETS AFTER THE TREE
 # The constraints count the port delays from the mean clock arrival once the tree stands.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
+read_modes
 
 # REPAIR
 # Hold is padded to 6 ps because hold inside the tile reads 4 to 6 ps worse when the top is

@@ -21,8 +21,7 @@ write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $results/9_route.v
 
 # TIMING ON EXTRACTED WIRES
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_modes
 source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/9_route.spef

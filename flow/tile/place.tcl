@@ -1,7 +1,15 @@
 source [file dirname [info script]]/../common.tcl
 read_db $results/6_stitched.odb
-read_sdc $::env(SDC)
-unset_case_analysis [get_ports scan_en]
+
+# MODES
+# Functional mode holds scan_en low. The shift mode leaves it free, so that its tree is
+# repaired and timed.
+read_sdc -mode func $::env(SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+set libraries [lmap library [get_libs *] {get_name $library}]
+define_scene func -mode func -liberty $libraries
+define_scene shift -mode shift -liberty $libraries
+set_mode func
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M6 -clock M2-M6
 
@@ -39,11 +47,14 @@ report_checks -path_delay min -digits 1 > $results/7_placed_hold.rpt
 report_design_area
 
 # FLOW CHECKS
-# The placed tile must have every endpoint timed and every supply pin on its net.
-with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock }
-if {[string trim $unconstrained] ne ""} {
-    puts $unconstrained
-    error "place: unconstrained endpoints or unclocked registers"
+# The placed tile must have every endpoint timed in both modes and every supply pin on its net.
+foreach mode {shift func} {
+    set_mode $mode
+    with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock }
+    if {[string trim $unconstrained] ne ""} {
+        puts $unconstrained
+        error "place: unconstrained endpoints or unclocked registers in $mode mode"
+    }
 }
 set open_supplies 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -35,6 +35,9 @@ close $source
 close $target
 set ::clock_tree_built 1
 read_sdc $model_sdc
+# The view is written with scan_en free, so that it keeps the setup and hold arcs of scan_en
+# that the top's shift mode times. The top's functional mode holds scan_en low itself.
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 read_spef $results/9_route.spef
 

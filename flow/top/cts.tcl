@@ -1,7 +1,6 @@
 source [file dirname [info script]]/corners.tcl
 read_db $results/8_placed.odb
 read_sdc $::env(SDC)
-unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 source [file dirname [info script]]/sizes.tcl
 
@@ -346,14 +345,11 @@ report_balance "balance" [dict merge $by_tap $by_gate]
 set_dont_touch [get_cells lane_clk_*]
 
 # PORT BUDGETS AFTER THE TREE
-# The scan enable is left free, so that shift paths get hold repair. It is constant in
-# functional mode and changes at the 10 ns shift period, so its setup paths are left to the
-# shift mode and are not repaired at the functional period.
+# Both modes are read again with the tree in place, so that the port delays count from the mean
+# clock arrival. The shift mode times scan_en and the shift paths, for setup and hold, at the
+# shift period.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
+read_modes
 
 # REPAIR
 estimate_parasitics -placement

@@ -1,10 +1,7 @@
 source [file dirname [info script]]/corners.tcl
 read_db $results/10_routed.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
+read_modes
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M6-M7
 

@@ -1,8 +1,7 @@
 source [file dirname [info script]]/corners.tcl
 read_db $results/10_eco.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_modes
 
 # FILL
 # Every row is filled, with the filler of each flavor's own implant.

@@ -10,9 +10,8 @@ puts $sdc_messages
 if {[regexp {not found|does nothing} $sdc_messages]} {
     error "global_place: the constraints name objects that the netlist lacks"
 }
-# The scan enable is left free in the flow, so that its net gets a buffer tree and the shift
-# paths are timed. The sign-off modes hold it by case analysis.
-unset_case_analysis [get_ports scan_en]
+# Placement is driven by the functional mode alone, which holds scan_en low. The scan enable's
+# tree is built in the next placement stage, where the shift mode is read as well.
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 

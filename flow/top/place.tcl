@@ -14,8 +14,15 @@ foreach file {INVBUF_SLVT_SS_nldm_220122.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.g
 }
 set_dont_use {DFFHQx4* DFFLQ* DFFASR* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
-read_sdc $::env(SDC)
-unset_case_analysis [get_ports scan_en]
+# MODES
+# Functional mode holds scan_en low. The shift mode leaves it free, so that its tree is
+# repaired and timed.
+read_sdc -mode func $::env(SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+set libraries [lmap library [get_libs *] {get_name $library}]
+define_scene func -mode func -liberty $libraries
+define_scene shift -mode shift -liberty $libraries
+set_mode func
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
@@ -53,12 +60,15 @@ report_checks -path_delay min -digits 1 > $results/8_placed_hold.rpt
 report_design_area
 
 # FLOW CHECKS
-# The placed top must have every endpoint timed, every supply pin on its net and every tile
-# placed where the floorplan put it.
-with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock }
-if {[string trim $unconstrained] ne ""} {
-    puts $unconstrained
-    error "place: unconstrained endpoints or unclocked registers"
+# The placed top must have every endpoint timed in both modes, every supply pin on its net and
+# every tile placed where the floorplan put it.
+foreach mode {shift func} {
+    set_mode $mode
+    with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock }
+    if {[string trim $unconstrained] ne ""} {
+        puts $unconstrained
+        error "place: unconstrained endpoints or unclocked registers in $mode mode"
+    }
 }
 set open_supplies 0
 foreach inst [$block getInsts] {

@@ -1,12 +1,7 @@
 source [file dirname [info script]]/corners.tcl
 read_db $results/9_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-unset_case_analysis [get_ports scan_en]
-# The scan enable is constant in functional mode and changes at the 10 ns shift period, so
-# its setup paths are left to the shift mode.
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
+read_modes
 source $platform/setRC.tcl
 
 # LAYERS

@@ -7,8 +7,8 @@ TILE_LIB := $(TILE_VIEWS)/mlse_tile_ss.lib
 
 # TOP LAYOUT
 TILE_FAST_LIB := $(TILE_VIEWS)/mlse_tile_ff.lib
-TOP_ENV := RESULTS=$(TOP) NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) \
-	TILE_FAST_LIB=$(TILE_FAST_LIB)
+TOP_ENV := RESULTS=$(TOP) NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) TILE_LEF=$(TILE_LEF) \
+	TILE_LIB=$(TILE_LIB) TILE_FAST_LIB=$(TILE_FAST_LIB)
 top_stage = $(TOP_ENV) $(call place_and_route,$(1),$(TOP)/logs/$(basename $(notdir $(1))).log)
 
 $(TOP)/1_floorplan.stamp: $(TOP)/synth.v $(TILE_LEF) $(TILE_LIB) flow/common.tcl flow/top/sizes.tcl \
@@ -48,14 +48,14 @@ $(TOP)/7_stitched.stamp: $(TOP)/6_global.odb flow/top/scan_stitch.tcl FORCE
 $(TOP)/7_stitched.odb: $(TOP)/7_stitched.stamp
 	$(call top_stage,flow/top/scan_stitch.tcl)
 
-$(TOP)/8_placed.stamp: $(TOP)/7_stitched.odb flow/top/place.tcl $(TOP_SDC) FORCE
+$(TOP)/8_placed.stamp: $(TOP)/7_stitched.odb flow/top/place.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) FORCE
 	$(stamp)
 $(TOP)/8_placed.odb: $(TOP)/8_placed.stamp
 	$(call top_stage,flow/top/place.tcl)
 	@grep -E "^(worst slack|tns)" $(TOP)/logs/place.log
 
 $(TOP)/9_cts.stamp: $(TOP)/8_placed.odb $(TILE_LIB) $(TILE_FAST_LIB) flow/top/sizes.tcl flow/top/corners.tcl \
-		flow/top/cts.tcl $(TOP_SDC) FORCE
+		flow/top/cts.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) FORCE
 	$(stamp)
 $(TOP)/9_cts.odb: $(TOP)/9_cts.stamp
 	$(call top_stage,flow/top/cts.tcl)
@@ -67,7 +67,7 @@ $(TOP)/10_routed.odb: $(TOP)/10_routed.stamp
 	$(call top_stage,flow/top/route.tcl)
 	@grep "DRT-0199" $(TOP)/logs/route.log | tail -1
 
-$(TOP)/10_eco.stamp: $(TOP)/10_routed.odb flow/top/corners.tcl flow/top/eco.tcl $(TOP_SDC) FORCE
+$(TOP)/10_eco.stamp: $(TOP)/10_routed.odb flow/top/corners.tcl flow/top/eco.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) FORCE
 	$(stamp)
 $(TOP)/10_eco.odb: $(TOP)/10_eco.stamp
 	$(call top_stage,flow/top/eco.tcl)
