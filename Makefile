@@ -236,6 +236,13 @@ $(TOP)/final.check: $(TOP)/final.odb $(TILE_LEF) scripts/check_final.tcl
 		openroad -no_splash -exit scripts/check_final.tcl 2>&1 | grep -v '^\[INFO' | tee $@.log
 	@mv $@.log $@
 
+# The placed tile's scan enable in shift mode: free, on its tree, and timed for setup and hold
+# at every scan flop and clock gate.
+$(TILE)/scan_enable.check: $(TILE)/7_placed.odb $(TILE_SHIFT_SDC) scripts/check_scan_enable.tcl
+	DEF=$(TILE)/7_placed.def SDC=$(TILE_SHIFT_SDC) openroad -no_splash -exit scripts/check_scan_enable.tcl 2>&1 \
+		| grep -v '^\[INFO\|^\[WARNING' | tee $@.log
+	@mv $@.log $@
+
 early-tile: $(TILE)/7_placed.odb
 	signoff run signoff/mlse_tile.toml --early $(TILE)/7_placed.def
 
@@ -244,7 +251,8 @@ early-top: $(TOP)/synth.v $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS)/mlse_tile_tt.lib
 
 # TARGETS
 .PHONY: synth-tile synth-top units place-tile route-tile gds-tile picture early early-tile early-top \
-	check-floorplan check-final equiv-tile ci test check-model check-function handoff signoff clean-flow
+	check-floorplan check-scan-enable check-final equiv-tile ci test check-model check-function handoff signoff \
+	clean-flow
 
 synth-tile: $(TILE)/synth.v
 synth-top: $(TOP)/synth.v
@@ -255,11 +263,13 @@ gds-tile: $(TILE)/9_route.gds
 picture: doc/img/mlse_tile_placed.png doc/img/mlse_tile.png
 early: early-tile early-top
 check-floorplan: $(TILE)/floorplan.check
+check-scan-enable: $(TILE)/scan_enable.check
 check-final: $(TILE)/final.check $(TOP)/final.check
 equiv-tile: $(TILE)/equiv.pass
 
 # CI runs the tile through global placement and its checks, the early sign-off of both
 # levels, and the equivalence of the placed tile. Other checks join through CI_CHECKS.
+CI_CHECKS += check-scan-enable
 ci: place-tile check-floorplan early equiv-tile $(CI_CHECKS)
 
 # FUNCTION CHECKS
