@@ -229,10 +229,11 @@ tile's registers, and lane outputs leave 706 ps for the channel and the next til
 Scan enable timing
 ------------------
 
-scan_en is timed in shift mode only. Functional mode holds scan_en and scan_mode at 0 by case
-analysis. Shift mode holds scan_mode at 1 and leaves scan_en free, so that its tree is timed
-at 10 ns, for setup and hold, into the SE pin of every scan flop and the test enable of every
-clock gate.
+scan_en is timed in shift mode only. Functional mode holds scan_en at 0 by case analysis, and
+at the top scan_mode as well. Shift mode holds the top's scan_mode at 1 and leaves scan_en
+free, so that its tree is timed at 10 ns, for setup and hold, into the SE pin of every scan flop
+and the test enable of every clock gate. Nothing in the tile reads scan_mode, so the tile's
+constraints leave it alone.
 
 The top's tree gets 1.0 ns of the period to bring scan_en from the top's pin to the tile pins,
 so the tile takes it 3.0 ns after its own mean clock arrival. The tile's tree has the rest of
