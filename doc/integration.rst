@@ -115,6 +115,6 @@ Test
 
 Scan is full scan with muxed scan flops. ``scan_in[4t+j]`` and ``scan_out[4t+j]`` are chain j
 of tile t (2,184 flops each), chains 32 and 33 hold the top's lane-clock registers and chain 34
-its ``hclk`` registers. Shift mode holds ``scan_en`` and ``scan_mode`` at 1 with both clocks at
-10 ns. The scan flops have only an inverting output, so data comes out of a chain of odd length
+its ``hclk`` registers. Shift mode holds ``scan_mode`` at 1 with both clocks at 10 ns, and
+``scan_en`` is timed in it (interface specification, "Scan enable timing"). The scan flops have only an inverting output, so data comes out of a chain of odd length
 inverted.

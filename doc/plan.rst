@@ -302,10 +302,11 @@ pointer over its enabled engines in the order of r.
   drops every window.
 
 A row's windows arrive 48/25 = 1.92 cycles apart on average, so with E enabled engines each one
-gets a window every 1.92 E cycles. That is at least 36 cycles for E >= 19. Any 19 consecutive
-windows of a row span at least 36 cycles, so at most 18 engines of the row are busy when a
-window arrives. No window is therefore dropped while both rows have 19 or more enabled,
-whichever engines they are and however often the enables change. With 18 in a row that row
+gets a window every 1.92 E cycles. That is at least 36 cycles for E >= 19. A window and the
+19th window of its row before it end 912 symbols apart, which is at least 36 cycles of
+samples, so at most 18 engines of the row are busy when a window arrives. No window is
+therefore dropped while both rows have 19 or more enabled, whichever engines they are and
+however often the enables change. With 18 in a row that row
 drops windows even at full enable of the other.
 
 Each row has a window lane and a result lane through its four tiles.
