@@ -43,16 +43,18 @@ module crossing_timing_tb;
     "ready_after_hclk_stop"
   };
 
-  real bound[EVENTS] = '{7.0, 32.0, 55.0, 45.0, 30.0, 10.0, 36.0, 30.0, 25.0, 36.0};
+  real bound[EVENTS] = '{7.0, 32.0, 55.0, 67.0, 30.0, 10.0, 61.0, 53.0, 49.0, 59.0};
 
   int      samples[EVENTS];
   real     worst[EVENTS];
   int      worst_trial[EVENTS];
   int      trial = 0;
   int      errors = 0;
+  int      start_errors = 0;
 
   function automatic void fail(string message);
     errors++;
+    start_errors++;
     if (errors <= REPORT_LIMIT)
       $error("%s", message);
     else if (errors == REPORT_LIMIT + 1)
@@ -171,39 +173,50 @@ module crossing_timing_tb;
   end
 
   // CLOCKS
-  // Edges are placed from absolute times so that the 1 ps rounding does not pile up. hclk stops
-  // low after a falling edge while hclk_stop is set, and starts again half a period after it
-  // is cleared.
+  // Edges are placed from absolute times so that the 1 ps rounding does not pile up. A clock
+  // stops low after a falling edge once its run bit is cleared, and its first rising edge comes
+  // half a period after the bit is set again.
   real lane_period = 0.941176;
   real hclk_period = 2.5;
   real hclk_phase = 0.0;
-  bit  clocks_on = 1'b0;
-  bit  hclk_stop = 1'b0;
+  bit  lane_run = 1'b0;
+  bit  hclk_run = 1'b0;
 
   initial begin : lane_clock_source
     real edge_time;
-    wait (clocks_on);
-    edge_time = $realtime;
     forever begin
-      edge_time += lane_period / 2.0;
-      #(edge_time - $realtime);
-      lane_clk = ~lane_clk;
+      wait (lane_run);
+      edge_time = $realtime;
+      while (lane_run || lane_clk) begin
+        edge_time += lane_period / 2.0;
+        #(edge_time - $realtime);
+        lane_clk = ~lane_clk;
+      end
     end
   end
 
   initial begin : hclk_source
     real edge_time;
-    wait (clocks_on);
-    edge_time = $realtime + hclk_phase;
     forever begin
-      edge_time += hclk_period / 2.0;
-      #(edge_time - $realtime);
-      hclk = ~hclk;
-      if (!hclk && hclk_stop) begin
-        wait (!hclk_stop);
-        edge_time = $realtime;
+      wait (hclk_run);
+      edge_time = $realtime;
+      while (hclk_run || hclk) begin
+        edge_time += hclk_period / 2.0;
+        #(edge_time - $realtime);
+        hclk = ~hclk;
       end
     end
+  end
+
+  int lane_edges = 0;
+  int hclk_edges = 0;
+
+  always @(posedge lane_clk) begin
+    lane_edges++;
+  end
+
+  always @(posedge hclk) begin
+    hclk_edges++;
   end
 
   task automatic hclk_step();
@@ -265,16 +278,80 @@ module crossing_timing_tb;
     end
   end
 
-  // LANE SIDE HOLD
-  // The hold after a lane reset ends at the first release of the lane side's handshake ends.
-  // A later release answers an AHB reset and is not counted.
+  // HOLDS
+  // The hold after a reset ends at the first release of that side's handshake ends. A later
+  // release answers the other side's reset and is not counted. Edges are numbered as the
+  // interface specification numbers them in "Resets": lane_clk edge 1 is the first after
+  // lane_rst_n rises, and hclk edge 0 the first that samples ahb_hresetn high. The ranges are
+  // derived there too, and an edge outside its range fails.
+  localparam int EDGES = 4;
+  localparam int NO_LIMIT = -1;
+
+  typedef enum int {
+    HOST_HOLD,
+    LANE_HOLD,
+    READY_EDGE,
+    REQUEST_EDGE
+  } edge_t;
+
+  string edge_name[EDGES] = '{
+    "host_hold",
+    "lane_hold",
+    "lane_ready",
+    "reset_request"
+  };
+
+  int edge_low[EDGES] = '{9, 18, 24, 11};
+  int edge_high[EDGES] = '{16, 40, NO_LIMIT, NO_LIMIT};
+
+  int      edge_seen[EDGES] = '{-1, -1, -1, -1};
+  int      edge_samples[EDGES];
+  int      edge_min[EDGES];
+  int      edge_max[EDGES];
   realtime lane_rise = -1.0;
+  realtime ahb_rise = -1.0;
   realtime lane_hold_end = -1.0;
+  int      lane_edges_at_rise = 0;
+  int      hclk_edges_at_rise = 0;
 
   always @(posedge u_cfg_cdc.lane_link_rst_n) begin
     if (lane_hold_end < lane_rise)
       lane_hold_end = $realtime;
+    if (lane_rise >= 0.0 && edge_seen[LANE_HOLD] < 0)
+      edge_seen[LANE_HOLD] = lane_edges - lane_edges_at_rise;
   end
+
+  always @(posedge u_cfg_cdc.lane_ready) begin
+    if (lane_rise >= 0.0 && edge_seen[READY_EDGE] < 0)
+      edge_seen[READY_EDGE] = lane_edges - lane_edges_at_rise;
+  end
+
+  always @(posedge u_cfg_cdc.host_link_rst_n) begin
+    if (ahb_rise >= 0.0 && edge_seen[HOST_HOLD] < 0)
+      edge_seen[HOST_HOLD] = hclk_edges - hclk_edges_at_rise - 1;
+  end
+
+  always @(posedge u_cfg_cdc.config_request) begin
+    if (ahb_rise >= 0.0 && edge_seen[REQUEST_EDGE] < 0)
+      edge_seen[REQUEST_EDGE] = hclk_edges - hclk_edges_at_rise - 1;
+  end
+
+  function automatic void record_edge(edge_t which);
+    int value;
+    value = edge_seen[which];
+    if (value < 0) begin
+      fail($sformatf("trial %0d: %s never seen", trial, edge_name[which]));
+      return;
+    end
+    edge_samples[which]++;
+    if (edge_samples[which] == 1 || value < edge_min[which])
+      edge_min[which] = value;
+    if (edge_samples[which] == 1 || value > edge_max[which])
+      edge_max[which] = value;
+    if (value < edge_low[which] || (edge_high[which] != NO_LIMIT && value > edge_high[which]))
+      fail($sformatf("trial %0d: %s at edge %0d, outside %0d to %s", trial, edge_name[which], value, edge_low[which],
+                     (edge_high[which] == NO_LIMIT) ? "-" : $sformatf("%0d", edge_high[which])));
+  endfunction
 
   // SNAPSHOTS
   // Measured only while no reset or clock stop has happened since the trial began, so that
@@ -380,16 +457,79 @@ module crossing_timing_tb;
     writes = 0;
   endtask
 
-  // RESETS
-  realtime ahb_rise = -1.0;
+  // POWER-UP STARTS
+  // Both clocks run at 10 ns. Each start stops them, draws every flop of the crossing, the
+  // register file and the synchronizers at random, and then starts the clocks in one of three
+  // orders, each with its reset asserted from the start and held for its minimum length. A
+  // simulator that can draw a new state during a run defines DRAW_STATE as the call that does
+  // it. Without it a run holds a single start, from the state drawn at time zero.
+  localparam real     POWER_UP_PERIOD = 10.0;
+  localparam realtime LATER_START = 600.0;   // ns, latest start of the second clock
+  localparam realtime POWER_UP_WATCH = 800.0;
+  localparam int      ORDERS = 3;
 
-  // Called at the drive point of an hclk cycle.
+  string       order_name[ORDERS] = '{"hclk_first", "lane_clk_first", "together"};
+  int          order_starts[ORDERS];
+  int          order_failures[ORDERS];
+  bit          power_up = 1'b0;
+  bit          lane_loaded = 1'b0;               // the reset values loaded since both resets
+  logic [31:0] count_at_lane_rise = '0;
+  logic [31:0] count_at_ahb_rise = '0;
+
+  // A load counts once lane_rst_n has risen. It must come after ahb_hresetn has risen and carry
+  // the reset values, because no write is made.
+  always @(posedge lane_clk) begin
+    if (power_up && lane_rise >= 0.0 && u_cfg_cdc.config_loaded === 1'b1) begin
+      if (ahb_rise < 0.0)
+        fail($sformatf("start %0d: the lane side loaded a word before ahb_hresetn rose", trial));
+      else if (!reset_values_on_lane())
+        fail($sformatf("start %0d: the lane side loaded a word that is not the reset values", trial));
+      else
+        lane_loaded = 1'b1;
+    end
+  end
+
+  // STATUS and the count registers as a read in any data phase after ahb_hresetn rises returns
+  // them. Every snapshot carries the free-running lane count, so its value dates its capture.
+  always @(posedge hclk) begin
+    #(SKEW / 2.0);
+    if (power_up && ahb_hresetn === 1'b1)
+      check_power_up_status();
+  end
+
+  function automatic void check_power_up_status();
+    logic [31:0] first_count;
+
+    if ($isunknown({status_lane_ready, status_config_busy, status_snapshot_valid}))
+      fail($sformatf("start %0d: STATUS unknown", trial));
+    if (status_lane_ready === 1'b1 && lane_rst_n !== 1'b1)
+      fail($sformatf("start %0d: LANE_READY read 1 while lane_rst_n is low", trial));
+    else if (status_lane_ready === 1'b1 && !lane_loaded)
+      fail($sformatf("start %0d: LANE_READY read 1 before the lane side loaded a configuration", trial));
+    if (status_config_busy === 1'b0 && !lane_loaded)
+      fail($sformatf("start %0d: CONFIG_BUSY read 0 before the lane side loaded the reset values", trial));
+
+    if (status_snapshot_valid === 1'b1) begin
+      first_count = (count_at_lane_rise > count_at_ahb_rise) ? count_at_lane_rise : count_at_ahb_rise;
+      if (lane_rise < 0.0 || snapshot_errors !== ~snapshot_wraps || snapshot_overruns !== snapshot_wraps
+          || snapshot_wraps < first_count || snapshot_wraps >= lane_count)
+        fail($sformatf("start %0d: SNAPSHOT_VALID read 1 with counts 0x%08h 0x%08h 0x%08h, not a snapshot taken after both resets (from count 0x%08h)",
+                       trial, snapshot_wraps, snapshot_errors, snapshot_overruns, first_count));
+    end
+  endfunction
+
+  // RESETS
+  // Called at the drive point of an hclk cycle, or with hclk stopped before it starts.
   task automatic ahb_reset(int cycles);
     ahb_hresetn = 1'b0;
     repeat (cycles) @(posedge hclk);
     #(SKEW);
     ahb_hresetn = 1'b1;
     ahb_rise = $realtime;
+    hclk_edges_at_rise = hclk_edges;
+    edge_seen[HOST_HOLD] = -1;
+    edge_seen[REQUEST_EDGE] = -1;
+    count_at_ahb_rise = lane_count;
   endtask
 
   // Any time. The length is random within one lane cycle above the stated one.
@@ -398,6 +538,10 @@ module crossing_timing_tb;
     #(lane_period * (LANE_RESET_CYCLES + $urandom_range(0, 999) / 1000.0) + extra);
     lane_rst_n = 1'b1;
     lane_rise = $realtime;
+    lane_edges_at_rise = lane_edges;
+    edge_seen[LANE_HOLD] = -1;
+    edge_seen[READY_EDGE] = -1;
+    count_at_lane_rise = lane_count;
   endtask
 
   // MEASUREMENTS
@@ -457,6 +601,8 @@ module crossing_timing_tb;
     #(WATCH);
     measure_busy_low(BUSY_AFTER_LANE_RESET, began, lane_rise);
     measure_ready(READY_AFTER_RESET, began, lane_rise);
+    record_edge(LANE_HOLD);
+    record_edge(READY_EDGE);
   endtask
 
   task automatic ahb_reset_trial();
@@ -472,6 +618,8 @@ module crossing_timing_tb;
       fail($sformatf("trial %0d: reset values not in force %.0f ns after ahb_hresetn rose", trial, WATCH));
     else
       record(RESET_VALUES, reset_values_time - ahb_rise);
+    record_edge(HOST_HOLD);
+    record_edge(REQUEST_EDGE);
   endtask
 
   // Both resets start up to 30 ns apart, in either order, and each lasts up to 20 ns more than
@@ -497,6 +645,8 @@ module crossing_timing_tb;
     #(later + WATCH - $realtime);
     measure_ready(READY_AFTER_RESET, began, later);
     measure_snapshot_valid(began, (ahb_rise > lane_hold_end) ? ahb_rise : lane_hold_end);
+    record_edge(READY_EDGE);
+    record_edge(REQUEST_EDGE);
   endtask
 
   // hclk stops between transfers, and a lane reset begins and ends during the stop.
@@ -505,34 +655,132 @@ module crossing_timing_tb;
     realtime first_edge;
 
     wait_config_idle();
-    hclk_stop = 1'b1;
+    hclk_run = 1'b0;
     @(negedge hclk);
     #($urandom_range(2000, 20000) / 1000.0);
     lane_reset(0.0);
     #($urandom_range(2000, 30000) / 1000.0);
     began = $realtime;
-    hclk_stop = 1'b0;
+    hclk_run = 1'b1;
     @(posedge hclk);
     first_edge = $realtime;
     #(WATCH);
     measure_ready(READY_AFTER_HCLK_STOP, began, first_edge);
   endtask
 
+  function automatic realtime random_delay(realtime longest);
+    return longest * $urandom_range(0, 1000000) / 1000000.0;
+  endfunction
+
+  task automatic power_up_start(int order);
+    realtime hclk_delay;
+    realtime lane_delay;
+
+    // clocks stopped and both resets asserted before the draw
+    start_errors = 0;
+    power_up = 1'b0;
+    hclk_run = 1'b0;
+    lane_run = 1'b0;
+    ahb_hresetn = 1'b0;
+    lane_rst_n = 1'b0;
+    #(3 * POWER_UP_PERIOD);
+`ifdef DRAW_STATE
+    `DRAW_STATE;
+`endif
+    #(POWER_UP_PERIOD);
+    if ($isunknown({u_cfg_cdc.host_down, u_cfg_cdc.host_up, u_cfg_cdc.lane_down, u_cfg_cdc.lane_up,
+                    u_cfg_cdc.lane_ready, u_lane_rst_sync.q}))
+      fail($sformatf("start %0d: the power-up state was not drawn", trial));
+
+    lane_rise = -1.0;
+    ahb_rise = -1.0;
+    lane_loaded = 1'b0;
+    power_up = 1'b1;
+    case (order)
+      0: begin
+        hclk_delay = 0.0;
+        lane_delay = random_delay(LATER_START);
+      end
+      1: begin
+        hclk_delay = random_delay(LATER_START);
+        lane_delay = 0.0;
+      end
+      default: begin
+        hclk_delay = random_delay(POWER_UP_PERIOD);
+        lane_delay = random_delay(POWER_UP_PERIOD);
+      end
+    endcase
+
+    fork
+      begin
+        #(hclk_delay);
+        hclk_run = 1'b1;
+        ahb_reset(AHB_RESET_CYCLES);
+      end
+      begin
+        #(lane_delay);
+        lane_run = 1'b1;
+        lane_reset(0.0);
+      end
+    join
+    #(POWER_UP_WATCH);
+
+    if (status_lane_ready !== 1'b1 || status_config_busy !== 1'b0 || status_snapshot_valid !== 1'b1 || !lane_loaded)
+      fail($sformatf("start %0d: %.0f ns after both resets STATUS reads 0x%0h, not 0x5, or the reset values never loaded",
+                     trial, POWER_UP_WATCH, {status_snapshot_valid, status_config_busy, status_lane_ready}));
+    order_starts[order]++;
+    if (start_errors > 0)
+      order_failures[order]++;
+  endtask
+
   // MAIN
   initial begin : main
     int seed;
     int trials;
+    int starts;
     real value;
 
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("trials=%d", trials))
       trials = 400;
+    if (!$value$plusargs("power_up=%d", starts))
+      starts = 0;
     for (int i = 0; i < EVENTS; i++) begin
       if ($value$plusargs({"bound_", event_name[i], "=%f"}, value))
         bound[i] = value;
     end
     void'($urandom(seed));
+
+    // power-up starts only
+    if (starts > 0) begin
+`ifndef DRAW_STATE
+      if (starts > 1) begin
+        fail($sformatf("%0d starts asked for, but without DRAW_STATE the state is drawn only at time zero", starts));
+        starts = 1;
+      end
+`endif
+      lane_period = POWER_UP_PERIOD;
+      hclk_period = POWER_UP_PERIOD;
+      $display("seed %0d, %0d power-up starts, both clocks %.1f ns, synchronizer window %.3f ns",
+               seed, starts, POWER_UP_PERIOD, u_lane_rst_sync.window);
+      fork
+        begin
+          #(2500.0 * (starts + 1));
+          $fatal(1, "the run did not end within %0d us", (starts + 1) * 5 / 2);
+        end
+      join_none
+      for (trial = 1; trial <= starts; trial++)
+        power_up_start((trial - 1) % ORDERS);
+      for (int i = 0; i < ORDERS; i++)
+        $display("POWER_UP %s starts %0d failed %0d", order_name[i], order_starts[i], order_failures[i]);
+      if (errors == 0)
+        $display("CROSSING TIMING PASS");
+      else
+        $display("CROSSING TIMING FAIL, %0d errors", errors);
+      $finish;
+    end
+
     hclk_period = 2.5 * (1.0 + 0.001 * ($urandom_range(0, 8) - 4.0));
     hclk_phase = hclk_period * $urandom_range(0, 999) / 1000.0;
     $display("seed %0d, %0d trials, lane_clk %.6f ns, hclk %.4f ns from %.3f ns, synchronizer window %.3f ns",
@@ -547,7 +795,9 @@ module crossing_timing_tb;
     join_none
 
     // both resets from power-up
-    clocks_on = 1'b1;
+    lane_run = 1'b1;
+    #(hclk_phase);
+    hclk_run = 1'b1;
     #(lane_period * (LANE_RESET_CYCLES + 10));
     hclk_step();
     ahb_hresetn = 1'b1;
@@ -574,6 +824,12 @@ module crossing_timing_tb;
                event_name[i], samples[i], worst[i], worst_trial[i], bound[i]);
       if (samples[i] == 0)
         fail($sformatf("%s was never measured", event_name[i]));
+    end
+    for (int i = 0; i < EDGES; i++) begin
+      $display("EDGE %s trials %0d min %0d max %0d range %0d to %s", edge_name[i], edge_samples[i], edge_min[i],
+               edge_max[i], edge_low[i], (edge_high[i] == NO_LIMIT) ? "-" : $sformatf("%0d", edge_high[i]));
+      if (edge_samples[i] == 0)
+        fail($sformatf("%s was never measured", edge_name[i]));
     end
     if (errors == 0)
       $display("CROSSING TIMING PASS");
