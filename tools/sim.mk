@@ -63,13 +63,18 @@ $(HANDOFF_ACTIVITY)/mlse_top_virus.vcd.gz: $(ACTIVITY_OUT)/virus.vcd
 
 # CROSSING TIMING
 # The register file and the crossing alone, with the random synchronizer of tb/ in place of
-# the RTL's. Each seed draws its own hclk period and phase.
+# the RTL's. Each seed draws its own hclk period and phase. Each seed also runs the power-up
+# starts, before each of which $poppy_redraw draws every flop of the crossing, the register
+# file and the synchronizers anew.
 CROSSING_OUT ?= $(SIM_OUT)/crossing
 CROSSING_SEEDS ?= 1 2 3 4 5 6 7 8
 CROSSING_TRIALS ?= 4000
+CROSSING_STARTS ?= 300
 CROSSING_ARGS ?=
 CROSSING_RTL = rtl/mlse_pkg.sv tb/sync_cell_random.sv rtl/handshake_send.sv rtl/handshake_receive.sv \
 	rtl/ahb_regs.sv rtl/cfg_cdc.sv
+CROSSING_DRAW = --two-state=random:$$seed --two-state-module cfg_cdc --two-state-module ahb_regs \
+	--two-state-module sync_cell '+define+DRAW_STATE=$$poppy_redraw'
 
 .PHONY: crossing-timing
 crossing-timing:
@@ -81,8 +86,13 @@ crossing-timing:
 			tb/crossing_timing_tb.sv +seed=$$seed +trials=$(CROSSING_TRIALS) $(CROSSING_ARGS) \
 			> $(CROSSING_OUT)/seed$$seed.log 2>&1 \
 			|| { echo "seed $$seed: $$(grep -m1 -E 'ERROR|FAIL' $(CROSSING_OUT)/seed$$seed.log)"; status=1; }; \
+		poppy sim --timescale 1ns/1ps --threads 1 --top crossing_timing_tb --seed $$seed $(CROSSING_DRAW) \
+			$(CROSSING_RTL) tb/crossing_timing_tb.sv +seed=$$seed +power_up=$(CROSSING_STARTS) \
+			> $(CROSSING_OUT)/power_up$$seed.log 2>&1 \
+			|| { echo "power-up seed $$seed: $$(grep -m1 -E 'ERROR|FAIL' $(CROSSING_OUT)/power_up$$seed.log)"; status=1; }; \
 	done; \
-	python3 scripts/crossing_timing.py $(foreach seed,$(CROSSING_SEEDS),$(CROSSING_OUT)/seed$(seed).log) || status=1; \
+	python3 scripts/crossing_timing.py $(foreach seed,$(CROSSING_SEEDS),$(CROSSING_OUT)/seed$(seed).log) \
+		$(foreach seed,$(CROSSING_SEEDS),$(CROSSING_OUT)/power_up$(seed).log) || status=1; \
 	exit $$status
 
 CI_CHECKS += crossing-timing
