@@ -384,11 +384,14 @@ Timing of the crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The bounds come from counting cycles through the handshakes, with up to three receiving cycles
-for each synchronizer. ``make crossing-timing`` simulates the register file and the crossing
-with random clock phases, and fails if any trial exceeds a bound. In that simulation the first
-stage of every synchronizer takes or misses at random a change that came less than one lane
-period before its edge, because a crossing path may take that long. The simulated column gives
-the worst figures of 32,000 trials.
+for each synchronizer and one for each register that acts on its output. The reset rows are
+long because each reset's hold (see Resets) sends a down flag twice around the other clock. A
+round trip of the hclk side's flag costs up to 6 lane_clk and 8 hclk cycles, and one of the
+lane side's flag up to 6 hclk and 8 lane_clk cycles. ``make crossing-timing`` simulates the
+register file and the crossing with random clock phases, and fails if any trial exceeds a
+bound. In that simulation the first stage of every synchronizer takes or misses at random a
+change that came less than one lane period before its edge, because a crossing path may take
+that long. The simulated column gives the worst figures of 32,000 trials.
 
 .. list-table::
    :header-rows: 1
@@ -408,8 +411,8 @@ the worst figures of 32,000 trials.
      - 55 ns
      - 42.7 ns
    * - CONFIG_BUSY low, from lane_rst_n rising
-     - 45 ns
-     - 34.6 ns
+     - 67 ns
+     - 49.6 ns
    * - interval between snapshots
      - 30 ns
      - 22.6 ns
@@ -417,15 +420,15 @@ the worst figures of 32,000 trials.
      - 10 ns
      - 8.5 ns
    * - LANE_READY high, from the later of lane_rst_n and ahb_hresetn rising
-     - 36 ns
-     - 27.5 ns
+     - 61 ns
+     - 45.0 ns
    * - reset values in force on the lane, from ahb_hresetn rising
-     - 30 ns
-     - 21.2 ns
+     - 53 ns
+     - 41.3 ns
    * - SNAPSHOT_VALID high, from the later of ahb_hresetn rising and the end of the lane side's
        hold after a lane reset (see Resets)
-     - 25 ns
-     - 17.5 ns
+     - 49 ns
+     - 37.5 ns
 
 Once no result or drop has reached the counters for 48 lane_clk cycles (45 ns), the count
 registers hold the final values.
@@ -441,23 +444,45 @@ whose clock has run without a reset cannot be told from one that has been reset.
 
 The minimum assertion is 40 lane_clk cycles (37.6 ns) for lane_rst_n and 4 hclk cycles (10 ns)
 for ahb_hresetn, as the detector specification derives them. Inside the crossing, each side
-raises a down flag at its own reset and holds its ends of both handshakes in reset until the
-other side has sent the flag back high and, once the flag is lowered, low again. The other
-side holds its ends in reset for as long as it sees the flag. A reset of either side therefore
-closes both handshakes without a mixed word, and the register file sends its values again
-when both ends are released. With both clocks running, the hclk side's hold ends at hclk edge
-3 to 6, counting the first edge that samples ahb_hresetn high as edge 0, and the lane side's
-at lane_clk edge 8 to 16, counting the first edge after lane_rst_n rises as edge 1. While the
-other side's clock is stopped, the hold lasts until that clock runs again. The lane side
-cannot be ready before lane_clk edge 14, so samples up to that edge are always ignored.
+raises a down flag at its own reset, and the other side sends the flag back. The first side
+lowers the flag when it sees it come back high and raises it again when it sees it come back
+low, and it holds its ends of both handshakes in reset until this round trip has been made
+twice. The other side holds its ends in reset for as long as it sees the flag. A reset of
+either side therefore closes both handshakes without a mixed word, and the register file sends
+its values again when both ends are released.
+
+With both clocks running at their func periods, the holds end, and the first request and the
+ready flag rise, at the edges below. hclk edges are counted from the first edge that samples
+ahb_hresetn high as edge 0, and lane_clk edges from the first edge after lane_rst_n rises as
+edge 1. ``make crossing-timing`` fails if it sees an edge outside the derived range, and the
+simulated column gives what its 32,000 trials saw.
+
+==============================================  ========  ========  =========
+event                                           clock     derived   simulated
+==============================================  ========  ========  =========
+hclk side's hold ends                           hclk      9 to 16   9 to 12
+hclk side raises the request for reset values   hclk      from 11   from 11
+lane side's hold ends                           lane_clk  18 to 40  19 to 30
+lane side's ready flag rises                    lane_clk  from 24   from 26
+==============================================  ========  ========  =========
+
+The lane side is therefore never ready before lane_clk edge 24, and samples up to that edge are
+always ignored. While the other side's clock is stopped, a hold lasts until that clock runs
+again.
 
 hclk may stop between transfers. The lane side runs on, and a lane reset during the stop is
-answered when hclk runs again, with LANE_READY high within 36 ns of the first hclk edge after
-the stop.
+answered when hclk runs again, with LANE_READY high within 59 ns of the first hclk edge after
+the stop (40.2 ns simulated).
 
 Either side may leave reset while the other's clock has not yet run since power-up. It then
 takes nothing from the other side until that side has been clocked and reset, so LANE_READY
-and SNAPSHOT_VALID stay 0 until then.
+and SNAPSHOT_VALID stay 0 until then. ``make crossing-timing`` checks this from 2,400 random
+power-up states of the crossing, the register file and the synchronizers, with both clocks at
+10 ns and both resets at their minimum length. hclk starts first in a third of them (lane_clk
+up to 600 ns later), lane_clk first in a third, and both together in the rest. A start fails
+if LANE_READY reads 1 before the lane side has loaded the reset values since lane_rst_n rose,
+if CONFIG_BUSY reads 0 before that load, or if SNAPSHOT_VALID reads 1 with counts captured
+before either reset ended.
 
 .. list-table::
    :header-rows: 1

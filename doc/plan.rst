@@ -448,11 +448,12 @@ configuration transfer.
 
 The reset status of each side is a down flag that its own reset raises. The other side
 synchronizes the flag, and that copy comes back through a second synchronizer as an echo. A
-side lowers its flag once the echo is high, and keeps its ends of both handshakes in reset until
-the echo has fallen again. It also holds them in reset while it sees the other side's flag, and
-the register file marks a resend whenever the hclk side's ends are in reset. After either reset
-both sides therefore agree, and a lane reset is answered whenever hclk next runs, however long
-it was stopped.
+side lowers its flag once the echo is high and raises it again once the echo has fallen. After
+the second such round trip it leaves the flag low, and its ends of both handshakes leave reset
+once the echo has fallen again. It also holds them in reset while it sees the other side's
+flag, and the register file marks a resend whenever the hclk side's ends are in reset. After
+either reset both sides therefore agree, and a lane reset is answered whenever hclk next runs,
+however long it was stopped.
 
 We chose a round trip over a flag of fixed length because it needs the other clock:
 
@@ -465,9 +466,17 @@ We chose a round trip over a flag of fixed length because it needs the other clo
 * The waiting side's own reset flushes its echo synchronizer, so a random start in that
   synchronizer cannot fake the round trip. That needs two cycles of its own clock, which both
   minimum reset lengths cover.
+* The other side's copy of the flag is not flushed until that side's clock runs, and it can
+  hold a random 1 from power-up. The echo then rises without the flag having crossed, and the
+  first edges of the other clock flush the copy and end the round trip before the other side's
+  own reset has taken hold. The round trip is therefore made twice. The second starts from a
+  flushed copy, so it needs the other clock to carry the flag both ways, and by then the other
+  side's reset has raised its own flag. In the power-up starts of the crossing bench, a single
+  round trip let LANE_READY read 1 during the lane reset in 143 of 4,000 starts with hclk
+  first. Two round trips failed none of the 12,000 starts in all three orders.
 
 STATUS.LANE_READY is shown only while the hclk side's ends are out of reset, because until its
-round trip the lane side's ready flag can be random.
+round trips the lane side's ready flag can be random.
 
 Lane reset
 ~~~~~~~~~~
@@ -490,10 +499,24 @@ echo synchronizer of the crossing, flushed in reset                           2
 total                                                                         7
 ============================================================================  ======
 
-A configuration transfer can be in flight when the reset is asserted. The round trip of the
-lane side's down flag after the reset waits out every request and acknowledge from before it
-(see Crossings), so the reset itself need not last a handshake. The 33 cycles above the total
-are margin.
+A configuration transfer can be in flight when the reset is asserted. The round trips of the
+lane side's down flag after the reset wait out every request and acknowledge from before it
+(see Crossings), so the reset itself need not last a handshake, nor the round trips, which end
+after it. The 33 cycles above the total are margin.
+
+The hold after the reset is counted in lane_clk edges, edge 1 being the first after lane_rst_n
+rises. The flag's first rise is made during the reset, so the lane side first lowers the flag
+at edge 3 or 4, once the reset synchronizer has released it. Three more halves of a round trip
+follow, each up to three hclk cycles and three lane_clk cycles through the two synchronizers and
+one lane_clk edge to act. At 2.5 ns and 0.941 ns a half takes 5 to 12 lane_clk edges, so the
+hold ends at edge 18 to 40.
+
+The register file sends its word only once it has seen the flag fall for the second time, at
+lane_clk edge 13 at the earliest. hclk needs two edges to take the fall and the handshake two
+more to raise its request, so the request rises 7.5 ns after the fall at the earliest, just
+before the eighth lane_clk edge after it. The lane side's synchronizer takes the request on
+that edge and the next, the word is loaded on the third and the ready flag rises on the fourth.
+The lane side is therefore ready at lane_clk edge 24 at the earliest.
 
 AHB reset
 ~~~~~~~~~
@@ -507,7 +530,17 @@ values arrives, and from the first window cut after that it uses them.
 The minimum assertion is 4 hclk cycles (10 ns). The synchronizers on the hclk side (the
 configuration acknowledge, the snapshot request, the lane status and the echo) are not reset
 and need two cycles to pass their present inputs, and one more cycle clears the handshake
-state. The fourth cycle is margin.
+state. The fourth cycle is margin. The round trips of the hclk side's down flag end after the
+reset, so they add nothing to its length.
+
+The hold after the reset is counted in hclk edges, edge 0 being the first that samples
+ahb_hresetn high. Four cycles of reset are enough for the echo to come back high, so the flag is
+first lowered at edge 0, or at edge 1 if the crossings take their full three cycles. Three more
+halves of a round trip follow. Each needs at least two hclk edges for the echo synchronizer and
+one to act. At most it needs three lane_clk cycles, which end before the second hclk edge, then
+three hclk cycles and the acting edge, 5 edges in all. The hold therefore ends at hclk edge 9
+to 16. The configuration handshake leaves reset through its release state and raises the
+request that carries the reset values two edges later, at hclk edge 11 at the earliest.
 
 Ports in reset
 ~~~~~~~~~~~~~~
