@@ -42,17 +42,22 @@ def checkerboard(die):
 
 
 def sources(die, straps):
-    """Points on every strap of the bump's net that lies wholly under its pad."""
+    """Points on every strap of the bump's net that lies wholly under its pad, within the die.
+
+    A pad of the first or last row or column may overhang the die edge, and only its part
+    over the die feeds the grid."""
     points = {"VDD": [], "VSS": []}
     offsets = [POINT_PITCH * (index + 0.5) - PAD / 2 for index in range(int(PAD / POINT_PITCH))]
     for net, x, y in checkerboard(die):
+        bottom = max(y - PAD / 2, die[1])
+        top = min(y + PAD / 2, die[3])
         under = [strap for strap in straps[net]
                  if abs(strap[0] - x) + strap[1] / 2 <= PAD / 2
-                 and strap[2] <= y - PAD / 2 and strap[3] >= y + PAD / 2]
+                 and strap[2] <= bottom and strap[3] >= top]
         if not under:
             sys.exit("bumps: no %s strap under the bump at (%.3f, %.3f)" % (net, x, y))
         for strap_x, _, _, _ in under:
-            points[net].extend((strap_x, y + offset) for offset in offsets)
+            points[net].extend((strap_x, y + offset) for offset in offsets if bottom <= y + offset <= top)
     return points
 
 
