@@ -153,6 +153,27 @@ def bothreset():
     return case
 
 
+def enables():
+    # The bench changes which engine of each row is off while this stream runs, keeping 19 a
+    # row. No window may be dropped, so the LLRs do not depend on the engines taken, and the
+    # stream is written here with its first enables throughout.
+    case = Case(23)
+    case.config(64, 8, south=model.ENABLE_ALL & ~(1 << 19), north=model.ENABLE_ALL)
+    case.stream(750, beta=0.6, sigma=0.2)
+    return case
+
+
+def hclkstop():
+    # The bench stops hclk and resets the lane where the reset stands, then waits for the lane
+    # to come back by itself before the second segment.
+    case = Case(24)
+    case.config(90, 8)
+    case.stream(150, beta=0.6, sigma=0.2)
+    case.reset()
+    case.stream(150, beta=0.6, sigma=0.2)
+    return case
+
+
 def final_rows(windows, alpha_code):
     offsets = model.branch_offsets(np.full(len(windows), alpha_code))
     metric = np.zeros((len(windows), model.STATES), dtype=np.int64)
@@ -223,6 +244,8 @@ RUNS = {
     "ahbreset": ahbreset,
     "bothreset": bothreset,
     "unmerged": unmerged,
+    "enables": enables,
+    "hclkstop": hclkstop,
 }
 
 
