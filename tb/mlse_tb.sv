@@ -123,11 +123,20 @@ module mlse_tb;
 
   // CLOCKS
   // Edges are placed from absolute times so that the 1 ps rounding does not pile up into the period.
+  // A clock told to stop finishes its cycle and parks low, and restarts half a period after it is let go.
+  bit lane_running = 1'b1;
+  bit hclk_running = 1'b1;
+  bit hclk_parked = 1'b0;
+
   initial begin : lane_clock_source
     real edge_time;
     edge_time = 0.0;
     wait (test_name != "");
     forever begin
+      if (!lane_running && !lane_clk) begin
+        wait (lane_running);
+        edge_time = $realtime;
+      end
       edge_time += lane_period / 2.0;
       #(edge_time - $realtime);
       lane_clk = ~lane_clk;
@@ -141,6 +150,12 @@ module mlse_tb;
     wait (test_name != "");
     edge_time = hclk_phase;
     forever begin
+      if (!hclk_running && !hclk) begin
+        hclk_parked = 1'b1;
+        wait (hclk_running);
+        hclk_parked = 1'b0;
+        edge_time = $realtime;
+      end
       edge_time += hclk_period / 2.0;
       #(edge_time - $realtime);
       hclk = ~hclk;
@@ -270,6 +285,32 @@ module mlse_tb;
     if (segment_first.size() != stim_resets + 1)
       fail($sformatf("%s.stim has %0d resets but %s.exp has %0d", name, stim_resets, name, segment_first.size() - 1));
   endtask
+
+  function automatic void clear_case();
+    stim.delete();
+    expected_beats.delete();
+    segment_first.delete();
+    segment_beats.delete();
+    segment_has_counts.delete();
+    segment_wraps.delete();
+    segment_errors.delete();
+    segment_overruns.delete();
+    stim_resets = 0;
+  endfunction
+
+  function automatic int case_lines(string name);
+    string line;
+    int fd;
+    int count;
+    count = 0;
+    fd = $fopen({case_dir, "/", name, ".stim"}, "r");
+    if (fd == 0)
+      return 0;
+    while ($fgets(line, fd))
+      count++;
+    $fclose(fd);
+    return count;
+  endfunction
 
   // LLR CHECKER
   logic [LLR_BUS_W-1:0] expect_queue[$];
@@ -1027,6 +1068,10 @@ module mlse_tb;
       close_segment(index % 2);
       load_next_segment(index + 1);
       both_reset(next_name);
+    end else if (test_name == "hclkstop") begin
+      counts_known = 1'b0;
+      load_next_segment(index + 1);
+      hclk_stop_reset(next_name);
     end else begin
       close_segment(1'b1);
       load_next_segment(index + 1);
@@ -1493,6 +1538,367 @@ module mlse_tb;
     expect_counts(0, 0, 0, "after COUNTER_CLEAR");
   endtask
 
+  // ENABLES CHANGED IN FLIGHT
+  // Every write leaves 19 engines enabled in each row, which is enough for any window to find a free
+  // one, so none may be dropped. The LLRs are then those of the stream with its enables unchanged,
+  // which is what the case files hold. Engine r of a row is enable bit 5 (r mod 4) + r / 4.
+  localparam int SWAP_RANDOM_WRITES = 15;
+  localparam int SWAP_MIN_WRITES = 13;
+  localparam int SWAP_LAST_BEATS = 40;       // no write is started this close to the end of the stream
+  localparam logic [19:0] ROW_ALL = 20'hFFFFF;
+
+  function automatic logic [19:0] all_but(int position);
+    return ROW_ALL & ~(20'h1 << (ENGINES_PER_TILE * (position % COLS) + position / COLS));
+  endfunction
+
+  function automatic int stream_beats();
+    int count;
+    count = 0;
+    foreach (stim[i])
+      if (stim[i].kind == "B" && stim[i].valid)
+        count++;
+    return count;
+  endfunction
+
+  // The first write turns r = 5 of the south row off and r = 19 on while the pointer stands at r = 5.
+  // From the start, south window k goes to r = k mod 19, and a window sees the new enables when the
+  // word is loaded no later than the lane edge that takes its last beat into the input register.
+  // The word was seen to load at the first lane edge 9.4 ns or more after the hclk edge that starts
+  // the write. The write starts at the first hclk edge from which the load is expected after the cut
+  // of one south window with k mod 19 = 4 and before the next, and a fifth of a cycle from either.
+  localparam int SWAP_FIRST_WINDOW = 86;     // south window 43, and 43 mod 19 = 5
+  localparam real SWAP_LOAD_NS = 9.4;
+  localparam real SWAP_MARGIN = 0.2;
+
+  realtime lane_edge_time = 0;
+
+  always @(posedge lane_clk)
+    lane_edge_time = $realtime;
+
+  task automatic enable_writer();
+    int last_beats;
+    int writes;
+    int row;
+    int off_engine;
+    int south_off;
+    int north_off;
+    longint first_edge;
+    int window;
+    real low;
+    real high;
+    real here;
+    logic [19:0] mask;
+
+    last_beats = stream_beats();
+    wait (input_cycles.size() > 0);
+    first_edge = input_cycles[0];
+
+    // exact case
+    window = SWAP_FIRST_WINDOW;
+    bus_begin();
+    forever begin
+      hclk_step();
+      here = lane_cycle + ($realtime - SKEW - lane_edge_time + SWAP_LOAD_NS) / lane_period;
+      low = first_edge + (24 * (window - 2) + 29) / BEAT_SAMPLES + 1;
+      high = first_edge + (24 * window + 29) / BEAT_SAMPLES + 1;
+      if (here > low + SWAP_MARGIN && here <= high - SWAP_MARGIN)
+        break;
+      if (here > high - SWAP_MARGIN)
+        window += 2 * (ROW_ENGINES - 1);
+    end
+    if (input_cycles[input_cycles.size() - 1] != first_edge + input_cycles.size() - 1)
+      fail("enables: the stream had an idle cycle before the first write, so the pointer is not where it was aimed");
+    bus.delete();
+    bus_write(ADDR_ENABLE_SOUTH, {12'b0, all_but(5)});
+    bus_run(1'b1);
+    bus_end();
+    $display("enables: ENABLE_SOUTH 0x%05h to 0x%05h, load expected at lane edge %.1f of the stream, between %.0f and %.0f, so window %0d finds r = 5 off",
+             all_but(ROW_ENGINES - 1), all_but(5), here - first_edge, low - first_edge, high - first_edge, window);
+    setting.enable_south = all_but(5);
+    south_off = 5;
+    north_off = -1;
+    writes = 1;
+
+    // random writes
+    for (int i = 0; i < SWAP_RANDOM_WRITES; i++) begin
+      repeat ($urandom_range(3, 48)) lane_step();
+      if (input_cycles.size() + SWAP_LAST_BEATS > last_beats)
+        break;
+      row = $urandom_range(0, 1);
+      do
+        off_engine = $urandom_range(0, ROW_ENGINES - 1);
+      while (off_engine == (row == 0 ? south_off : north_off));
+      mask = all_but(off_engine);
+      if (row == 0) begin
+        south_off = off_engine;
+        setting.enable_south = mask;
+        reg_write(ADDR_ENABLE_SOUTH, {12'b0, mask});
+      end else begin
+        north_off = off_engine;
+        setting.enable_north = mask;
+        reg_write(ADDR_ENABLE_NORTH, {12'b0, mask});
+      end
+      writes++;
+    end
+    $display("enables: %0d enable writes while samples flowed", writes);
+    if (writes < SWAP_MIN_WRITES)
+      fail($sformatf("enables: only %0d of the %0d enable writes came before the stream's last %0d beats",
+                     writes, SWAP_RANDOM_WRITES + 1, SWAP_LAST_BEATS));
+  endtask
+
+  // LANE RESET INSIDE AN HCLK STOP
+  // The stream runs on with junk samples, which the lane drops from the reset on, and stops when hclk
+  // runs again, before the lane can be ready. The lane must come back by itself, with CONFIG_BUSY 1
+  // in every read until LANE_READY reads 1. STATUS is read from the fourth hclk cycle after the stop
+  // on, because its synchronizers can still show the state from before the stop until then.
+  localparam real STOP_BEFORE_RESET = 20.0;
+  localparam real STOP_AFTER_RESET = 50.0;
+  localparam real RESTART_READY_BOUND = 36.0;   // ns from the first hclk edge after the stop
+  localparam int RESTART_STALE_CYCLES = 3;
+  localparam real STUCK_WATCH = 300.0;
+
+  task automatic hclk_stop_reset(string next_name);
+    bit feeding;
+    bit busy_reported;
+    realtime restart;
+    logic [31:0] status;
+
+    feeding = 1'b1;
+    fork
+      begin
+        forever begin
+          lane_step();
+          if (!feeding)
+            break;
+          smp_valid = 1'b1;
+          smp_data = junk_samples();
+        end
+        smp_valid = 1'b0;
+        smp_data = junk_samples();
+      end
+      begin
+        bus_begin();
+        hclk_running = 1'b0;
+        wait (hclk_parked);
+        #(STOP_BEFORE_RESET);
+        lane_rst_n = 1'b0;
+        lane_resets++;
+        counts_known = 1'b0;
+        #(lane_period * LANE_RESET_CYCLES);
+        lane_rst_n = 1'b1;
+        lane_release_time = $realtime;
+        start_segment(next_name);
+        #(STOP_AFTER_RESET);
+        hclk_running = 1'b1;
+        @(posedge hclk);
+        restart = $realtime;
+        feeding = 1'b0;
+        #(SKEW);
+        bus_end();
+      end
+    join
+
+    busy_reported = 1'b0;
+    repeat (RESTART_STALE_CYCLES) hclk_step();
+    forever begin
+      reg_read(ADDR_STATUS, status);
+      if (status[0] === 1'b1) begin
+        if ($realtime - restart > RESTART_READY_BOUND + 4 * hclk_period)
+          fail($sformatf("hclkstop: LANE_READY read 1 only %.1f ns after hclk ran again, over the %.0f ns bound",
+                         $realtime - restart, RESTART_READY_BOUND));
+        $display("hclkstop: LANE_READY read 1 %.1f ns after hclk ran again", $realtime - restart);
+        break;
+      end
+      if (status[1] !== 1'b1 && !busy_reported) begin
+        fail($sformatf("hclkstop: STATUS read 0x%h %.1f ns after hclk ran again, CONFIG_BUSY 0 while LANE_READY is 0",
+                       status, $realtime - restart));
+        busy_reported = 1'b1;
+      end
+      if ($realtime - restart > STUCK_WATCH) begin
+        fail($sformatf("hclkstop: LANE_READY still 0 %.0f ns after hclk ran again, STATUS 0x%h", STUCK_WATCH, status));
+        break;
+      end
+    end
+    settle_setting();
+  endtask
+
+  // POWER-UP WITH ONE CLOCK IDLE
+  // These runs start from random register values (+verilator+rand+reset+2). The side whose clock
+  // has not run keeps its power-up values, and the other side must take nothing from it. Each run
+  // holds the idle side's reset low first and then high, against the same power-up values.
+  localparam real IDLE_SPAN = 1500.0;        // ns of samples after each lane reset with hclk idle
+  localparam real FIRST_READ = 100.0;
+  localparam real SECOND_READ = 1000.0;
+  localparam int RESET_VALUE_BEATS = 50;
+
+  bit quiet_watch = 1'b0;
+  int quiet_beats = 0;
+
+  initial begin : quiet_monitor
+    wait (test_name != "");
+    forever begin
+      lane_step();
+      if (quiet_watch && llr_valid !== 1'b0) begin
+        quiet_beats++;
+        if (quiet_beats == 1)
+          fail($sformatf("%s: llr_valid is %b at lane cycle %0d, %.1f ns after lane_rst_n rose, before the lane can have a configuration",
+                         test_name, llr_valid, lane_cycle, $realtime - lane_release_time));
+      end
+    end
+  end
+
+  // Noiseless levels at the reset values (ALPHA 0, SCALE 8, every engine), long enough to drop
+  // windows in a row that has fewer than 19 engines enabled.
+  task automatic reset_value_stream(string name);
+    int last;
+    int beats_out;
+    int symbol;
+    logic [LLR_BUS_W-1:0] beat;
+    logic [SMP_W-1:0] samples;
+
+    setting = RESET_SETTING;
+    last = BEAT_SAMPLES * RESET_VALUE_BEATS - 1;
+    beats_out = 24 * ((last - 29) / 24 + 1) / BEAT_SAMPLES;
+    next_expect.delete();
+    next_care.delete();
+    for (int k = 0; k < beats_out; k++) begin
+      for (int i = 0; i < BEAT_SAMPLES; i++) begin
+        symbol = polarity_symbol(BEAT_SAMPLES * k + i);
+        beat[10*i +: 10] = {scaled_llr(symbol >= 2, 8), scaled_llr(symbol == 1 || symbol == 2, 8)};
+      end
+      next_expect.push_back(beat);
+      next_care.push_back(1'b1);
+    end
+    start_segment(name);
+    for (int k = 0; k < RESET_VALUE_BEATS; k++) begin
+      for (int i = 0; i < BEAT_SAMPLES; i++)
+        samples[6*i +: 6] = level_sample(polarity_symbol(BEAT_SAMPLES * k + i));
+      lane_beat(1'b1, samples);
+    end
+    drain_segment();
+    wait_status(2, 1'b1, "SNAPSHOT_VALID");
+    expect_counts(0, 0, 0, name);
+  endtask
+
+  // hclk is parked from time zero. The lane is reset and offered junk samples on every cycle.
+  task automatic hclk_off_run();
+    realtime stop;
+    for (int level = 0; level < 2; level++) begin
+      ahb_hresetn = 1'(level);
+      if (level > 0) begin
+        lane_step();
+        #(lane_period / 2.0);
+      end
+      lane_rst_n = 1'b0;
+      lane_resets++;
+      stop = $realtime + lane_period * LANE_RESET_CYCLES + IDLE_SPAN;
+      fork
+        begin
+          #(lane_period * LANE_RESET_CYCLES);
+          lane_rst_n = 1'b1;
+          lane_release_time = $realtime;
+          $asserton;
+        end
+        for (int cycle = 0; $realtime < stop; cycle++) begin
+          lane_step();
+          smp_valid = 1'b1;
+          smp_data = junk_samples();
+          if (cycle == RESET_GRACE)
+            quiet_watch = 1'b1;
+        end
+      join
+      $display("hclkoff: lane reset with ahb_hresetn %0d and hclk idle, llr_valid high on %0d lane cycles so far", level, quiet_beats);
+    end
+    lane_step();
+    smp_valid = 1'b0;
+
+    // hclk starts in the AHB reset
+    ahb_hresetn = 1'b0;
+    hclk_running = 1'b1;
+    bus_begin();
+    hclk_step();
+    ahb_reset_pulse(AHB_RESET_CYCLES);
+    bus.delete();
+    bus_read(ADDR_STATUS, 32'h2, 32'h3);
+    bus_setting_check(RESET_SETTING);
+    bus_run(1'b1);
+    bus_end();
+    wait_status(0, 1'b1, "LANE_READY", ahb_release_time, LANE_READY_BOUND);
+    wait_config_done();
+    lane_idle(CONFIG_SETTLE);
+    quiet_watch = 1'b0;
+    checking = 1'b1;
+    reset_value_stream("hclkoff reset values");
+  endtask
+
+  task automatic quiet_registers(string when);
+    logic [31:0] values[4];
+    bus_begin();
+    bus_read(ADDR_STATUS);
+    bus_read(ADDR_WRAP_COUNT);
+    bus_read(ADDR_ERROR_COUNT);
+    bus_read(ADDR_OVERRUN_COUNT);
+    bus_run();
+    for (int i = 0; i < 4; i++)
+      values[i] = bus[i].rdata;
+    bus_end();
+    if (values[0] !== 32'h2 || values[1] !== 32'h0 || values[2] !== 32'h0 || values[3] !== 32'h0)
+      fail($sformatf("laneoff: %s, STATUS 0x%h and counts %0d %0d %0d, expected STATUS 0x2 and counts 0",
+                     when, values[0], values[1], values[2], values[3]));
+  endtask
+
+  // lane_clk is parked from time zero while hclk runs and the register file is reset.
+  task automatic lane_off_run();
+    for (int level = 0; level < 2; level++) begin
+      lane_rst_n = 1'(level);
+      bus_begin();
+      hclk_step();
+      ahb_reset_pulse(AHB_RESET_CYCLES);
+      bus_end();
+      #(ahb_release_time + FIRST_READ - $realtime);
+      quiet_registers($sformatf("lane_rst_n %0d, %.0f ns after ahb_hresetn rose", level, FIRST_READ));
+      #(ahb_release_time + SECOND_READ - $realtime);
+      quiet_registers($sformatf("lane_rst_n %0d, %.0f ns after ahb_hresetn rose", level, SECOND_READ));
+    end
+
+    // lane_clk starts in the lane reset
+    lane_rst_n = 1'b0;
+    lane_resets++;
+    lane_running = 1'b1;
+    for (int cycle = 0; cycle < LANE_RESET_CYCLES; cycle++) begin
+      lane_step();
+      if (cycle == RESET_GRACE)
+        quiet_watch = 1'b1;
+    end
+    #(lane_period / 2.0);
+    lane_rst_n = 1'b1;
+    lane_release_time = $realtime;
+    $asserton;
+    wait_lane_ready();
+    wait_config_done();
+    lane_idle(CONFIG_SETTLE);
+    quiet_watch = 1'b0;
+    checking = 1'b1;
+    reset_value_stream("laneoff reset values");
+  endtask
+
+  // Both resets between two runs of one simulation, so that the next starts as from power-up.
+  task automatic restart_both(string name);
+    bus_begin();
+    hclk_step();
+    ahb_reset_pulse(AHB_RESET_CYCLES);
+    bus_end();
+    setting = RESET_SETTING;
+    next_expect.delete();
+    next_care.delete();
+    lane_step();
+    lane_reset_pulse(LANE_RESET_CYCLES, 1'b0, 1'b1, name);
+    wait_lane_ready();
+    wait_config_done();
+    counts_known = 1'b0;
+    traffic_done = 1'b0;
+  endtask
+
   // RUNS
   // The design's own assertions hold only once its registers have been reset, so they are
   // switched off from a random start until both resets have been held for their full length.
@@ -1511,7 +1917,16 @@ module mlse_tb;
 
   task automatic run_test();
     case (test_name)
-      "workload", "virus", "noise", "gaps", "drops", "cfgchange", "lanereset", "bothreset", "unmerged": play_case();
+      "workload", "virus", "noise", "gaps", "drops", "cfgchange", "lanereset", "bothreset", "unmerged", "hclkstop": play_case();
+      "enables": begin
+        fork
+          begin
+            play_case();
+            traffic_done = 1'b1;
+          end
+          enable_writer();
+        join
+      end
       "soft": begin
         fork
           begin
@@ -1572,41 +1987,12 @@ module mlse_tb;
       $display("FIGURE latency_cycles %0d", worst_latency);
   endfunction
 
-  initial begin : main
-    string name;
-    realtime limit;
-    $assertoff;
-    if (!$value$plusargs("test=%s", name))
-      name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    if (!$value$plusargs("cases=%s", case_dir))
-      case_dir = tree_cases();
-    if (!$value$plusargs("period_ns=%f", lane_period))
-      lane_period = 0.941176;
-    void'($urandom(seed));
-    hclk_period = 2.5 * (1.0 + 0.001 * ($urandom_range(0, 8) - 4.0));
-    hclk_phase = hclk_period * $urandom_range(0, 999) / 1000.0;
-    $display("run %s, seed %0d, lane_clk %.6f ns, hclk %.4f ns from %.3f ns", name, seed, lane_period, hclk_period, hclk_phase);
+  realtime watch_limit = 0.0;
+  string run_list = "";
 
-    load_cases(name);
-    limit = lane_period * (4 * stim.size() + 60000);
-    test_name = name;
-    if (errors == 0) begin
-      fork
-        begin
-          initial_reset();
-          run_test();
-        end
-        begin
-          #(limit);
-          fail($sformatf("watchdog: the run did not end within %.0f ns", limit));
-        end
-      join_any
-    end
-
+  task automatic finish_run();
     $display("%s: %0d beats in %0d segments, %0d mismatched, %0d not judged, %0d counter checks, %0d lane and %0d AHB resets, %0d notes",
-             test_name, total_beats, segments_checked, mismatched_beats, unjudged_beats, counts_checked, lane_resets, ahb_resets, notes);
+             run_list, total_beats, segments_checked, mismatched_beats, unjudged_beats, counts_checked, lane_resets, ahb_resets, notes);
     if (errors == 0)
       print_figures();
     if (errors == 0)
@@ -1614,6 +2000,74 @@ module mlse_tb;
     else
       $fatal(1, "BENCH FAIL %0d errors", errors);
     $finish;
+  endtask
+
+  initial begin : watchdog
+    wait (watch_limit > 0.0);
+    #(watch_limit);
+    fail($sformatf("watchdog: the run did not end within %.0f ns", watch_limit));
+    finish_run();
+  end
+
+  // A run may name several tests, separated by commas. The power-up tests come first, because
+  // they need the design as it powered up, and both resets are applied between two tests.
+  initial begin : main
+    string names[$];
+    realtime limit;
+    int first;
+    int errors_before;
+    $assertoff;
+    if (!$value$plusargs("test=%s", run_list))
+      run_list = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("cases=%s", case_dir))
+      case_dir = tree_cases();
+    if (!$value$plusargs("period_ns=%f", lane_period))
+      lane_period = 0.941176;
+    first = 0;
+    for (int i = 0; i <= run_list.len(); i++) begin
+      if (i == run_list.len() || run_list[i] == ",") begin
+        names.push_back(run_list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    void'($urandom(seed));
+    hclk_period = 2.5 * (1.0 + 0.001 * ($urandom_range(0, 8) - 4.0));
+    hclk_phase = hclk_period * $urandom_range(0, 999) / 1000.0;
+    $display("run %s, seed %0d, lane_clk %.6f ns, hclk %.4f ns from %.3f ns", run_list, seed, lane_period, hclk_period, hclk_phase);
+
+    hclk_running = names[0] != "hclkoff";
+    lane_running = names[0] != "laneoff";
+    test_name = names[0];
+    limit = 0.0;
+    foreach (names[i])
+      limit += lane_period * (4 * case_lines(names[i]) + 60000);
+    watch_limit = limit;
+
+    foreach (names[i]) begin
+      test_name = names[i];
+      if (names[i] == "hclkoff" || names[i] == "laneoff") begin
+        if (i > 0)
+          fail($sformatf("%s must be the first test of a run", names[i]));
+        else if (names[i] == "hclkoff")
+          hclk_off_run();
+        else
+          lane_off_run();
+        continue;
+      end
+      errors_before = errors;
+      clear_case();
+      load_cases(names[i]);
+      if (errors != errors_before)
+        break;
+      if (i == 0)
+        initial_reset();
+      else
+        restart_both($sformatf("%s start", names[i]));
+      run_test();
+    end
+    finish_run();
   end
 
 endmodule
