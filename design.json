@@ -42,16 +42,16 @@
     "plusargs": [
       "+test=workload",
       "+test=virus",
-      "+test=noise +seed=2",
-      "+test=soft +seed=10",
-      "+test=unmerged +seed=11",
-      "+test=gaps +seed=3",
-      "+test=drops +seed=4",
-      "+test=regs +seed=5",
-      "+test=cfgchange +seed=6",
-      "+test=lanereset +seed=7",
-      "+test=ahbreset +seed=8",
-      "+test=bothreset +seed=9 +verilator+rand+reset+2"
+      "+test=hclkoff,noise +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=laneoff,soft +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=hclkoff,unmerged +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=laneoff,gaps +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=hclkoff,drops +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=laneoff,regs +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=hclkoff,cfgchange,enables +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=laneoff,lanereset,hclkstop +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=hclkoff,ahbreset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=laneoff,bothreset +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
     ]
   },
   "spec": "doc/plan.rst",
