@@ -8,13 +8,13 @@ module mlse_tb;
   localparam int LATENCY_LIMIT = 52;
   localparam int CONFIG_SETTLE = 40;
   localparam int RESET_GRACE = 4;            // lane cycles for the synchronizer before outputs must rest
-  localparam int JUNK_AFTER_RELEASE = 24;    // the lane side holds its handshake for 32 cycles, so it cannot be ready
+  localparam int JUNK_AFTER_RELEASE = 13;    // taken at lane edges 1 to 14 after the release, before the lane can be ready
   localparam int SWEEP_LANE_CYCLES = 32;
   localparam int SWEEP_HCLK_CYCLES = 12;
   localparam int REPORT_LIMIT = 12;
   localparam real CONFIG_BUSY_BOUND = 55.0;  // ns, crossing bounds of the register interface
-  localparam real LANE_READY_BOUND = 60.0;
-  localparam real SNAPSHOT_BOUND = 40.0;
+  localparam real LANE_READY_BOUND = 36.0;
+  localparam real SNAPSHOT_BOUND = 25.0;
 
   localparam logic [11:0] ADDR_ID            = 12'h000;
   localparam logic [11:0] ADDR_CONFIG        = 12'h004;
@@ -742,22 +742,25 @@ module mlse_tb;
     bus_end();
   endtask
 
-  // A bound is judged against the time since its cause, with four hclk cycles allowed for the polling.
+  // A bound is broken by a read that still shows the old level later than the bound after its cause, with four hclk
+  // cycles allowed for the read itself. The first read can come after the bound when other transfers go first.
   task automatic wait_status(int bit_index, logic level, string what, realtime since = 0.0, real bound = 0.0);
     logic [31:0] status;
     for (int i = 0; i < 400; i++) begin
       reg_read(ADDR_STATUS, status);
-      if (status[bit_index] === level) begin
-        if (bound > 0.0 && $realtime - since > bound + 4 * hclk_period)
-          fail($sformatf("STATUS showed %s %.1f ns after its cause, over the %.0f ns bound", what, $realtime - since, bound));
+      if (status[bit_index] === level)
         return;
+      if (bound > 0.0 && $realtime - since > bound + 4 * hclk_period) begin
+        fail($sformatf("STATUS did not yet show %s %.1f ns after its cause, over the %.0f ns bound", what, $realtime - since, bound));
+        bound = 0.0;
       end
     end
     fail($sformatf("STATUS never showed %s within 400 reads", what));
   endtask
 
   task automatic wait_lane_ready();
-    wait_status(0, 1'b1, "LANE_READY", lane_release_time, LANE_READY_BOUND);
+    wait_status(0, 1'b1, "LANE_READY", lane_release_time > ahb_release_time ? lane_release_time : ahb_release_time,
+                LANE_READY_BOUND);
   endtask
 
   task automatic wait_config_done();
@@ -1203,15 +1206,15 @@ module mlse_tb;
   endtask
 
   // HOLD AFTER AN AHB RESET
-  // Bounds on when the reset values reach the lane, from the hold of the crossing. The hclk end of the configuration
-  // handshake stays in reset for the 8 hclk cycles after ahb_hresetn is last sampled low, so its request can first
-  // rise at hclk edge 8, counting the first edge that samples the reset high as edge 0. The request passes the two
+  // Bounds on when the reset values reach the lane, from the hold of the crossing. The hclk side holds its ends of the
+  // handshakes in reset until hclk edge 3 at the earliest, counting the first edge that samples the reset high as
+  // edge 0, so the request of the configuration handshake can first rise at hclk edge 3. The request passes the two
   // stages of the lane side's synchronizer at the next two lane edges, and the word is loaded at the lane edge after
   // those. A window whose last beat is sampled before that third lane edge is cut before any load, so it must keep the
   // decoy's SCALE. A window whose last beat is sampled later than 30 ns after the rise must have the reset values.
   localparam int HOLD_TRIALS = 4;
   localparam int HOLD_BEATS = 60;
-  localparam int HOLD_HCLK_CYCLES = 8;
+  localparam int HOLD_HCLK_CYCLES = 3;
   localparam int HOLD_LANE_EDGES = 3;
   localparam real HOLD_IN_FORCE_BOUND = 30.0;
   localparam setting_t HOLD_DECOY = '{alpha: 7'd0, scale: 4'd3, enable_south: 20'hFFFFF, enable_north: 20'hFFFFF};  // LLRs of 6 against 15
@@ -1823,7 +1826,7 @@ module mlse_tb;
     bus_setting_check(RESET_SETTING);
     bus_run(1'b1);
     bus_end();
-    wait_status(0, 1'b1, "LANE_READY", ahb_release_time, LANE_READY_BOUND);
+    wait_lane_ready();
     wait_config_done();
     lane_idle(CONFIG_SETTLE);
     quiet_watch = 1'b0;
