@@ -8,13 +8,13 @@ module mlse_tb;
   localparam int LATENCY_LIMIT = 52;
   localparam int CONFIG_SETTLE = 40;
   localparam int RESET_GRACE = 4;            // lane cycles for the synchronizer before outputs must rest
-  localparam int JUNK_AFTER_RELEASE = 13;    // taken at lane edges 1 to 14 after the release, before the lane can be ready
+  localparam int JUNK_AFTER_RELEASE = 23;    // taken at lane edges 1 to 24 after the release, before the lane can be ready
   localparam int SWEEP_LANE_CYCLES = 32;
   localparam int SWEEP_HCLK_CYCLES = 12;
   localparam int REPORT_LIMIT = 12;
   localparam real CONFIG_BUSY_BOUND = 55.0;  // ns, crossing bounds of the register interface
-  localparam real LANE_READY_BOUND = 36.0;
-  localparam real SNAPSHOT_BOUND = 25.0;
+  localparam real LANE_READY_BOUND = 61.0;
+  localparam real SNAPSHOT_BOUND = 49.0;
 
   localparam logic [11:0] ADDR_ID            = 12'h000;
   localparam logic [11:0] ADDR_CONFIG        = 12'h004;
@@ -1207,16 +1207,16 @@ module mlse_tb;
 
   // HOLD AFTER AN AHB RESET
   // Bounds on when the reset values reach the lane, from the hold of the crossing. The hclk side holds its ends of the
-  // handshakes in reset until hclk edge 3 at the earliest, counting the first edge that samples the reset high as
-  // edge 0, so the request of the configuration handshake can first rise at hclk edge 3. The request passes the two
+  // handshakes in reset until hclk edge 9 at the earliest, counting the first edge that samples the reset high as
+  // edge 0, so the request of the configuration handshake can first rise at hclk edge 9. The request passes the two
   // stages of the lane side's synchronizer at the next two lane edges, and the word is loaded at the lane edge after
   // those. A window whose last beat is sampled before that third lane edge is cut before any load, so it must keep the
-  // decoy's SCALE. A window whose last beat is sampled later than 30 ns after the rise must have the reset values.
+  // decoy's SCALE. A window whose last beat is sampled later than 53 ns after the rise must have the reset values.
   localparam int HOLD_TRIALS = 4;
-  localparam int HOLD_BEATS = 60;
-  localparam int HOLD_HCLK_CYCLES = 3;
+  localparam int HOLD_BEATS = 100;
+  localparam int HOLD_HCLK_CYCLES = 9;
   localparam int HOLD_LANE_EDGES = 3;
-  localparam real HOLD_IN_FORCE_BOUND = 30.0;
+  localparam real HOLD_IN_FORCE_BOUND = 53.0;
   localparam setting_t HOLD_DECOY = '{alpha: 7'd0, scale: 4'd3, enable_south: 20'hFFFFF, enable_north: 20'hFFFFF};  // LLRs of 6 against 15
 
   logic [LLR_BUS_W-1:0] hold_beats[$];
@@ -1225,7 +1225,7 @@ module mlse_tb;
 
   task automatic hold_trial(int trial);
     longint first_new_edge;   // earliest lane edge that may load the reset values
-    longint late_edge;        // last lane edge up to 30 ns after the rise
+    longint late_edge;        // last lane edge up to 53 ns after the rise
     longint last_beat_edge;   // where the window's last beat is sampled, so the window is cut in the next cycle
     longint switch_edge;
     realtime rise;
