@@ -338,3 +338,79 @@ a tie.
      - The extracted slack of the finish stage and of sign-off is compared with release 1.1
        in the ECO record. No further repair round was needed (see ``runs/eco1.rst``).
      - the tile's finish stage and its sign-off run
+
+Max-log exchange, distribution and crossing (release 1.3)
+----------------------------------------------------------
+
+The exact max-log exchange, the free-engine distribution rule and the crossing's round-trip
+holds changed the architecture, so the changed plan got the same review: one reader who had no
+part in it, with the requirements and the specification, worked cases through the model, the
+RTL and benches of its own. The logic of all three changes held: 3,300 windows of the engine
+matched a forward-backward max-log of the plan's branch metrics, no window dropped with 19
+engines enabled, and every row of the crossing table held with every synchronizer at three
+edges. The faults are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The exact exchange takes about 25,000 cells more an engine. The tile synthesizes to
+       201,019 cells against the size check's 84,000, and the block to about 1.62 million
+       against the estimate of 236,000. Four engines a tile would give 21.3 symbols per cycle,
+       below the 25 needed.
+     - serious
+     - None in the design: the max-log value is required, and the design is neither padded
+       nor cut. The tile's size check is an open item with its figure and cause.
+     - the tile's size check, ``signoff/pending``
+   * - 2
+     - The outline follows the netlist at 58%, so the tile grows to 145.746 x 291.492 um and
+       the top to 661.122 x 602.100 um, against the die area goals of 20,745 and 206,782 um^2
+       frozen at RTL freeze.
+     - serious
+     - None, as in case 1. Both goals are open items.
+     - the die area goals, ``make check-final``
+   * - 3
+     - The farthest tile clock pin lies about 851 um from the entry (610 um before), and the
+       larger tile's own tree is deeper. The flat insertion delay comes out above 700 ps at SS
+       against 595 ps.
+     - serious
+     - None that the outline allows. Three tile trees were tried (wider clock wires with
+       larger buffers, larger sink clusters, copied clock gates), and none came within 100 ps
+       of what the limit leaves the tile. The insertion delay is an open item.
+     - ``make flat-timing``, ``runs/maxlog.rst``
+   * - 4
+     - Synthesis reports -136 ps at SS on the ACS differences (-90 ps before the change).
+     - moderate
+     - No change: the differences feed no recursion, and the routed tile meets setup.
+     - the tile's slack check
+   * - 5
+     - From a random power-up state with both clocks at 10 ns, an AHB reset while lane_clk had
+       not yet run and lane_clk started later with lane_rst_n low, STATUS.LANE_READY read 1 for
+       one hclk cycle in 63 of 1,500 starts. A synchronizer holding a random 1 from power-up
+       completed the hclk side's round trip.
+     - moderate
+     - Each side's down flag makes its round trip twice, the second from a flushed
+       synchronizer. The crossing table's bounds grow by one round trip.
+     - the power-up starts of ``make crossing-timing`` (0 of 2,400 fail, 14 of 800 with one
+       round trip)
+   * - 6
+     - The plan said that any 19 consecutive windows of a row span at least 36 cycles, but
+       row 0's windows ending at symbols 29 and 893 are cut in beats 1 and 35.
+     - minor
+     - The argument counts symbols: a window and the 19th window of its row before it end
+       912 symbols apart, at least 36 cycles of samples.
+     - the ``enables`` and ``drops`` tests
+   * - 7
+     - Counted as the table states, three receiving cycles per synchronizer, the rows for a
+       write behind a transfer in flight and for CONFIG_BUSY after the last write give 33.8
+       and 57.6 ns against bounds of 32 and 55 ns. The bounds hold in simulation because
+       consecutive waits share clock edges.
+     - minor
+     - The two bounds are raised to the counted 34 and 58 ns.
+     - ``make crossing-timing``

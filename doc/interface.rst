@@ -438,10 +438,10 @@ that long. The simulated column gives the worst figures of 32,000 trials.
      - 7 ns
      - 6.3 ns
    * - the same behind a transfer in flight
-     - 32 ns
+     - 34 ns
      - 26.3 ns
    * - CONFIG_BUSY low, from the end of the last write's data phase
-     - 55 ns
+     - 58 ns
      - 42.7 ns
    * - CONFIG_BUSY low, from lane_rst_n rising
      - 67 ns

@@ -562,35 +562,37 @@ Sizes
 -----
 
 The first estimate was 28,000 cells a tile and 12,000 of the top's own, about 236,000 in all,
-on 5,100 cells an engine. Synthesis at SS gives nearly three times that.
+on 5,100 cells an engine. Synthesis at SS gives about seven times that.
 
 ========================================  ========  ===========
 level                                     estimate  synthesized
 ========================================  ========  ===========
-one engine                                5,100     15,950
-tile (five engines and the lane stage)    28,000    81,924
-top, own logic                            12,000    15,446
-block (eight tiles and the top)           236,000   670,838
+one engine                                5,100     39,769
+tile (five engines and the lane stage)    28,000    201,019
+top, own logic                            12,000    15,846
+block (eight tiles and the top)           236,000   1,623,998
 ========================================  ========  ===========
 
-The per-module count of the synthesis record, made before the ACS ranked its losers, gives
-85,725 cells a tile and 684,654 for the block. Two things account for the difference from the
-estimate:
+Three things account for the difference from the estimate:
 
-* The register exchange with the full max-log rule takes about 10,000 cells an engine. Every one
-  of its 960 bits sits behind a 4:1 select, and every one of its 192 reliabilities takes the
-  minimum over the three losers.
+* The register exchange with the exact max-log rule takes about 33,000 cells an engine. Each of
+  its 192 reliabilities takes the smallest of four sums of a difference and a masked 6-bit
+  reliability, so every position and bit costs 16 adders and 12 compares, and every one of its
+  960 bits sits behind a 4:1 select. The exchange of release 1.2, which lowered only against
+  losers with the other bit on 4-bit differences, took about 10,000 cells, and its tile
+  synthesized to 82,795 cells.
 * Synthesis uses only flops that have a scan twin, and these have only an inverted output
-  (``DFFHQN``), so every register costs a flop and an inverter. A tile has 8,736 registers, and 8,806 from release 1.2.
+  (``DFFHQN``), so every register costs a flop and an inverter. A tile has 10,726 registers.
+* The exchange's 6-bit reliabilities add 384 flops an engine over the 4-bit ones.
 
-``ENGINES_PER_TILE`` stays at 5, the smallest value accepted. Six engines would add about
-16,000 cells a tile and take the block further from 236,000. The design is neither padded nor
-cut to reach a size.
+``ENGINES_PER_TILE`` stays at 5, the smallest value accepted, because four engines a tile give
+21.3 symbols per cycle against the 25 needed. The design is neither padded nor cut to reach a
+size.
 
 The sign-off limits plan 56,000 cells for the tile and 24,000 for the top's own logic, and the
-size check allows 1.5 times that, 84,000 and 36,000. The tile's sign-off run counts 81,909 cells
-with buffers and ties aside, about 2,100 below the ceiling. Before the ACS ranked its losers,
-synthesis gave the tile 85,445 such cells, over it.
+size check allows 1.5 times that, 84,000 and 36,000. The tile's sign-off run counts about
+200,000 cells with buffers and ties aside, so the tile misses the size check by about 2.4 times.
+That miss, and the die area and clock insertion that follow from it, are open items.
 
 Floorplan and clocking
 ----------------------

@@ -43,7 +43,7 @@ module crossing_timing_tb;
     "ready_after_hclk_stop"
   };
 
-  real bound[EVENTS] = '{7.0, 32.0, 55.0, 67.0, 30.0, 10.0, 61.0, 53.0, 49.0, 59.0};
+  real bound[EVENTS] = '{7.0, 34.0, 58.0, 67.0, 30.0, 10.0, 61.0, 53.0, 49.0, 59.0};
 
   int      samples[EVENTS];
   real     worst[EVENTS];

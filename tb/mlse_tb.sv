@@ -12,7 +12,7 @@ module mlse_tb;
   localparam int SWEEP_LANE_CYCLES = 32;
   localparam int SWEEP_HCLK_CYCLES = 12;
   localparam int REPORT_LIMIT = 12;
-  localparam real CONFIG_BUSY_BOUND = 55.0;  // ns, crossing bounds of the register interface
+  localparam real CONFIG_BUSY_BOUND = 58.0;  // ns, crossing bounds of the register interface
   localparam real LANE_READY_BOUND = 61.0;
   localparam real SNAPSHOT_BOUND = 49.0;
 
