@@ -316,14 +316,16 @@ test: check-function check-model ci
 # Every level from a clean build to GDS, then sign-off of the tile before the top (whose levels
 # check and power read the tile's run), the project's own checks, and the hand-off views. One
 # sign-off run at a time, because each needs most of the machine's memory. Both runs record
-# their figures in runs/signoff.csv.
+# their figures in runs/signoff.csv. The project's checks all run even when one fails, and
+# make then fails at the end.
 SIGNOFF_JOBS ?= 8
 signoff:
 	rm -rf $(TILE) $(TOP)
 	$(MAKE) gds-tile tile-views gds-top
 	signoff run signoff/mlse_tile.toml -j 4 --record
 	signoff run signoff/mlse_top.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) check-floorplan check-top check-final scan-tile scan-top flat-timing equiv-tile xcheck ir-maps handoff
+	$(MAKE) -k check-floorplan check-top check-scan-enable check-final scan-tile scan-top flat-timing equiv-tile xcheck \
+		crossing-timing ir-maps handoff
 
 clean-flow:
 	rm -rf $(TILE) $(TOP)

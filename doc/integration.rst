@@ -64,24 +64,29 @@ corner. A FEC decoder clocked near the phase of the block's corner entry would l
 ``hclk`` is asynchronous to the lane clock and enters on the south edge beside the AHB pins.
 The AHB budgets count from the mean arrival at the register file.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is release 1.1 with one functional ECO inside the tile: ERROR_COUNT now counts
-symbols against a one-tap slicer fed back from the decoded path, as the interface
-specification describes. The ports, register map, reset values, latency and throughput are
-unchanged, and so are the top's netlist and layout. For integration:
+Release 1.3 lays the block out again from RTL with four changes that integration sees:
 
-* firmware that read ERROR_COUNT only at small A can now read it at every A, and a clean lane
-  reads zero,
-* the tile's GDS, netlist, SPEF and timing views change, and the top's GDS and views are
-  written again with them,
-* the tile has 8,806 registers instead of 8,736, and its four scan chains are no longer of
-  equal length,
-* 2,581 of the tile's gates (2.8%) are of the SLVT flavour, so a tool that reads the tile's
-  netlist, as flat timing does, needs the SLVT libraries besides the LVT and RVT ones, and the
-  tile's abstract has obstructions on the SLVT implant layers as it has on the others; its pins
-  and outline are unchanged.
+* The LLRs are the max-log values. Release 1.2's were larger than that on about a fifth of
+  the bits, never smaller, so an FEC decoder tuned to release 1.2 sees smaller magnitudes and
+  more LLRs of 0 (detector specification, "Detection limits"). The ports, the register map,
+  the reset values, the latency (51 cycles) and the throughput are unchanged.
+* ERROR_COUNT is blind at A = 0 to 10, at the multiples of 16 and at most of A = 120 to 127,
+  and elsewhere it need not rise with the noise, so firmware must not read it as a channel
+  figure at every A (interface specification, "Counters and snapshots").
+* The crossing holds each side's handshake ends in reset for two round trips of its down flag
+  through the other side. LANE_READY rises within 61 ns of the later of the two resets ending
+  (60 ns from lane_rst_n in release 1.2), and a lane reset while hclk is stopped is answered
+  when hclk runs again. Each
+  reset must be asserted by the time its clock first runs (interface specification,
+  "Resets").
+* scan_en is timed in shift mode: the top takes it 2.0 ns after the mean clock arrival, and its
+  earliest change is at that arrival (interface specification, "Scan enable timing").
+
+The tile's outline grows to 145.746 x 291.492 um and the top's to 661.122 x 602.100 um, with
+182 bumps on the 50 um checkerboard. The tile has 10,726 registers and no SLVT gate.
 
 Resets
 ------
@@ -114,7 +119,8 @@ Test
 ----
 
 Scan is full scan with muxed scan flops. ``scan_in[4t+j]`` and ``scan_out[4t+j]`` are chain j
-of tile t (2,184 flops each), chains 32 and 33 hold the top's lane-clock registers and chain 34
-its ``hclk`` registers. Shift mode holds ``scan_mode`` at 1 with both clocks at 10 ns, and
-``scan_en`` is timed in it (interface specification, "Scan enable timing"). The scan flops have only an inverting output, so data comes out of a chain of odd length
-inverted.
+of tile t (2,681 or 2,682 flops each), chains 32 and 33 hold the top's lane-clock registers
+(1,502 each) and chain 34 its ``hclk`` registers (231). Shift mode holds ``scan_mode`` at 1
+with both clocks at 10 ns, and ``scan_en`` is timed in it (interface specification, "Scan
+enable timing"). The scan flops have only an inverting output, so data comes out of a chain of
+odd length inverted.

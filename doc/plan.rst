@@ -602,33 +602,30 @@ Tile
 
 The tile is a 2:1 rectangle at 58% utilization and stands upright, its height twice its width,
 so that the block comes out nearly square and the clock path from the corner stays short. The
-synthesized tile has 11,524.6 um^2 of cells once every flop is counted as its scan twin
+synthesized tile has 23,913.6 um^2 of cells once every flop is counted as its scan twin
 (``DFFHQNx1`` at 1.080 um becomes ``SDFHx1`` at 1.350 um). At 58% that needs a core of
-19,870 um^2. At twice the width in height the core is sqrt(19,870 / 2) = 99.67 um wide, or
-99.684 um on the 0.054 um sites. A 1.08 um margin on each side gives a die of
-101.844 x 203.688 um, exactly 2:1, with a core of 99.684 x 201.420 um (746 rows) that holds the
-scan netlist at 57.4%.
+41,230 um^2. At twice the width in height the core is sqrt(41,230 / 2) = 143.58 um wide, or
+143.586 um on the 0.054 um sites. A 1.08 um margin on each side gives a die of
+145.746 x 291.492 um, exactly 2:1, with a core of 143.586 x 289.170 um (1,071 rows) that holds
+the scan netlist at 57.6%. The outline frozen at RTL freeze, 101.844 x 203.688 um, held the
+tile of release 1.2, whose exchange took a third of the cells.
 
 =====================  ===================================================================
 figure                 value
 =====================  ===================================================================
-die                    101.844 x 203.688 um
-utilization            57.4% sized, 60.3% placed (57% to 61% allowed), about 62% routed
-cells                  about 90,000 routed, 8,736 registers, 16 clock gates, no SLVT (from
-                       release 1.2: 8,806 registers and 2,581 SLVT gates, 2.8%)
-lane pins              480 pairs on M4, one every 0.41 um, west and east at equal heights
+die                    145.746 x 291.492 um
+utilization            57.6% sized, 59.5% placed (57% to 61% allowed), about 63% routed
+cells                  221,726 routed, 10,726 registers, 16 clock gates, no SLVT
+lane pins              480 pairs on M4, one every 0.60 um, west and east at equal heights
 clock pin              M5, at the middle of the north edge
 signal layers          M2 to M6
-clock tree at SS       453 buffers, 262 ps mean insertion, 14 ps skew (tile alone)
-timing at sign-off     setup +35.3 ps at SS, hold +11.2 ps at FF
+clock tree at SS       572 buffers, 363 ps mean insertion on extracted wires (tile alone)
 =====================  ===================================================================
 
-For global placement the engines are fenced in bands of 40.3 um, stacked north to south with
+For global placement the engines are fenced in bands of 57.8 um, stacked north to south with
 engine 0 at the north, so the lanes cross every engine. The lane stage and the capture decode
 stay in a 6 um strip at the east pins and a 1.08 um strip at the west pins. The fences are
-removed after global placement so that repair buffers go where they are needed. The exchange
-registers of every engine then lie between 38% and 89% of the width, and the grid has a denser
-column from 40% to 90%.
+removed after global placement so that repair buffers go where they are needed.
 
 Signals route on M2 to M6. A router wire on M1 left a patch beside a cell's V0 that breaks the
 kit's V0 width rule, so M1 holds only the cells' pins. The tile's power pins are M7 straps.
@@ -640,14 +637,14 @@ The top is two rows of four tiles. The north row is mirrored about the x axis, s
 clock pin faces the channel between the rows. A tile must sit on the site grid with its lane
 pins on the top's tracks, or the macro placer shifts it. The two grids meet every 0.432 um
 across, so the column pitch is the multiple of 0.432 um nearest to the tile width plus 8 um,
-254 x 0.432 = 109.728 um, which leaves 7.884 um channels between the columns. The channel
+356 x 0.432 = 153.792 um, which leaves 8.046 um channels between the columns. The channel
 between the rows is the width up to 10 um nearest to 8 um at which the mirrored north row lands
-on its M4 tracks, 7.992 um. Both are within the 10 um limit.
+on its M4 tracks, 8.208 um. Both are within the 10 um limit.
 
 Three strips hold the top's own logic. Each is first sized from the synthesized area of its
 units (flops as scan twins) at 58%, doubled for the buffers of the lanes that turn into the
-rows and spread along the 415 um of the tile rows, then rounded up to the 10.8 um M7 strap
-pitch. The side strips had to be widened for routing.
+rows and spread along the tile rows (415 um when the strips were sized), then rounded up to
+the 10.8 um M7 strap pitch. The side strips had to be widened for routing.
 
 =================================================  ===========  ==============  =======
 strip                                              area (um^2)  width by area   built
@@ -670,24 +667,23 @@ along it, not by its cells.
 
 The die follows from the strips, tiles and channels:
 
-* width 21.6 + 4 x 101.844 + 3 x 7.884 + 32.4 = 485.028 um,
-* height 10.8 + 2 x 203.688 + 7.992 = 426.168 um, rounded up to 1,579 rows of 0.27 um, which
-  is 426.330 um.
+* width 21.6 + 4 x 145.746 + 3 x 8.046 + 32.4 = 661.122 um,
+* height 10.8 + 2 x 291.492 + 8.208 = 601.992 um, rounded up to 2,230 rows of 0.27 um, which
+  is 602.100 um.
 
-At placement the top has 18,657 cells of its own, and its strips are filled to 10.5% (west),
-10.6% (east) and 6.8% (south). Routed and extracted, it meets setup by 25.3 ps (lane_clk) and
-18.2 ps (hclk) at SS and hold by 9.1 ps and 5.0 ps at FF, against the routed tile's views. Top
-signals use M1 to M7, and only in the strips and channels. M8 (horizontal) and M9 (vertical)
-carry power alone.
+The outline frozen at RTL freeze was 485.028 x 426.330 um, on the tile of release 1.2.
+
+At placement the top has 20,139 cells of its own, and its strips are filled to 7.7% (west),
+7.5% (east) and 4.6% (south). The routed top meets setup and hold in both modes against the
+routed tile's views (figures in the README's status table, from sign-off). Top signals use M1
+to M7, and only in the strips and channels. M8 (horizontal) and M9 (vertical) carry power
+alone.
 
 The reassembly's output select and scaling missed the clock by 53 ps in synthesis, and with
 LVT and RVT alone repair ended anywhere from +9.5 ps to -110.4 ps on that path from one
-placement to the next. Repair at the top may therefore use SLVT cells. The floorplan check of
-the placed top counts 1,736 SLVT cells of 18,657 (9.3%), within the 25% cap, and the tile uses
-none. From release 1.2 on, the ECO of the error count gives 2,581 gates of the tile the SLVT
-flavour in place, those on paths within 46 ps of setup slack after its incremental route, so
-that coupling to the ECO's new wires costs no path outside the ECO any slack (2.8% of the
-tile's 92,190 cells).
+placement to the next. Repair at the top may therefore use SLVT cells. The final check of the
+routed top counts 5,229 SLVT cells of 29,088 (18.0%), within the 25% cap, and the tile uses
+none.
 
 Clock
 ~~~~~
@@ -701,26 +697,28 @@ taps for the top's own logic, one for its registers and one for its clock gates.
 reach no register or tile pin and are routed on M6 and M7. The whole clock network is LVT,
 because RVT buffers below the taps let groups balanced at SS part by 35 ps at FF.
 
-The farthest tile pin is about 226 + 218 + 165 = 610 um from the entry. The trunk brings the
-clock there at about 300 ps at SS, and the tile's own tree adds 248.7 ps on its view. The top's
-registers are balanced to the tiles' mean arrival by delay buffers ahead of the taps and the
-clock gates. Within 60 um of the corner the tree has 28 clock cells, four of them above the
-leaves that drive the crossings and the south end of the distributor. The project's
-flat-timing script measures the figures below, because the sign-off command counts one level's
-registers at a time.
+The farthest tile pin is about 314 + 306 + 231 = 851 um from the entry, against 610 um on the
+outline of release 1.2. The top's registers are balanced to the tiles' mean arrival by delay
+buffers ahead of the taps and the clock gates. The project's flat-timing script measures the
+figures below, because the sign-off command counts one level's registers at a time.
 
 =================================  ===================  ===================  ========
 figure, flat on extracted wires    SS                   FF                   limit
 =================================  ===================  ===================  ========
-tile registers (69,888)            518.4 to 546.6 ps    317.0 to 338.6 ps
-top registers (2,925)              514.7 to 566.5 ps    315.6 to 353.4 ps
-insertion delay, latest register   566.5 ps             353.4 ps             595 ps
-skew across tiles and top          51.8 ps              37.7 ps              100 ps
+tile registers (85,808)            674.3 to 718.5 ps    424.1 to 458.5 ps
+top registers (3,004)              636.5 to 724.7 ps    414.4 to 484.3 ps
+insertion delay, latest register   724.7 ps             484.3 ps             595 ps
+skew across tiles and top          88.2 ps              69.9 ps              100 ps
 =================================  ===================  ===================  ========
 
-That leaves 28.5 ps of insertion and 48.2 ps of skew at SS. The latest registers are top
-registers about 20 ps after the tiles' latest, because the balance was made on an estimate that
-took M5 for the trunk, which is routed on M6 and M7.
+The insertion delay misses its limit by 130 ps at SS. The tile's own tree takes 363 ps on
+extracted wires (262 ps on the outline of release 1.2), and the trunk to the farthest pin about
+340 ps. The limit leaves the tile tree about 255 ps on this outline. Three trees were tried on the
+tile's first placement on this outline: wider clock wires on every level with ``BUFx24`` at the
+root and ``BUFx16f`` in the tree (442 to 458 ps at the clock-tree stage, against 435 to 443 ps
+of the flow's tree), sink clusters of 40 within 60 um (432 to 439 ps), and copies of the clock
+gates next to their registers (403 to 411 ps). None comes within 100 ps of what the limit
+needs, so the flow keeps its tree, and the insertion delay is an open item.
 
 Port budgets count from the mean clock arrival at the block's port registers, as sign-off
 measures them. The integration notes give the measured insertion delay, and the FFE and FEC
