@@ -274,16 +274,19 @@ ci: place-tile check-floorplan early equiv-tile $(CI_CHECKS)
 
 # FUNCTION CHECKS
 # The bench on the RTL of both levels, its coverage, and the mutants that it must catch.
-# Each level writes to its own folder, because a sign-off run empties the folder it is given.
-# The two levels run side by side, and each line of their output is marked with its level.
-# The top's run is the longest job of the test target, since its coverage check builds the
-# whole block twice in one thread, so it is named first and gets the larger share of cores.
+# Each level writes to its own folder, because a sign-off run empties the folder it is given,
+# and each line of their output is marked with its level. The two levels run one after the
+# other: the mutants check takes about 15 GB at the tile and 24 GB at the top, and a tile
+# sign-off run beside the top's function run ran out of memory. The top's run is the longest
+# job of the test target, so it goes first and gets the larger share of cores.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_JOBS_TOP ?= 8
 FUNCTION_JOBS_TILE ?= 4
 
 .PHONY: check-function-top check-function-tile
-check-function: check-function-top check-function-tile
+check-function:
+	$(MAKE) check-function-top
+	$(MAKE) check-function-tile
 
 check-function-top:
 	signoff run signoff/mlse_top.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS_TOP) \

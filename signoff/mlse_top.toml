@@ -43,10 +43,10 @@ reason = "request and acknowledge of the configuration and snapshot handshakes, 
 
 [[crossing]]
 scheme = "reset"
-modes = ["func"]
+modes = ["func", "shift"]
 from = ["lane_rst_n"]
 to = ["u_lane_rst_sync.first_stage"]
-reason = "the PHY's asynchronous lane reset enters only its two-stage synchronizer"
+reason = "the PHY's asynchronous lane reset enters only its two-stage synchronizer, in both modes"
 
 [[crossing]]
 scheme = "qualified"
