@@ -34,7 +34,8 @@
       "+test=columns +seed=6",
       "+test=resets +seed=9 +verilator+rand+reset+2",
       "+test=gaps +seed=3",
-      "+test=clean"
+      "+test=clean",
+      "+test=maxlog +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -123,3 +123,38 @@ def test_case_files_match_generator(name):
     assert stim[0] == tile.HEADER and expected[0] == tile.HEADER
     assert stim[1:] == list(tile.stim_lines(case))
     assert expected[1:] == list(tile.exp_lines(case.outputs()))
+
+
+# EXCHANGE FAULT
+def captured(case, engine):
+    windows = [window for _, window, _ in case.cycles
+               if window is not None and window.hops == 0 and window.engine == engine]
+    samples = [[model.wrap6((window.samples >> (6 * step)) & 63) for step in range(model.WIN_LEN)]
+               for window in windows]
+    return windows, np.array(samples), np.array([window.alpha for window in windows])
+
+
+@pytest.fixture(scope="module")
+def maxlog_engine_three():
+    windows, samples, alpha_codes = captured(tile.maxlog(), 3)
+    return windows, tile.fault_llr(samples, alpha_codes, [None] + tile.FAULTS)
+
+
+def test_fault_free_exchange_is_the_model(maxlog_engine_three):
+    windows, results = maxlog_engine_three
+    assert [tile.pack_result(llr) for llr in results[0]] == [window.result.llr for window in windows]
+
+
+@pytest.mark.parametrize("fault", tile.FAULTS)
+def test_maxlog_exposes_flipped_compare(maxlog_engine_three, fault):
+    windows, results = maxlog_engine_three
+    faulty = results[1 + tile.FAULTS.index(fault)]
+    changed = [tile.pack_result(llr) != window.result.llr for llr, window in zip(faulty, windows)]
+    assert sum(changed) >= 4
+
+
+def test_maxlog_runs_worked_window_on_every_engine():
+    worked = tile.pack_window(tile.WORKED_WINDOW)
+    engines = {window.engine for _, window, _ in tile.maxlog().cycles
+               if window is not None and window.hops == 0 and window.samples == worked}
+    assert engines == set(range(model.ENGINES_PER_TILE))
