@@ -816,16 +816,25 @@ lanereset    lane resets mid-traffic, with configuration changes before and afte
 ahbreset     400 beats at the reset values, so an AHB reset anywhere leaves the output alone,
              then four minimum AHB resets at SCALE 3 that bound when the reset values load
 bothreset    both resets at every ``R``, each followed by a new configuration
-unmerged     200 beats at A = 112, windows drawn so that rows still differ at their end
+unmerged     200 beats at A = 112, windows drawn so that the final lowering changes an LLR
+enables      19 enabled engines a row, the disabled one changed while windows are in flight at
+             full rate, once with the south pointer on the engine that is switched off
+hclkstop     a lane reset while hclk is stopped, then hclk runs again and the lane must recover
+hclkoff      power-up from random register values with hclk idle: the lane must stay not ready
+             through a lane reset and a stream, until hclk runs and the AHB reset has acted
+laneoff      power-up from random register values with lane_clk idle: STATUS must read 0x2 and
+             the counts 0 after an AHB reset, until the lane runs
 ===========  ==========================================================================
 
-In the ahbreset run's last part, no window whose last
-beat is sampled before the third lane edge after hclk edge 8 (counted from the first edge
-that samples ahb_hresetn high) may carry the reset values, and every window whose last beat
-comes more than 30 ns after the rise must.
+The sign-off command takes at most twelve runs a bench, so a run may name several tests, with
+both resets between them. Every run but workload and virus starts with hclkoff or laneoff,
+which gives ten power-up states. In the ahbreset run's last part, no window whose last beat is
+sampled before the third lane edge after hclk edge 9 (counted from the first edge that samples
+ahb_hresetn high) may carry the reset values, and every window whose last beat comes more than
+53 ns after the rise must.
 
 Only continuous runs print a latency figure. The workload run measures 51 cycles and 25.0
-symbols per cycle. Every run but workload and virus has a seed of its own, and bothreset
+symbols per cycle. Every run but workload and virus has a seed of its own and
 starts from random register values. The design's assertions are switched off until both resets
 have been held for their minimum length, because the lane checks read registers that are
 random until then.
@@ -906,6 +915,8 @@ columns     the lanes of tile 1 in the top's cfgchange run and of tile 7 in its 
 resets      resets of 1 to 40 cycles into busy lanes, with input in the cycle rst_n falls
             and in the first two cycles after it rises, from random register values
 gaps        single windows of every hop count and engine, then full lanes, then sparse ones
+maxlog      29 windows on engine 3 that expose a misordered compare in the exchange's high
+            pair at the last position, then the worked max-log window (A = 20) on every engine
 ==========  ===============================================================================
 
 Windows and results for other tiles fill the free cycles of every run but virus. The virus run
