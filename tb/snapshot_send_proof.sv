@@ -112,8 +112,10 @@ module snapshot_send_proof
 
   assign states_agree =
     u_changed.host_down == u_kept.host_down &&
+    u_changed.host_second == u_kept.host_second &&
     u_changed.host_up == u_kept.host_up &&
     u_changed.lane_down == u_kept.lane_down &&
+    u_changed.lane_second == u_kept.lane_second &&
     u_changed.lane_up == u_kept.lane_up &&
     u_changed.u_host_down_sync.first_stage == u_kept.u_host_down_sync.first_stage &&
     u_changed.u_host_down_sync.q == u_kept.u_host_down_sync.q &&
