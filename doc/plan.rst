@@ -733,21 +733,23 @@ it as 0.8% inside the tile, fed at its M7 pins, and 1.6% in the top, from the bu
 pins, because the drops of the two levels add.
 
 The tile grid has M1 and M2 rails, M5 straps every 2.7 um, M6 straps every 5.4 um and M7
-straps every 5.4 um, which are the tile's power pins (18 a net). The rails are 18 nm wide, so
+straps every 5.4 um, which are the tile's power pins (26 VDD and 27 VSS). The rails are 18 nm wide, so
 most of the drop lies along them between via stacks, and the M5 pitch keeps every cell within
 1.35 um of a stack. The top has M1 and M2 rails and 0.544 um M7 straps every 2.7 um in the
 strips and channels, the last of the west strip against the first tile column. Pairs of 2 um
 M8 and M9 straps cross the whole block and meet the tiles' M7 pins. A pair of 0.48 um M8
 straps, one of each net, runs along the middle line of each tile row's M7 pins, where the
-sign-off drop run feeds each tile's current. The 90 bumps have a column over each side strip
-and feed the grid at 720 points on the M9 straps.
+sign-off drop run feeds each tile's current. The 182 bumps have a column over each side strip
+and feed the grid at 1,296 points on the M9 straps. The pads of the first and last bump rows
+overhang the die by 6.95 um, and only their part over the die feeds the grid.
 
 The power workload is the bench run ``+test=virus``. It runs every engine at A = 127 with
 full-range precoded symbols, noise of sigma 0.5 and SCALE 15 for 1,500 beats. At that A the
 three wrap candidates of every branch lie within one sample LSB, so the noise sets the wrap
-and no survivor settles. It toggles every register group at least as often as the workload
-(``make activity`` fails otherwise), and draws 33.9 mW a tile at TT against the workload's
-24.9 mW.
+and no survivor settles. In release 1.1 it toggled every register group at least as often as
+the workload (``make activity``, which fails otherwise, and which was not run on release 1.3).
+With the max-log exchange it draws 84.7 mW a tile at TT in the tile's sign-off run (33.9 mW in
+release 1.1).
 
 The release run of commit 3136cb0 gives these static drops on that run:
 

@@ -1,18 +1,18 @@
 name,figure,value
 mlse_tile,bench_latency_cycles,42
 mlse_tile,bench_sustained_symbols_per_cycle,3.333
-mlse_tile,cell_area_um2,12399
-mlse_tile,core_area_um2,20051.4
-mlse_tile,die_area_um2,20744.4
+mlse_tile,cell_area_um2,25924.7
+mlse_tile,core_area_um2,41482
+mlse_tile,die_area_um2,42483.8
 mlse_tile,excepted_endpoints,0
-mlse_tile,exceptions,2
-mlse_tile,hold_slack_ns,0.010841
+mlse_tile,exceptions,1
+mlse_tile,hold_slack_ns,0.012108
 mlse_tile,period_ns,0.941176
-mlse_tile,power_mw,33.8732
-mlse_tile,setup_slack_ns,0.04388
-mlse_tile,synth_cells,81924
-mlse_tile,timed_endpoints,35944
-mlse_tile,wire_length_um,561743
+mlse_tile,power_mw,84.7008
+mlse_tile,setup_slack_ns,0.033242
+mlse_tile,synth_cells,201019
+mlse_tile,timed_endpoints,54646
+mlse_tile,wire_length_um,1.159e+06
 mlse_tile_eco1,bench_latency_cycles,42
 mlse_tile_eco1,bench_sustained_symbols_per_cycle,3.333
 mlse_tile_eco1,cell_area_um2,12577

@@ -419,3 +419,63 @@ global placement's density overflow and no DRC count exists.
      - 0 (eight draws, 1,563 of 2,107 windows)
      - 3,496
      - ``drc_draws.rst``
+   * - Release 1.3, first layout on the max-log tile (commit 5c07ca8)
+     - tile
+     - route
+     - +4.4
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - about 26,000
+     - ``maxlog.rst``
+   * - Release 1.3, first layout on the max-log tile (commit 5c07ca8)
+     - top
+     - route
+     - +7.9
+     - 0
+     - +12.0 (flat)
+     - 0
+     - 0
+     - n/a
+     - ``maxlog.rst``
+   * - Release 1.3, three clock trees on the first placement
+     - tile
+     - clock tree
+     - -25.7 to -47.4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``maxlog.rst``
+   * - Release 1.3 build, both modes in every stage (commit 24fe60a)
+     - tile
+     - route
+     - +18.3
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 26,065
+     - ``maxlog.rst``
+   * - Release 1.3 build, both modes in every stage (commit 24fe60a)
+     - top
+     - route
+     - +13.9
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 344,116 with tiles
+     - ``maxlog.rst``
+   * - Release 1.3 build, tile sign-off
+     - tile
+     - sign-off
+     - +33.2
+     - 0
+     - +12.1
+     - 0
+     - 0 (default draw)
+     - 25,925
+     - ``maxlog.rst``
