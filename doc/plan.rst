@@ -849,7 +849,7 @@ runs the testbench reads the counters over AHB, and every snapshot must only ris
 within the segment's final figures.
 
 The regs run holds the polarity case. Noiseless levels at A = 0 settle every reliability at 15,
-so the expected LLRs are written by hand: level -3 (bits 00) gives +15, +15, level -1 (01)
+so the expected LLRs are written out literally: level -3 (bits 00) gives +15, +15, level -1 (01)
 gives +15, -15, level +1 (11) gives -15, -15 and level +3 (10) gives -15, +15 at SCALE 8.
 After six of the twelve beats SCALE changes to 3, and the windows cut from then on give 6 in
 place of 15.

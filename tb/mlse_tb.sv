@@ -962,7 +962,7 @@ module mlse_tb;
   endtask
 
   // POLARITY CASE
-  // Noiseless levels at alpha 0 settle every reliability at 15, so the LLRs are known by hand:
+  // Noiseless levels at alpha 0 settle every reliability at 15, so the LLRs are known in advance:
   // level -3 (bits 00) gives (+15, +15), -1 (01) gives (+15, -15), +1 (11) gives (-15, -15), +3 (10) gives (-15, +15).
   localparam int POLARITY_BEATS = 12;
   localparam int POLARITY_SPLIT = 6;
