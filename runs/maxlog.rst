@@ -172,8 +172,11 @@ along the row's middle line. The worst nodes are those feed points, of tiles 5 a
 them the top's grid stays under 7.4 mV on VDD (1.06%) and 7.0 mV on VSS, so the feed straps,
 not the strips and channels, need strengthening (``doc/img/ir_top_VDD.png``).
 
-The top's DRC check ran alone at ten jobs on 818 windows, and its routing check in the run of
-the rest; neither had finished when the session closed.
+The run of the rest also passed routing (6 of 6) and gave the levels check OPEN (the tile's run
+is not PASS). Its goals check had no figures in a run with ``--only``, and its record check
+compared with release 1.2's recorded figures and failed on six (power 692.8 against 285.4 mW,
+setup -3.7 against +25.4 ps among them). The DRC check ran alone at ten jobs and passed on 818
+of the die's 4,087 windows in 80 minutes (1,771,658 stock markers in 18 rules, not judged).
 
 The top's mutant draw caught 27 of 30 and 17 of 20. Three survivors are those of release 1.1,
 which the formal proofs settle (``runs/mutants.rst``), and which pass again on this RTL: the

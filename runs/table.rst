@@ -479,3 +479,13 @@ global placement's density overflow and no DRC count exists.
      - 0 (default draw)
      - 25,925
      - ``maxlog.rst``
+   * - Release 1.3 build, top checks in two runs with --only (commit 4f6c3be)
+     - top
+     - sign-off
+     - -3.7 (one endpoint)
+     - -3.7
+     - +12.0
+     - 0
+     - 0 (default draw, 818 of 4,087 windows)
+     - n/a
+     - ``maxlog.rst``
