@@ -210,6 +210,9 @@ class Lane:
         self.enable = [south, north]
         self.cycle += IDLE_GAP
 
+    def enables(self, south, north):
+        self.enable = [south, north]
+
     def beat(self, valid, samples):
         if valid:
             self.stream.extend(int(value) for value in samples)
@@ -250,6 +253,8 @@ def run_commands(commands, toggles=False, error_rule="nearest"):
     for command in commands:
         if command[0] == "C":
             lane.configure(*command[1:])
+        elif command[0] == "E":
+            lane.enables(*command[1:])
         elif command[0] == "R":
             lane.reset()
         else:
@@ -332,6 +337,8 @@ def read_stim(path):
                 continue
             if fields[0] == "C":
                 commands.append(("C",) + tuple(int(field, 16) for field in fields[1:5]))
+            elif fields[0] == "E":
+                commands.append(("E",) + tuple(int(field, 16) for field in fields[1:3]))
             elif fields[0] == "R":
                 commands.append(("R",))
             elif fields[0] == "B":
@@ -345,6 +352,8 @@ def stim_lines(commands):
     for command in commands:
         if command[0] == "C":
             yield "C " + " ".join(f"{field:x}" for field in command[1:5])
+        elif command[0] == "E":
+            yield "E " + " ".join(f"{field:x}" for field in command[1:3])
         elif command[0] == "R":
             yield "R"
         else:
