@@ -20,6 +20,9 @@ class Case:
         self.alpha = alpha
         self.commands.append(("C", alpha, scale, south, north))
 
+    def enables(self, south, north):
+        self.commands.append(("E", south, north))
+
     def reset(self):
         self.commands.append(("R",))
 
@@ -198,29 +201,73 @@ def end_states_show(windows, alpha_code):
     return ((copied >> 2) != (lowered >> 2)).any(axis=(1, 2))
 
 
-def unmerged():
-    # Near alpha = 1 the rows of a window often still differ at its end. Each window's payload
-    # and tail are drawn again until the final lowering changes one of its LLRs
-    # (end_states_show), and a window is left as drawn after 64 tries.
-    case = Case(22)
-    case.config(112, 8)
+def drawn_stream(case, alpha_code, sigma, beats, shows):
+    # Each window's payload and tail are drawn again until shows() holds for the window, and a
+    # window is left as drawn after 64 tries. The precoder is off (beta 0).
     symbols = case.rng.integers(0, 4, model.WIN_HEAD + 1)
-    first = model.channel(symbols, 112 / 128, 0.0, 0.2, case.rng)[1:]
+    first = model.channel(symbols, alpha_code / 128, 0.0, sigma, case.rng)[1:]
     stream = np.concatenate((np.zeros(model.WIN_HEAD, dtype=np.int64), first))
-    beats = 200
     tries = 64
     while len(stream) < model.WIN_HEAD + beats * model.BEAT_SAMPLES:
         drawn = case.rng.integers(0, 4, (tries, model.WIN_PAYLOAD))
-        chunks = [model.channel(np.concatenate((symbols[-1:], row)), 112 / 128, 0.0, 0.2, case.rng)[1:]
+        chunks = [model.channel(np.concatenate((symbols[-1:], row)), alpha_code / 128, 0.0, sigma, case.rng)[1:]
                   for row in drawn]
         head = np.broadcast_to(stream[len(stream) - 2 * model.WIN_HEAD:], (tries, 2 * model.WIN_HEAD))
-        shows = end_states_show(np.concatenate((head, chunks), axis=1), 112)
-        pick = int(np.argmax(shows))
+        shown = shows(np.concatenate((head, chunks), axis=1), alpha_code)
+        pick = int(np.argmax(shown))
         symbols = np.concatenate((symbols, drawn[pick]))
         stream = np.concatenate((stream, chunks[pick]))
     stream = stream[model.WIN_HEAD:model.WIN_HEAD + beats * model.BEAT_SAMPLES]
     for beat in stream.reshape(beats, model.BEAT_SAMPLES):
         case.commands.append(("B", 1, beat))
+
+
+def unmerged():
+    # Near alpha = 1 the rows of a window often still differ at its end, so the windows are
+    # drawn until the final lowering changes one of their LLRs (end_states_show).
+    case = Case(22)
+    case.config(112, 8)
+    drawn_stream(case, 112, 0.2, 200, end_states_show)
+    return case
+
+
+def high_bit_shows(windows, alpha_code):
+    # True where an LLR changes when bit 4 of end state 1's difference is cleared while end
+    # state 0 or 2 is the best, so that the final lowering reads that bit.
+    metric, bits, rel = final_rows(windows, alpha_code)
+    best, best_bits, lowered = model.final_lowering(metric, bits, rel)
+    spread = np.minimum(model.REL_MAX, metric - metric[np.arange(len(windows)), best][:, None])
+    spread[np.isin(best, [0, 2]), 1] &= ~16
+    cleared = model.lower(bits, rel, best_bits, spread)
+    return ((cleared >> 2) != (lowered >> 2)).any(axis=(1, 2))
+
+
+def maxlog():
+    # On a clean stream at A = 80 that bit decides an LLR in about one window in six, so 64
+    # tries find such a window every time. With every engine enabled and no gap, window k of
+    # each row goes to r = k mod 20, so every engine gets five of these windows.
+    case = Case(26)
+    case.config(80, 8)
+    drawn_stream(case, 80, 0.1, 200, high_bit_shows)
+    return case
+
+
+def shrink():
+    # Each row in turn is cut to the five engines of one tile in a gap of 20 idle cycles,
+    # while the engines of the last 36 cycles are still busy. The windows that follow are
+    # dropped until an engine of that tile is free, so the drops depend on which engines
+    # the row's pointer took before the gap. The enable word loads inside the gap.
+    case = Case(25)
+    case.config(64, 8)
+    case.stream(36, beta=0.6, sigma=0.2)
+    case.enables(0x003E0, model.ENABLE_ALL)
+    case.idle(20)
+    case.stream(60, beta=0.6, sigma=0.2)
+    case.config(64, 8)
+    case.stream(36, beta=0.6, sigma=0.2)
+    case.enables(model.ENABLE_ALL, 0x07C00)
+    case.idle(20)
+    case.stream(60, beta=0.6, sigma=0.2)
     return case
 
 
@@ -239,6 +286,8 @@ RUNS = {
     "unmerged": unmerged,
     "enables": enables,
     "hclkstop": hclkstop,
+    "maxlog": maxlog,
+    "shrink": shrink,
 }
 
 
