@@ -44,9 +44,9 @@
       "+test=virus",
       "+test=hclkoff,noise +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=laneoff,soft +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=hclkoff,unmerged +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=hclkoff,unmerged,maxlog +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=laneoff,gaps +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=hclkoff,drops +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=hclkoff,drops,shrink +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=laneoff,regs +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=hclkoff,cfgchange,enables +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=laneoff,lanereset,hclkstop +seed=7 +verilator+rand+reset+2 +verilator+seed+7",

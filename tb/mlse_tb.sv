@@ -228,6 +228,7 @@ module mlse_tb;
       case (line[0])
         "B": count = $sscanf(line, "B %h %h", command.valid, command.data) - 1;
         "C": count = $sscanf(line, "C %h %h %h %h", command.alpha, command.scale, command.enable_south, command.enable_north) - 3;
+        "E": count = $sscanf(line, "E %h %h", command.enable_south, command.enable_north) - 1;
         "R": count = 1;
         default: count = 0;
       endcase
@@ -492,6 +493,7 @@ module mlse_tb;
 
   transfer_t bus[$];
   bit bus_owned = 1'b0;
+  bit config_idle = 1'b0;      // CONFIG_BUSY has read 0 since the last write and the last reset
   bit bus_quiet = 1'b0;        // in reset: responses are not judged
   bit data_ours = 1'b0;
   bit other_ready = 1'b1;
@@ -554,6 +556,8 @@ module mlse_tb;
   endfunction
 
   function automatic void bus_write(logic [11:0] addr, logic [31:0] data, logic [2:0] size = 3'd2, bit bad = 1'b0);
+    if (addr != ADDR_ID && addr != ADDR_STATUS && addr < ADDR_WRAP_COUNT)
+      config_idle = 1'b0;
     bus_push(1'b1, addr, data, size, bad, '0, '0, $sformatf("write 0x%03h", addr));
   endfunction
 
@@ -748,6 +752,8 @@ module mlse_tb;
     logic [31:0] status;
     for (int i = 0; i < 400; i++) begin
       reg_read(ADDR_STATUS, status);
+      if (status[1] === 1'b0)
+        config_idle = 1'b1;
       if (status[bit_index] === level)
         return;
       if (bound > 0.0 && $realtime - since > bound + 4 * hclk_period) begin
@@ -1049,6 +1055,58 @@ module mlse_tb;
       expect_counts(0, 0, 0, "polarity case");
   endtask
 
+  // ENABLES CUT IN A GAP
+  // An E line writes the one enable register that it changes and lets the idle lines after it
+  // play meanwhile. The written value is in force on the lane 7 ns after the end of the data
+  // phase when the handshake is idle, so the first valid beat after the line must be taken
+  // into the input register no earlier than that.
+  localparam real ENABLE_LOAD_BOUND = 7.0;
+
+  bit enable_pending = 1'b0;
+  realtime enable_in_force = 0;
+
+  always @(negedge lane_rst_n or negedge ahb_hresetn)
+    config_idle = 1'b0;
+
+  task automatic enable_write(logic [19:0] south, logic [19:0] north);
+    logic [11:0] addr;
+    logic [19:0] value;
+
+    if (!config_idle)
+      fail("an E line needs an idle configuration handshake");
+    if (south != setting.enable_south && north != setting.enable_north)
+      fail("an E line changes both enable registers");
+    addr = south != setting.enable_south ? ADDR_ENABLE_SOUTH : ADDR_ENABLE_NORTH;
+    value = south != setting.enable_south ? south : north;
+    setting.enable_south = south;
+    setting.enable_north = north;
+    enable_pending = 1'b1;
+    enable_in_force = 0;
+    fork
+      begin
+        automatic logic [11:0] write_addr = addr;
+        automatic logic [31:0] write_data = {12'b0, value};
+        bus_begin();
+        bus_write(write_addr, write_data);
+        bus_run();
+        bus_end();
+        enable_in_force = $realtime - SKEW + ENABLE_LOAD_BOUND;
+      end
+    join_none
+  endtask
+
+  function automatic void check_enable_gap();
+    realtime taken;
+    taken = $realtime - SKEW + lane_period;
+    if (enable_in_force == 0)
+      fail("the enable write of an E line had not ended when the stream resumed");
+    else if (taken < enable_in_force)
+      fail($sformatf("the stream resumed %.1f ns before the enable write of an E line was in force", enable_in_force - taken));
+    else
+      $display("%s: enable write in force %.1f ns before the stream resumed", test_name, taken - enable_in_force);
+    enable_pending = 1'b0;
+  endfunction
+
   // STIMULUS PLAYER
   // What a lane reset line does depends on the run; the counters of a segment are compared only after it has drained.
   task automatic play_reset(int index);
@@ -1094,7 +1152,12 @@ module mlse_tb;
     start_segment($sformatf("%s segment 0", test_name));
     foreach (stim[i]) begin
       case (stim[i].kind)
-        "B": lane_beat(stim[i].valid, stim[i].data);
+        "B": begin
+          lane_beat(stim[i].valid, stim[i].data);
+          if (stim[i].valid && enable_pending)
+            check_enable_gap();
+        end
+        "E": enable_write(stim[i].enable_south, stim[i].enable_north);
         "C": begin
           value.alpha = stim[i].alpha;
           value.scale = stim[i].scale;
@@ -1920,7 +1983,8 @@ module mlse_tb;
 
   task automatic run_test();
     case (test_name)
-      "workload", "virus", "noise", "gaps", "drops", "cfgchange", "lanereset", "bothreset", "unmerged", "hclkstop": play_case();
+      "workload", "virus", "noise", "gaps", "drops", "cfgchange", "lanereset", "bothreset", "unmerged", "hclkstop", "maxlog",
+      "shrink": play_case();
       "enables": begin
         fork
           begin
