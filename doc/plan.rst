@@ -787,6 +787,12 @@ file has one command a line.
      - Hex fields. The testbench writes CONFIG, ENABLE_SOUTH and ENABLE_NORTH with smp_valid
        low, waits for STATUS.CONFIG_BUSY low and then 40 more lane cycles. The model treats it
        as a long idle gap.
+   * - ``E enable_south enable_north``
+     - Hex fields. The testbench writes the one enable register that changes and plays the
+       next lines meanwhile. The configuration handshake must be idle, as it is after a C
+       line, and the next lines must be idle until the value is in force on the lane
+       (interface specification, "Timing of the crossings"), or the testbench fails. The
+       model applies the new enables from the next window.
    * - ``R``
      - A lane reset of minimum length, then a wait for STATUS.LANE_READY. The model restarts
        the stream, the pointers and the history and keeps the configuration.
@@ -826,6 +832,11 @@ hclkoff      power-up from random register values with hclk idle: the lane must 
              through a lane reset and a stream, until hclk runs and the AHB reset has acted
 laneoff      power-up from random register values with lane_clk idle: STATUS must read 0x2 and
              the counts 0 after an AHB reset, until the lane runs
+maxlog       200 beats at A = 80, sigma 0.1, every window drawn so that bit 4 of end state 1's
+             difference decides an LLR in the final lowering, five such windows an engine
+shrink       each row in turn cut to the five engines of one tile in a gap of 20 idle cycles,
+             while the engines of the last 36 cycles are busy, so the drops depend on the
+             engines that the pointer took before the gap
 ===========  ==========================================================================
 
 The sign-off command takes at most twelve runs a bench, so a run may name several tests, with
