@@ -374,3 +374,113 @@ drop, VSS               0.14043%              0.14043%
 ======================  ====================  ====================
 
 Both drops are worst at the clock buffer ``clkbuf_2_1__f_lane_clk``, as before.
+
+Survivors 22, 102 and 108 of the max-log RTL
+--------------------------------------------
+
+The top's draw on the max-log RTL left three survivors that change outputs:
+
+- 22, ``rtl/mlse_acs.sv:154``, bit 4 of pin A of an OR in the chain that forms
+  ``final_delta`` held at 0, in ``g_tile[3].u_tile.g_engine[2]`` (south row, r = 11). Traced
+  in the mutated netlist, it is the OR that adds the term of end state 3 to
+  ``final_delta[1]``, so end state 1's difference to the best loses bit 4 whenever end state
+  0 or 2 is the best.
+- 102, the condition of ``start_mask <= ~through`` held at 1 in row 0, so the south pointer
+  also moves in cycles without a launch.
+- 108, the same condition inverted in row 1, so the north pointer moves only in cycles without
+  a launch.
+
+Two tests of the top bench now catch them. They join existing runs, so the bench keeps its
+twelve runs.
+
+End-state difference
+~~~~~~~~~~~~~~~~~~~~
+
+Mutant 22 changes an LLR only when end state 1 lies 16 to 31 or 48 to 63 above a best end state
+of 0 or 2, and the final lowering through row 1 decides that LLR. The model finds this in 11 of
+the 9,736 windows of the earlier top cases, and in none of the 242 that go to r = 11 of the
+south row.
+
+The maxlog test plays 200 beats at A = 80, sigma 0.1 and SCALE 8, with the precoder off. Each
+window's payload and tail are drawn again, up to 64 times, until the model says that clearing
+that bit changes one of its LLRs. That holds for all 208 windows. With every engine enabled and
+no gap, window k of a row goes to r = k mod 20, so every engine gets five of them. Tile 3,
+engine 2 gets windows 22, 62, 102, 142 and 182. The test runs after unmerged, with seed 11.
+
+The mutant was applied to a scratch copy of the RTL in that one engine only, through a
+parameter passed from ``mlse_top`` down to ``mlse_acs``. The unmerged test still passed, and
+maxlog failed on exactly the five windows of that engine (symbols 528 to 551, 1488 to 1511 and
+so on)::
+
+    ERROR at 4121.0 ns: maxlog segment 0: beat 21 (symbol 540) at lane cycle 4379: LLR (b1, b0) (-5, 4), expected (-5, 5); 10 of 25 symbols differ
+    ERROR at 4157.7 ns: maxlog segment 0: beat 60 (symbol 1507) at lane cycle 4418: LLR (b1, b0) (-4, 2), expected (-4, 3); 5 of 25 symbols differ
+    ERROR at 4193.5 ns: maxlog segment 0: beat 98 (symbol 2460) at lane cycle 4456: LLR (b1, b0) (-3, 2), expected (-3, 3); 12 of 25 symbols differ
+    ERROR at 4229.3 ns: maxlog segment 0: beat 136 (symbol 3417) at lane cycle 4494: LLR (b1, b0) (3, -2), expected (3, -3); 8 of 25 symbols differ
+    ERROR at 4265.0 ns: maxlog segment 0: beat 174 (symbol 4374) at lane cycle 4532: LLR (b1, b0) (4, -3), expected (4, -4); 1 of 25 symbols differ
+    hclkoff,unmerged,maxlog: 446 beats in 3 segments, 8 mismatched, 0 not judged, 3 counter checks, 4 lane and 3 AHB resets, 0 notes
+
+Pointer mutants
+~~~~~~~~~~~~~~~
+
+While the enables stay the same, the pointer only chooses among free engines. The number of
+busy enabled engines is the number of launches in the last 36 cycles, whichever engines took
+them, so the drops are the same, and every engine gives the same result with the same latency.
+That is why no run with fixed enables, and no change between sets of 19, can catch 102 or 108.
+Once the enables change while engines are busy, the busy engines that belong to the new set
+depend on where the pointer went, and so do the drops.
+
+We searched for such a case with a cycle model of one row of ``win_dist``: the busy counters,
+the ``launched`` register and the mask search, with the pointer update as in the RTL or as in
+either mutant. A case counted only if the mutant's drops differed for every pointer it could
+start from and for every cycle of the gap in which the enable word could load. Each mutant's
+pointer moves during the idle cycles before a stream, whose number depends on the register
+traffic, so its start is not known. Cutting the row to the five engines of one tile in a gap
+of 16 or 20 idle cycles met this for most stream lengths before the gap. Two tiles met it only
+with a gap of 16 and for a few lengths, and three tiles never.
+
+The shrink test plays 36 beats with all engines, 20 idle cycles with ENABLE_SOUTH written to
+0x003E0 (tile 1), and 60 beats, then a C line back to all engines and the same for the north
+row with ENABLE_NORTH 0x07C00 (tile 6). The model drops 21 windows in each row, and the cycle
+model agrees on which. In the RTL no window is cut in the gap and the pointer moves only on a
+launch, so the result does not depend on the cycle in which the word loads. The new E line of
+the case files carries the writes, and the bench checks that each is in force before the
+stream resumes. The margins were 7.5 and 7.6 ns.
+
+Both mutants were applied to scratch copies of ``win_dist`` (``launch || row == 0`` and
+``row == 1 ? !launch : launch``). The drops test passed on both, and shrink failed on the
+row that each one changes::
+
+    102: ERROR at 4623.6 ns: shrink segment 0: beat 44 (symbol 1104) at lane cycle 4913: LLR (b1, b0) (2, -2), expected (0, 0); 19 of 25 symbols differ
+         hclkoff,drops,shrink: 838 beats in 3 segments, 7 mismatched, 0 not judged, 2 counter checks, 4 lane and 3 AHB resets, 0 notes
+    108: ERROR at 4816.6 ns: shrink segment 0: beat 135 (symbol 3385) at lane cycle 5118: LLR (b1, b0) (0, 0), expected (0, 2); 15 of 25 symbols differ
+         hclkoff,drops,shrink: 838 beats in 3 segments, 16 mismatched, 0 not judged, 2 counter checks, 4 lane and 3 AHB resets, 0 notes
+
+Mutant 102 drops as many windows as the RTL (42 in all) but not the same ones, so its wrap
+count also differs (646 against 644). The bench's new checks were seen to fail on scratch
+copies of ``shrink.stim``: with the first gap cut to 4 idle cycles the write had not ended when
+the stream resumed, with 10 the stream resumed 2.5 ns before the write was in force, and without
+the C line before the second E line the handshake was not idle.
+
+The twelve runs were timed one after another on the same machine, from the bench before and
+after these tests, and the sign-off command's bench check passed on the new one::
+
+    signoff run signoff/mlse_top.toml --only design,bench --out build/signoff/bench-top -j 4
+
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 228 s
+    figures: bench_sustained_symbols_per_cycle=25 bench_latency_cycles=51
+
+=====================================  ==========  ==========
+top bench                              before      after
+=====================================  ==========  ==========
+runs                                   12          12
+run with seed 11, walltime             0.63 s      0.72 s
+run with seed 4, walltime              0.57 s      0.62 s
+all runs, sum of walltimes             7.9 s       8.5 s
+all runs, sign-off's simulation time               9.3 s
+=====================================  ==========  ==========
+
+The machine was shared with another sign-off run, so the times vary by about 20% from one
+pass to the next. The mutant check of the top was not run again, because it needs about 24 GB,
+and neither was coverage. The draw's verdicts on 22, 102 and 108 therefore rest on the scratch
+runs above.
