@@ -4,6 +4,8 @@ module final_copy_proof
 #(
   parameter  int FIRST_CHANGED = 1,   // lowest state whose final-copy selects may differ
   parameter  bit ROW_LEMMAS    = 1,   // off for a search of counterexamples
+  parameter  bit COUNTS        = 1,   // check the path counts
+  parameter  logic [WIN_PAYLOAD-1:0] POSITIONS = '1,   // payload positions checked, one bit each
   localparam int STEP_W        = $clog2(WIN_LEN)
 ) (
   input  logic                                      clk,
@@ -91,31 +93,39 @@ module final_copy_proof
   );
 
   // RESULT CHECK
-  // The engine reads its result in the cycle after the final copy.
+  // The engine reads its result in the cycle after the final copy. Only the positions in
+  // POSITIONS, and the counts with COUNTS, are asserted, here and in the lemmas below.
   always_comb begin
     if (result_read) begin
-      assert (changed_bits == kept_bits);
-      assert (changed_reliability == kept_reliability);
-      assert (changed_wraps == kept_wraps);
-      assert (changed_errors == kept_errors);
+      for (int p = 0; p < WIN_PAYLOAD; p++) begin
+        if (POSITIONS[p]) begin
+          assert (changed_bits[p] == kept_bits[p]);
+          assert (changed_reliability[p] == kept_reliability[p]);
+        end
+      end
+      if (COUNTS) begin
+        assert (changed_wraps == kept_wraps);
+        assert (changed_errors == kept_errors);
+      end
     end
   end
 
   // ROWS SINCE THEIR WRITE
   // These hold the induction to one window. A position agrees in every row once it has been
-  // written in this window, and so do the path counts after the first payload step. They
-  // slow a plain search down, so it runs without them.
+  // written in this window, and so do the path counts after the first payload step. No
+  // position of the exchange reads another, so each position is inductive with its own
+  // lemmas alone. They slow a plain search down, so it runs without them.
   always_comb begin
     if (ROW_LEMMAS) begin
       for (int p = 0; p < WIN_PAYLOAD; p++) begin
-        if (final_step || step >= STEP_W'(p + WIN_HEAD + 1)) begin
+        if (POSITIONS[p] && (final_step || step >= STEP_W'(p + WIN_HEAD + 1))) begin
           for (int t = 0; t < STATES; t++) begin
             assert (u_changed.survivor_bit[t][p] == u_kept.survivor_bit[t][p]);
             assert (u_changed.reliability[t][p] == u_kept.reliability[t][p]);
           end
         end
       end
-      if (final_step || step >= STEP_W'(WIN_HEAD + 1)) begin
+      if (COUNTS && (final_step || step >= STEP_W'(WIN_HEAD + 1))) begin
         assert (u_changed.wrap_count == u_kept.wrap_count);
         assert (u_changed.error_count == u_kept.error_count);
       end
