@@ -65,12 +65,14 @@ position of every row before it reads one. This reading is proved as follows.
 ``tb/final_copy_proof.sv`` holds two copies of ``mlse_exchange`` driven by the same free
 selects, metric differences, wraps and slicer. The rows are clocked in the order the engine
 gives them, which is steps 6 to 35 and then the final copy, with a restart at step 6 allowed
-at any step (a capture or a lane reset). In the final copy the second copy's decisions and
-all three loser ranks of states 1 to 3 may differ from the first copy's in any bits. Both
-copies start from unrelated rows. The check asserts that the result read after each final
-copy (row 0's bits and reliabilities, and both path counts) is the same in both copies. This
-covers mutant 21 and every other fault confined to the final copy's selects of states 1 to 3.
-Lemmas that every written position agrees in all rows make the proof inductive at depth 2.
+at any step (a capture or a lane reset). In the final copy the second copy's selects of
+states 1 to 3 may differ from the first copy's in any bits. Since the max-log exchange these
+are each state's one-hot decision and its four metric differences, and before it they were
+the decisions and the three loser ranks. Both copies start from unrelated rows. The check
+asserts that the result read after each final copy (row 0's bits and reliabilities, and both
+path counts) is the same in both copies. This covered mutant 21, and it covers every fault
+confined to the final copy's selects of states 1 to 3. Lemmas that every written position
+agrees in all rows make the proof inductive at depth 2.
 
 The row clock's order is proved on ``mlse_engine`` itself by ``tb/row_order_proof.sv``, with
 its clock gates, free captures and lane resets. After the first reset, every row edge is
@@ -118,6 +120,76 @@ exchange only as a changed select in the final copy.
 
 The tile's sign-off mutant check still lists this mutant 21 as a survivor, because its own
 proof does not decide within its time limit.
+
+Final-copy proof on the max-log exchange
+----------------------------------------
+
+With the max-log exchange, the single ``exchange`` task ran property-directed reachability
+over the whole result and had not ended after 5 hours (release 1.3's run record, section
+"What was not run"). Each
+reliability is now the smallest of four saturated 6-bit sums, one per source row, so every
+position and bit is a much larger miter than the loser selects were. No position or bit of
+the exchange reads another, but the solvers do not split the problem along positions. We
+timed the induction step of k-induction (depth 2, same lemmas) on a few sets of positions:
+
+==============================  ======================
+positions in one task           induction step
+==============================  ======================
+1 (position 0, 12 or 23)        1 to 3 s
+2 (0 and 1, or 22 and 23)       11 to 12 s
+4 (0 to 3)                      stopped after 30 min
+24, property-directed           stopped after 5 h
+==============================  ======================
+
+The harness now takes a mask of checked positions (``POSITIONS``) and a switch for the path
+counts (``COUNTS``), which gate both the result assertions and the lemmas. The proof file
+runs ``exchange_00`` to ``exchange_23`` with one position each and ``exchange_counts`` with
+the counts alone, all by k-induction at depth 2 on the whole exchange. Every assertion of the
+default harness is in exactly one of these tasks, and each task asserts its own lemmas
+rather than assuming them, so together they prove the same statement as the single task
+did, with no symmetry argument. A position's lemmas are inductive on their own because its
+rows read no other position.
+
+``exchange_fault`` is unchanged (every position and the counts, state 0 changed, no lemmas)
+and fails at step 31 on the bits. ``exchange_fault_00`` is the configuration of
+``exchange_00`` with state 0 changed and no lemmas, and fails at step 31 on the
+reliabilities, so the masked check is seen to fail as well. Two more runs on a scratch copy
+of the harness, not kept as tasks, changed only state 0's decisions or only its differences
+at position 0. Both failed at step 31 (on the bits and on the reliabilities), so both kinds
+of select reach the result.
+
+::
+
+    make proofs
+
+    [build/proofs/final_copy_proof_exchange_00] DONE (PASS, rc=0)
+    ...
+    [build/proofs/final_copy_proof_exchange_counts] DONE (PASS, rc=0)
+    [build/proofs/final_copy_proof_exchange_fault_00] summary:   failed assertion final_copy_proof._witness_.check_11206 at final_copy_proof.sv:103.11-103.66 step 31
+    [build/proofs/final_copy_proof_exchange_fault] summary:   failed assertion final_copy_proof._witness_.check_11203 at final_copy_proof.sv:102.11-102.52 step 31
+
+=======================================  ======================  ======================
+exchange proof                           single task             one task a position
+=======================================  ======================  ======================
+tasks                                    1                       25
+engine                                   property-directed       k-induction, depth 2
+exchange tasks, wall time at 2 jobs      not ended after 5 h     59 s
+``exchange_fault``, solver               not recorded            1 min 45 s
+``exchange_fault_00``, solver            no such task            4 s
+whole proof file, 2 jobs                 not ended               6 min 22 s
+``make proofs``, 2 jobs                  not ended               10 min 6 s
+=======================================  ======================  ======================
+
+The whole file's time is set by ``order_fault``, whose solver takes 5 min 19 s. Every task
+of ``make proofs`` ended as its file expects.
+
+The loser select of mutant 21 no longer exists. In the present ACS the final copy loads
+``best_next`` and ``final_delta`` into the selects of every state, so a fault in either of
+them reaches state 0 as well and lies outside this proof. Mutant 22 of the top's draw (bit 4
+of ``final_delta`` held at 0, in release 1.3's run record) is such a fault and is not
+settled here.
+A fault in the load of one of states 1 to 3 alone is settled. The link from the ACS to the
+exchange is still read from the RTL and not proved.
 
 Final-copy mutant of the top's draw
 -----------------------------------
