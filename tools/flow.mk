@@ -8,7 +8,7 @@ SYNTH_VERSION = gatesyn --version
 
 # PLACE AND ROUTE
 # $(call place_and_route,SCRIPT,LOG): an OpenROAD Tcl stage script.
-place_and_route = laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || { tail -20 $(2); false; }
+place_and_route = PNR_HOOKS=tools/pnr_hooks.tcl laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || { tail -20 $(2); false; }
 PNR_VERSION = laypnr -version
 
 # EQUIVALENCE
