@@ -291,18 +291,33 @@ proc report_balance {label groups {corner slow}} {
 }
 
 # A delay buffer ahead of the tap or gate. It is placed in the channel between the rows,
-# midway between the branch and the strip of its half, out of the crowded strips.
+# midway between the branch and the strip of its half, out of the crowded strips. The first
+# buffer of a chain drives the long wire into the gate or tap, and a BUFx2 there left 150 ps
+# of slew at a clock gate, whose setup time then grew by 22 ps in sign-off's timing, so it is
+# a BUFx6f. Later buffers of the chain go beside it, ahead of its input.
 proc delay_ahead {name} {
     global block strip_x branch_x middle_x middle_y
     set inst [$block findInst $name]
     set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set driver ""
+    foreach other [[$input getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+        }
+    }
+    if {$driver ne "" && [string match lane_clk_delay* [$driver getName]]} {
+        set location [lmap value [$driver getLocation] {ord::dbu_to_microns $value}]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$driver getName]/A] \
+            -location $location -buffer_name lane_clk_delay -net_name lane_clk_delay
+        return
+    }
     set half [expr {[lindex [$inst getLocation] 0] < [ord::microns_to_dbu $middle_x] ? "west" : "east"}]
     if {[string match lane_clk_column_* $name]} {
         set location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
     } else {
         set location [list [expr {([dict get $strip_x $half] + [dict get $branch_x $half]) / 2}] $middle_y]
     }
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/[[$input getMTerm] getName]] \
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $name/[[$input getMTerm] getName]] \
         -location $location -buffer_name lane_clk_delay -net_name lane_clk_delay
 }
 

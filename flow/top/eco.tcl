@@ -191,14 +191,22 @@ foreach net [lsort -unique $touched] {
 
 # SETUP ON EXTRACTED WIRES
 # Setup is repaired on the global routes with 5 ps of margin, and the moves above shift the
-# launching and capturing branches of the top's own paths. Paths under 30 ps at SS on the
-# routed parasitics are repaired here, ahead of hold.
+# launching and capturing branches of the top's own paths. Sign-off's extraction read the
+# top's paths into tile pins up to 24 ps slower than this stage's, so paths under 45 ps at SS
+# on the routed parasitics are repaired here, ahead of hold. The strips have room, so a hook
+# of the router, where it has one, lets the repair spend more area on slack.
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
+if {[llength [info commands repair_setup_effort]]} {
+    repair_setup_effort
+}
 proc setup_floor {} {
     with_output_to_variable text { report_checks -path_delay max -scenes slow -format slack_only -digits 1 }
     tcl::mathfunc::min {*}[lmap {match value} [regexp -all -inline -line {\s(-?[0-9]+\.[0-9]+)\s*$} $text] {set value}]
 }
 set setup_before [setup_floor]
-repair_timing -setup -setup_margin 30
+repair_timing -setup -setup_margin 45
 puts [format "eco: setup at SS %.1f ps before the repair, %.1f ps after" $setup_before [setup_floor]]
 
 # HOLD ON EXTRACTED WIRES

@@ -34,22 +34,31 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch /
     -pitch $m7_pitch -offset $m7_offset
 
 # M8 STRAPS
-# The drop analysis feeds each tile at one node on the middle line of its M7 pins, and a pin
-# reaches M8 there only if a strap of its net crosses that line. A pair of 0.48 um straps, the
-# widest that may stand 40 nm apart, therefore runs along each row's middle line with one
-# strap of each net on either side of it. The 2 um straps keep the 1 um that their width needs
-# from it, and fill the bands between the two lines and the die edges with pairs at least 6 um
-# apart. Every band starts and ends on a strap edge, so the south strip and the channel between
-# the rows keep their pairs.
+# The drop analysis feeds each tile at one node on the middle line of its M7 pins, so the
+# drop there is set by how fast the current spreads from that node. Eleven pairs of 0.48 um
+# straps, the widest that may stand 40 nm apart, run across the die at a 1.04 um pitch
+# around each row's middle line, with a strap of each net 20 nm from the line, so that every
+# tile pin meets a strap of its net every 1.04 um for 5.5 um on either side of its feed node.
+# In a drop run of the grid alone with the tiles at their virus power, a single pair there
+# left 1.59% on VDD and 1.62% on VSS, eleven pairs 1.34% and 1.36%, and 21 pairs no less.
+# The 2 um straps keep the 1 um that their width needs from the outermost pairs, and fill the
+# bands between and beyond the two rows with pairs at least 6 um apart. Every band starts and
+# ends on a strap edge, so the south strip and the channel between the rows keep their pairs.
+# With 50 nm to spare, a band strap that the grid moved up by 12 nm made pdngen drop an entry
+# strap without a message, so the spare is 100 nm and the entry straps are counted after
+# pdngen.
 set pin_box [lindex [[lindex [[$tile findMTerm VDD] getMPins] 0] getGeometry] 0]
 set pin_middle [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 set entries [list [expr {[lindex $row_y 0] + $pin_middle}] [expr {[lindex $row_y 1] + $tile_height - $pin_middle}]]
 set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set entry_width 0.48
 set entry_spacing 0.04
+set entry_pitch [expr {2 * ($entry_width + $entry_spacing)}]
+set entry_pairs 11
+set entry_reach [expr {($entry_pairs - 1) / 2 * $entry_pitch + $entry_spacing / 2 + $entry_width}]
 set m8_width 2.0
 set m8_spacing 1.0
-set clearance [expr {$entry_spacing / 2 + $entry_width + $m8_spacing + 0.05}]
+set clearance [expr {$entry_reach + $m8_spacing + 0.1}]
 
 proc m8_band {bottom top} {
     global m8_width m8_spacing
@@ -63,10 +72,11 @@ proc m8_band {bottom top} {
 m8_band 0.0 [expr {[lindex $entries 0] - $clearance}]
 m8_band [expr {[lindex $entries 0] + $clearance}] [expr {[lindex $entries 1] - $clearance}]
 m8_band [expr {[lindex $entries 1] + $clearance}] $die_height
-add_pdn_stripe -grid core -layer M8 -width $entry_width -spacing $entry_spacing \
-    -pitch [expr {[lindex $entries 1] - [lindex $entries 0]}] \
-    -offset [expr {[lindex $entries 0] - $entry_spacing / 2 - $entry_width / 2}] -number_of_straps 2 \
-    -starts_with POWER -extend_to_boundary
+foreach entry $entries {
+    set first [expr {$entry - $entry_spacing / 2 - $entry_width / 2 - ($entry_pairs - 1) / 2 * $entry_pitch}]
+    add_pdn_stripe -grid core -layer M8 -width $entry_width -spacing $entry_spacing -pitch $entry_pitch \
+        -offset $first -number_of_straps $entry_pairs -starts_with POWER -extend_to_boundary
+}
 
 # M9 STRAPS
 # The bumps stand on a 50 um checkerboard centred on the die, with a column over each of the
@@ -95,6 +105,30 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -macro -cells mlse_tile -name tiles -voltage_domains CORE -halo $halo
 add_pdn_connect -grid tiles -layers {M7 M8}
 pdngen
+
+# ENTRY STRAPS
+set entry_dbu [ord::microns_to_dbu $entry_width]
+set reach_dbu [ord::microns_to_dbu $entry_reach]
+set die_dbu [[$block getDieArea] xMax]
+foreach name {VDD VSS} {
+    foreach entry $entries {
+        set line [ord::microns_to_dbu $entry]
+        set found 0
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+                if {[$box yMax] - [$box yMin] != $entry_dbu || [$box xMax] - [$box xMin] != $die_dbu} continue
+                if {abs(([$box yMin] + [$box yMax]) / 2 - $line) < $reach_dbu} {
+                    incr found
+                }
+            }
+        }
+        if {$found != $entry_pairs} {
+            error [format "pdn: %d of %d %s entry straps at the tile middle line %.3f um" $found $entry_pairs $name $entry]
+        }
+    }
+}
+puts "pdn: $entry_pairs entry straps of each net at each tile middle line"
 
 # MISSING RAIL STACKS
 # pdngen leaves out the stack from M2 to M7 on the west strip's last strap, beside the first
