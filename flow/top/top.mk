@@ -114,6 +114,19 @@ doc/img/ir_top_%.png: $(IR_TOP_RUN)/ir/%.voltage.csv scripts/ir_map.py
 doc/img/ir_tile_%.png: $(IR_TILE_RUN)/ir/%.voltage.csv scripts/ir_map.py
 	python3 scripts/ir_map.py $< $@ --level mlse_tile --full-scale 5.6 --limit 0.8 $(call ir_rail,$*) --bin 1
 
+# GRID DROP
+# The grid alone, with each tile at the power of the tile's own sign-off run and the bumps as
+# feeds, ahead of placement. The drop analysis of sign-off feeds each tile at one node, and
+# so does OpenROAD's, which the grid's design is judged by here (tools/README.rst).
+TILE_POWER_MW ?= 84.70
+$(TOP)/grid_drop_%.log: $(TOP)/5_grid.odb scripts/grid_drop.tcl signoff/mlse_top.bumps.toml
+	NET=$* TILE_MW=$(TILE_POWER_MW) GRID_DEF=$(TOP)/5_grid.def TILE_LEF=$(TILE_LEF) BUMPS=signoff/mlse_top.bumps.toml \
+		OUT=$(TOP)/grid_drop_$*.csv openroad -no_splash -no_init -threads 4 -exit scripts/grid_drop.tcl > $@.new 2>&1
+	grep -A9 "IR report" $@.new | grep -E "Worstcase IR|Percentage" && mv $@.new $@
+grid-drop:
+	$(MAKE) $(TOP)/grid_drop_VDD.log
+	$(MAKE) $(TOP)/grid_drop_VSS.log
+
 # BUMPS
 # The bump checkerboard is the top's only supply feed in sign-off. Its points on the M9 straps
 # are written to a file that the top's configuration includes, and committed.
@@ -141,7 +154,7 @@ early-top-placed: $(TOP)/8_placed.odb tile-views
 # The top's placement and its floorplan check run in CI with the tile's.
 CI_CHECKS += check-top
 
-.PHONY: tile-views place-top route-top gds-top flat-timing ir-maps picture-top check-top early-top-placed bumps
+.PHONY: tile-views place-top route-top gds-top flat-timing ir-maps picture-top check-top early-top-placed bumps grid-drop
 tile-views: $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS)/mlse_tile_tt.lib $(TILE_VIEWS)/mlse_tile_ff.lib
 place-top: $(TOP)/8_placed.odb
 route-top: $(TOP)/final.odb
