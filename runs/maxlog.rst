@@ -182,9 +182,11 @@ The top's mutant draw caught 27 of 30 and 17 of 20. Three survivors are those of
 which the formal proofs settle (``runs/mutants.rst``), and which pass again on this RTL: the
 slot clock gate (6), the snapshot sender's state (11) and the second window of a pair (96).
 Three are new: 22 (bit 4 of an end-state difference in tile 3, engine 2, held at 0) and 102
-and 108 (the distributor's pointer moved without a launch). The pointer mutants change which
-free engine takes a window, which no output shows, because every free engine gives the same
-result at the same time. No test for them was written in this release.
+and 108 (the distributor's pointer moved without a launch). With constant enables the pointer
+mutants change only which free engine takes a window, which no output of the bench's runs
+showed. They do change the drops when a row's enables shrink while windows are in flight: the
+top bench's ``shrink`` case catches both, and its ``maxlog`` case catches 22
+(``runs/mutants.rst``).
 
 What was not run
 ----------------
@@ -195,4 +197,5 @@ What was not run
 - A whole ``.ci/run`` of the landing commit. The tile's function checks alone took 7 min 14 s
   at four jobs.
 - The final-copy proof of the exchange: property-directed reachability had not ended after
-  5 hours. The other proof files end as expected.
+  5 hours. The other proof files end as expected. The proof now runs one position a task and
+  ends in about a minute (``runs/mutants.rst``).
