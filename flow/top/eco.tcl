@@ -217,6 +217,13 @@ set hold_before [hold_floor]
 repair_timing -hold -hold_margin 10
 puts [format "eco: hold at FF %.1f ps before the repair, %.1f ps after" $hold_before [hold_floor]]
 
+# SLEW AFTER HOLD
+# A hold delay cell with three loads left 322 ps of slew against the 320 ps limit, which the
+# hold repair does not look at. Slew is repaired once more, and hold again behind it.
+repair_design
+repair_timing -hold -hold_margin 10
+puts [format "eco: hold at FF %.1f ps after the slew repair" [hold_floor]]
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/10_congestion_eco.rpt
 set_dont_touch [get_cells lane_clk_*]

@@ -33,3 +33,12 @@ report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $results/final_hold.rpt
 report_design_area
 
+# SLEW
+# Neither repair stage checks slew after its last hold repair, so the final views are checked
+# here on the extracted wires.
+with_output_to_variable slews { report_check_types -max_slew -violators }
+puts $slews
+if {[regexp {VIOLATED} $slews]} {
+    error "finish: pins over their slew limit"
+}
+
