@@ -699,19 +699,22 @@ because RVT buffers below the taps let groups balanced at SS part by 35 ps at FF
 
 The farthest tile pin is about 314 + 306 + 231 = 851 um from the entry, against 610 um on the
 outline of release 1.2. The top's registers are balanced to the tiles' mean arrival by delay
-buffers ahead of the taps and the clock gates. The project's flat-timing script measures the
-figures below, because the sign-off command counts one level's registers at a time.
+buffers ahead of the taps and the clock gates. These stand in the channel between the rows,
+and the first of each chain, a ``BUFx6f``, drives the long wire into its gate or tap, because a
+clock gate's setup time grows with the slew at its clock pin. The project's flat-timing script measures the
+figures below (the layout of commit 4d8a127), because the sign-off command counts one level's
+registers at a time.
 
 =================================  ===================  ===================  ========
 figure, flat on extracted wires    SS                   FF                   limit
 =================================  ===================  ===================  ========
-tile registers (85,808)            674.3 to 718.5 ps    424.1 to 458.5 ps
-top registers (3,004)              636.5 to 724.7 ps    414.4 to 484.3 ps
-insertion delay, latest register   724.7 ps             484.3 ps             595 ps
-skew across tiles and top          88.2 ps              69.9 ps              100 ps
+tile registers (85,808)            671.4 to 713.9 ps    421.3 to 454.3 ps
+top registers (3,004)              673.0 to 718.8 ps    436.8 to 485.5 ps
+insertion delay, latest register   718.8 ps             485.5 ps             595 ps
+skew across tiles and top          47.4 ps              64.3 ps              100 ps
 =================================  ===================  ===================  ========
 
-The insertion delay misses its limit by 130 ps at SS. The tile's own tree takes 363 ps on
+The insertion delay misses its limit by 124 ps at SS. The tile's own tree takes 363 ps on
 extracted wires (262 ps on the outline of release 1.2), and the trunk to the farthest pin about
 340 ps. The limit leaves the tile tree about 255 ps on this outline. Three trees were tried on the
 tile's first placement on this outline: wider clock wires on every level with ``BUFx24`` at the
@@ -737,9 +740,14 @@ straps every 5.4 um, which are the tile's power pins (26 VDD and 27 VSS). The ra
 most of the drop lies along them between via stacks, and the M5 pitch keeps every cell within
 1.35 um of a stack. The top has M1 and M2 rails and 0.544 um M7 straps every 2.7 um in the
 strips and channels, the last of the west strip against the first tile column. Pairs of 2 um
-M8 and M9 straps cross the whole block and meet the tiles' M7 pins. A pair of 0.48 um M8
-straps, one of each net, runs along the middle line of each tile row's M7 pins, where the
-sign-off drop run feeds each tile's current. The 182 bumps have a column over each side strip
+M8 and M9 straps cross the whole block and meet the tiles' M7 pins. The sign-off drop run
+feeds each tile's current at one node on the middle line of its M7 pins, and nearly all of the
+drop there lies in the tile pins between that node and the nearest straps of its net. Eleven
+pairs of 0.48 um M8 straps at a 1.04 um pitch therefore run along each row's middle line, with
+a strap of each net 20 nm from the line, so that every tile pin meets a strap of its net every
+1.04 um for 5.5 um on either side of the node. On the grid alone with the tiles at 84.7 mW
+(``make grid-drop``) this gives 1.34% on VDD and 1.35% on VSS, where one pair gave 1.59% and
+1.62%. The 182 bumps have a column over each side strip
 and feed the grid at 1,296 points on the M9 straps. The pads of the first and last bump rows
 overhang the die by 6.95 um, and only their part over the die feeds the grid.
 
@@ -762,6 +770,10 @@ VSS    0.140%          1.002%          tile: the same buffer; top: the node feed
 
 At 1.25 times the virus power the two levels add to 1.55% on VDD and 1.43% on VSS, under 3%.
 The first grid, which this one replaced, read 2.28% on VSS at the top on the same run.
+
+With the max-log tile, the sign-off runs of release 1.3's layout (commit 4d8a127) give 0.162%
+in the tile and, at the top, 1.34% on VDD (9.40 mV at the feed node of tile 7) and 1.35% on
+VSS (9.47 mV at that of tile 2). At 1.25 times the virus power the levels add to 1.89%.
 
 Verification
 ------------

@@ -29,19 +29,19 @@ mlse_tile_eco1,timed_endpoints,36224
 mlse_tile_eco1,wire_length_um,580998
 mlse_top,bench_latency_cycles,51
 mlse_top,bench_sustained_symbols_per_cycle,25
-mlse_top,cell_area_um2,3496.15
-mlse_top,core_area_um2,206782
-mlse_top,die_area_um2,206782
-mlse_top,excepted_endpoints,624
-mlse_top,exceptions,16
-mlse_top,hold_slack_ns,0.01294
+mlse_top,cell_area_um2,3649.61
+mlse_top,core_area_um2,398062
+mlse_top,die_area_um2,398062
+mlse_top,excepted_endpoints,7136
+mlse_top,exceptions,15
+mlse_top,hold_slack_ns,0.012248
 mlse_top,max_delays_ns,10.9412
 mlse_top,period_ns,0.941176
-mlse_top,power_mw,285.382
-mlse_top,setup_slack_ns,0.025422
-mlse_top,synth_cells,15438
-mlse_top,timed_endpoints,20034
-mlse_top,wire_length_um,374247
+mlse_top,power_mw,693.551
+mlse_top,setup_slack_ns,0.024712
+mlse_top,synth_cells,15838
+mlse_top,timed_endpoints,23606
+mlse_top,wire_length_um,481063
 mlse_top_eco1,bench_latency_cycles,51
 mlse_top_eco1,bench_sustained_symbols_per_cycle,25
 mlse_top_eco1,cell_area_um2,3496.15

@@ -489,3 +489,43 @@ global placement's density overflow and no DRC count exists.
      - 0 (default draw, 818 of 4,087 windows)
      - n/a
      - ``maxlog.rst``
+   * - Release 1.3, top with the north VDD entry strap restored (delay lines left in the west)
+     - top
+     - route, then sign-off slack
+     - -5.2 (sign-off, one clock gate)
+     - -5.2
+     - +12.7
+     - 0
+     - 0
+     - n/a
+     - ``release13_top.rst``
+   * - Release 1.3, delay lines moved east (two layouts)
+     - top
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 2,048 and 1,024 edges
+     - n/a
+     - n/a
+     - ``release13_top.rst``
+   * - Release 1.3, delay lines held at the channel between the rows
+     - top
+     - route
+     - -167.6 (after ECO repair)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - ``release13_top.rst``
+   * - Release 1.3, eleven entry pairs, BUFx6f chain heads, 45 ps ECO margin (commit 4d8a127)
+     - top
+     - route
+     - +43.2
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 344,213 with tiles
+     - ``release13_top.rst``
