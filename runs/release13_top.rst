@@ -50,10 +50,11 @@ them, so a path into a gate has a period less that much. Three layouts tried to 
 and scale delay lines, which end at the reassembly's slot gates, into the east strip, so that
 the die would be crossed by a register-to-register hop:
 
-- Every stage after the first in the east strip: the stages' data hop and the scan chains
-  (split by count at the middle of the lane flops) ran along the north edge over the tiles,
-  where no track is free, and global routing stopped with 2,048 and then 1,024 overflowing
-  edges.
+- Every stage after the first in the east strip: the placer put both ends of the hop at the
+  north edge, and its buffers and wire ran along that edge over the tiles, where no track is
+  free. Global routing stopped with 2,048 overflowing edges, on a scan chain that the split by
+  count now took across the die as well, and with 1,024 once the chains were split at the
+  middle of the die, on the data hop alone.
 - Both ends of the hop held within 40 um of the channel between the rows: routing closed, but
   the distributor's launch logic spread into the south strip and a column channel, and setup
   after the ECO stage's repair was -167.6 ps.
