@@ -167,6 +167,29 @@ SLVT cells of the top                  not counted             7,277 of 29,275 (
 The SLVT share stands just under its 25% cap, because the ECO stage's repair may now spend
 more area on slack and takes SLVT cells for it.
 
+A whole run on commit fc7ab82's layout (``-j 8 --record``) was killed by the kernel's
+out-of-memory killer about nine minutes in, after its bench and crossings checks had passed: the
+sign-off command's own process held 14.8 GB while the mutants check's yosys grew to 25 GB. The
+first whole run had come through the same phase only because its 17.6 GB yosys was the one
+killed. A whole run of the top needs fewer jobs on this 47 GB machine. The checks that read the
+layout then ran with ``--only`` (folder ``build/signoff/top-fc7ab82``, ten jobs):
+
+::
+
+    PASS  structure    7 of 7 items passed, 68 s
+    PASS  equiv        6 of 6 items passed, 74 s
+    PASS  gatesim      24 of 24 items passed, 444 s
+    PASS  grid         7 of 7 items passed, 1068 s
+    PASS  lvs          7 of 7 items passed, 1647 s
+    PASS  placement    4 of 4 items passed, 1664 s
+    PASS  macros       7 of 7 items passed, 2590 s
+    PASS  power        4 of 4 items passed, 3040 s
+    PASS  clocks       16 of 16 items passed, 3488 s
+    PASS  ir           2 of 2 items passed, 4366 s
+    PASS  routing      6 of 6 items passed, 4831 s
+    PASS  drc          3 of 3 items passed, 5048 s
+    SIGNOFF PARTIAL mlse_top (not signed off): 12 passed; not run: lock, design, bench, coverage, m
+
 What was not run
 ----------------
 
