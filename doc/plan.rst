@@ -153,7 +153,7 @@ Detection limits
 ~~~~~~~~~~~~~~~~
 
 An error is a nonzero LLR of the wrong sign. A tie is an LLR of 0. Steady-state noiseless
-precoded streams give no error at any A from 0 to 127 in the model (14,016 symbols at each A,
+precoded streams give no error at any A from 0 to 127 in the model (490,560 symbols at each A,
 beta 0.5 and 0.9), and every symbol whose hard decision is wrong has a tie. The first symbols
 after a reset follow the zero samples that stand in for the history, which no channel state
 produces, so they may be wrong.
@@ -168,26 +168,28 @@ Two bands of A are ambiguous for any detector that treats the wraps as free:
 Outside those bands ties still come from the ``>> 2`` of ``bm`` and of the LLR, which hide
 paths of the free-wrap model that lie only a few squared sample LSBs from the true one (5 at
 A = 100). The share of symbols with a tie in at least one bit, on the same noiseless streams
-(``model/limits.py limits``), is:
+(``model/limits.py limits`` with seeds 0 to 34), is:
 
 ==========  ============  ============
 A           beta 0.5      beta 0.9
 ==========  ============  ============
 0 to 12     0             0
-13 to 19    12 to 16%     21 to 30%
-20 to 22    0             0
-24 to 26    1.4 to 2.8%   0.8 to 1.8%
+13 to 19    12 to 17%     21 to 30%
+20          under 0.1%    under 0.1%
+21 to 22    0             0
+24 to 26    1.5 to 3.5%   0.7 to 1.6%
 27 to 30    47 to 94%     44 to 89%
-39          3.8%          3.3%
-40 to 45    96 to 100%    96 to 100%
-46          18.7%         17.7%
-57 to 60    0             4.9 to 7.8%
-69 to 71    0 to 54%      6.2 to 50%
-75 to 78    2.9 to 12%    5.1 to 12%
+31          0             4.3%
+39          4.0%          3.0%
+40 to 45    100%          98 to 100%
+46          17%           19%
+57 to 60    0             5.3 to 8.9%
+69 to 71    0 to 54%      5.6 to 51%
+75 to 79    0.9 to 11%    1.0 to 11%
 81 to 83    16 to 22%     28 to 37%
 97 to 103   50 to 100%    46 to 100%
-111 to 115  0 to 0.1%     2.6 to 5.9%
-118 to 127  2.2 to 100%   2.2 to 100%
+111 to 115  0 to 0.1%     3.0 to 5.8%
+118 to 127  2.2 to 100%   2.4 to 100%
 ==========  ============  ============
 
 Every other A has no tie or fewer than 1%. At alpha = 1/2 the candidates m = -1 and m = +1

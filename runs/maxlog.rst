@@ -40,6 +40,28 @@ an incrementer behind the compare (-160 ps in synthesis, then -174 ps with the s
 the select). Forming both differences side by side and saturating each before the select gave
 -136 ps. The routed tile meets setup, so nothing more was done there.
 
+Detection limits
+----------------
+
+The specification's table of tie shares had been taken from one run of ``model/limits.py
+limits`` (14,016 symbols at each A and beta). It left out A = 31, where 595 of 14,016 symbols
+(4.25%) carry a tie at beta 0.9 and none at beta 0.5, and it gave A = 20 as free of ties, which
+holds in that run but not in longer ones. The table now comes from 35 runs, seeds 0 to 34
+(490,560 symbols at each A and beta):
+
+==========  ======================  ======================
+A           beta 0.5                beta 0.9
+==========  ======================  ======================
+20          16 (0.003%)             72 (0.015%)
+31          0                       21,323 (4.35%)
+79          4,441 (0.91%)           5,107 (1.04%)
+==========  ======================  ======================
+
+No run gave a wrong-sign LLR at any A, and every symbol with a wrong hard decision had a tie
+(counted with a scratch copy of the script that adds the second condition). The other rows
+keep their ranges of A, with shares from the longer runs. A = 79 joins the row of 75 to 78,
+because its share at beta 0.9 reaches 1%.
+
 Outline and clock
 -----------------
 
