@@ -132,7 +132,7 @@ $(TILE)/9_route.odb: $(TILE)/9_route.stamp
 # layout as an instance.
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 TILE_STREAM := $(PLATFORM)/KLayout/asap7.lyt $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
-	$(foreach flavor,L R,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef $(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+	$(foreach flavor,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef $(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
 $(TILE)/gds.stamp: $(TILE)/9_route.odb flow/tile/gds.py FORCE
 	$(stamp)

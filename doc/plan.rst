@@ -617,11 +617,11 @@ figure                 value
 =====================  ===================================================================
 die                    145.746 x 291.492 um
 utilization            57.6% sized, 59.5% placed (57% to 61% allowed), about 63% routed
-cells                  221,726 routed, 10,726 registers, 16 clock gates, no SLVT
+cells                  213,377 routed, 10,726 registers, 16 clock gates
 lane pins              480 pairs on M4, one every 0.60 um, west and east at equal heights
 clock pin              M5, at the middle of the north edge
 signal layers          M2 to M6
-clock tree at SS       572 buffers, 363 ps mean insertion on extracted wires (tile alone)
+clock tree             580 SLVT buffers, 237.4 ps of insertion in the SS view
 =====================  ===================================================================
 
 For global placement the engines are fenced in bands of 57.8 um, stacked north to south with
@@ -684,50 +684,39 @@ alone.
 The reassembly's output select and scaling missed the clock by 53 ps in synthesis, and with
 LVT and RVT alone repair ended anywhere from +9.5 ps to -110.4 ps on that path from one
 placement to the next. Repair at the top may therefore use SLVT cells. The final check of the
-routed top counts 5,229 SLVT cells of 29,088 (18.0%), within the 25% cap, and the tile uses
-none.
+routed top counts 4,558 SLVT cells of 26,210 (17.4%), within the 25% cap, and the tile uses
+SLVT only in its clock tree.
 
 Clock
 ~~~~~
 
-lane_clk enters at the southwest corner (x = 10.8 um on the south edge). A trunk of ``BUFx12f``
-cells runs east along the middle of the south strip to the channel between the second and third
-columns, so that its buffers stay out of the distributor, and north up that channel to the
-middle of the channel between the rows. There a root drives one branch point for each half of
-the die. Each branch drives a leaf buffer between the two clock pins of a tile column, and two
+lane_clk enters at the southwest corner (x = 10.8 um on the south edge). A trunk of SLVT
+``BUFx12f`` cells runs east along the middle of the south strip to the channel between the
+second and third columns, so that its buffers stay out of the distributor, and north up that
+channel to the middle of the channel between the rows. There a root drives one branch point
+for each half of the die, both SLVT ``BUFx16f`` because each drives two to five loads. Each
+branch drives an SLVT leaf buffer between the two clock pins of a tile column, and two LVT
 taps for the top's own logic, one for its registers and one for its clock gates. Trunk nets
-reach no register or tile pin and are routed on M6 and M7. The whole clock network is LVT,
-because RVT buffers below the taps let groups balanced at SS part by 35 ps at FF.
+reach no register or tile pin and are routed on M6 and M7. The trees below the taps are LVT,
+because RVT buffers there let groups balanced at SS part by 35 ps at FF.
 
 The farthest tile pin is about 314 + 306 + 231 = 851 um from the entry, against 610 um on the
-outline of release 1.2. The top's registers are balanced to the tiles' mean arrival by delay
-buffers ahead of the taps and the clock gates. These stand in the channel between the rows,
-and the first of each chain, a ``BUFx6f``, drives the long wire into its gate or tap, because a
-clock gate's setup time grows with the slew at its clock pin. The project's flat-timing script measures the
-figures below (the layout of commit 4d8a127), because the sign-off command counts one level's
-registers at a time.
+outline of release 1.2. The trunk takes about 310 ps to the farthest pin, which leaves the
+tile's own tree about 285 ps of the 595 ps limit, and the tree takes about 240 ps. Both are
+SLVT for that reason. With LVT trunk buffers and the tree builder's own RVT cells the two took
+about 355 and 360 ps (``runs/release13_clock.rst``). The tile's tree is built from SLVT
+buffers (``BUFx4`` to ``BUFx24``), which are the tile's only SLVT cells.
 
-=================================  ===================  ===================  ========
-figure, flat on extracted wires    SS                   FF                   limit
-=================================  ===================  ===================  ========
-tile registers (85,808)            671.4 to 713.9 ps    421.3 to 454.3 ps
-top registers (3,004)              673.0 to 718.8 ps    436.8 to 485.5 ps
-insertion delay, latest register   718.8 ps             485.5 ps             595 ps
-skew across tiles and top          47.4 ps              64.3 ps              100 ps
-=================================  ===================  ===================  ========
-
-The insertion delay misses its limit by 124 ps at SS. The tile's own tree takes 363 ps on
-extracted wires (262 ps on the outline of release 1.2), and the trunk to the farthest pin about
-340 ps. The limit leaves the tile tree about 255 ps on this outline. Three trees were tried on the
-tile's first placement on this outline: wider clock wires on every level with ``BUFx24`` at the
-root and ``BUFx16f`` in the tree (442 to 458 ps at the clock-tree stage, against 435 to 443 ps
-of the flow's tree), sink clusters of 40 within 60 um (432 to 439 ps), and copies of the clock
-gates next to their registers (403 to 411 ps). None comes within 100 ps of what the limit
-needs, so the flow keeps its tree, and the insertion delay is an open item.
+The top's registers are balanced to the tiles' mean arrival by delay buffers ahead of the taps
+and the clock gates. These stand in the channel between the rows, and the first of each chain,
+a ``BUFx6f``, drives the long wire into its gate or tap, because a clock gate's setup time grows
+with the slew at its clock pin. The project's flat-timing script measures the insertion delay
+and the skew across both levels, because the sign-off command counts one level's registers at
+a time. The integration notes give the measured figures (section "Clock").
 
 Port budgets count from the mean clock arrival at the block's port registers, as sign-off
-measures them. The integration notes give the measured insertion delay, and the FFE and FEC
-clocks are to be balanced to it.
+measures them. The FFE and FEC clocks are to be balanced to the arrivals that the integration
+notes give.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

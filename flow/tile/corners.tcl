@@ -6,7 +6,7 @@ set results $::env(RESULTS)
 # the corners differ only in their libraries.
 define_corners slow fast
 foreach {corner suffix} {slow SS fast FF} {
-    foreach flavor {L R} {
+    foreach flavor {L R SL} {
         foreach file [list \
             INVBUF_${flavor}VT_${suffix}_nldm_220122.lib.gz \
             SIMPLE_${flavor}VT_${suffix}_nldm_211120.lib.gz \
@@ -19,7 +19,8 @@ foreach {corner suffix} {slow SS fast FF} {
 }
 
 # CELLS
-set_dont_use {DFFHQx4* DFFLQ* DFFASR* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+# SLVT cells are read for the clock tree alone, which takes its buffers from them.
+set_dont_use {DFFHQx4* DFFLQ* DFFASR* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 
 # MODES
 # The functional and shift constraints are read as two modes, each with a scene at SS and FF,

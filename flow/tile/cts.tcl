@@ -8,8 +8,15 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 # The platform prices clock wire at 51 ohm/um, while the tree is routed mostly on M5 at 19, so
 # the tree is estimated on M5. The skew bound keeps the builder from spending skew on setup,
 # because the port registers must stay within 30 ps of the mean arrival.
+# The tree is built of SLVT buffers, which take about 40% less delay than RVT at SS. With the
+# builder's own choice of RVT buffers the tree took 345 ps, behind a trunk of about 355 ps at
+# the top, against an insertion limit of 595 ps.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+set tree_buffers [lmap size {4 6f 8 12f 16f 24} {expr {"BUFx${size}_ASAP7_75t_SL"}}]
+unset_dont_use [get_lib_cells $tree_buffers]
+clock_tree_synthesis -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+    -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL
+set_dont_use [get_lib_cells $tree_buffers]
 report_clock_skew -digits 1
 
 # PORT BUDGETS AFTER THE TREE

@@ -4,6 +4,7 @@ source [file dirname [info script]]/../common.tcl
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_verilog $::env(NETLIST)
 link_design mlse_tile
 read_sdc $::env(SDC)

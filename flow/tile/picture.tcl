@@ -2,6 +2,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_def $::env(DEF)
 
 # Signal wires on M2 to M6 over the cells, without the supply grid, fill and names.

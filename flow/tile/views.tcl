@@ -8,7 +8,7 @@ file mkdir $views
 # LIBRARIES OF THE CORNER
 # Each corner is written in a session of its own. With several corners loaded, every view
 # takes the slow corner's clock-to-output, which hides hold misses at the top.
-foreach flavor {L R} {
+foreach flavor {L R SL} {
     foreach file [list \
         INVBUF_${flavor}VT_${corner}_nldm_220122.lib.gz \
         SIMPLE_${flavor}VT_${corner}_nldm_211120.lib.gz \

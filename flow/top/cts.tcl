@@ -78,7 +78,13 @@ puts "lane_clk sinks: [llength $tile_pins] tile pins, [join [lmap {group terms} 
 # west strip, then north up the channel between the second and third columns to the middle of
 # the channel between the rows. Its buffers stand about 107 um apart. Nets that reach no
 # register or tile are routed on M6 and M7, where the wire is fastest.
-set trunk_buffer BUFx12f_ASAP7_75t_L
+# The buffers on the way to the tile pins are SLVT, because the trunk and the tile's tree
+# together must stay under the insertion limit. With LVT buffers the trunk took about 355 ps at
+# SS. The root and the branches drive two to five loads, about twice the others, and get a
+# BUFx16f. The taps stay LVT like the trees below them.
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set branch_buffer BUFx16f_ASAP7_75t_SL
+set tap_buffer BUFx12f_ASAP7_75t_L
 set entry_x [ord::dbu_to_microns [[[$block findBTerm lane_clk] getBBox] xMin]]
 set south_y [expr {$south_strip / 2}]
 set middle_x [expr {[lindex $column_x 2] - $column_channel / 2}]
@@ -91,16 +97,16 @@ set net [clock_cell lane_clk_entry $trunk_buffer [expr {$entry_x + 12.0}] $south
 set net [clock_cell lane_clk_south $trunk_buffer [expr {($entry_x + $middle_x) / 2}] $south_y $net]
 set net [clock_cell lane_clk_turn $trunk_buffer $middle_x $south_y $net]
 set net [clock_cell lane_clk_north $trunk_buffer $middle_x [expr {($south_y + $middle_y) / 2}] $net]
-set root [clock_cell lane_clk_root $trunk_buffer $middle_x $middle_y $net]
+set root [clock_cell lane_clk_root $branch_buffer $middle_x $middle_y $net]
 
 # H-TREE
 # Each half of the middle channel has a branch point midway between its two tile columns.
 # The branch drives a leaf buffer between each column's pair of clock pins, and a tap in its
 # side strip for the top's own registers.
 set tile_x [lmap x $column_x {expr {$x + $tile_width / 2}}]
-set west_branch [clock_cell lane_clk_west $trunk_buffer \
+set west_branch [clock_cell lane_clk_west $branch_buffer \
     [expr {([lindex $tile_x 0] + [lindex $tile_x 1]) / 2}] $middle_y $root]
-set east_branch [clock_cell lane_clk_east $trunk_buffer \
+set east_branch [clock_cell lane_clk_east $branch_buffer \
     [expr {([lindex $tile_x 2] + [lindex $tile_x 3]) / 2}] $middle_y $root]
 
 set leaf_nets {}
@@ -122,7 +128,7 @@ set taps {}
 set tap_nets {}
 dict for {group terms} $sinks {
     set half [lindex [split $group _] 0]
-    set tap [clock_cell lane_clk_$group $trunk_buffer [dict get $strip_x $half] $middle_y [dict get $branches $half]]
+    set tap [clock_cell lane_clk_$group $tap_buffer [dict get $strip_x $half] $middle_y [dict get $branches $half]]
     foreach term $terms {
         $term connect $tap
     }
@@ -143,8 +149,8 @@ foreach inst [$block getInsts] {
         lappend gated [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-# Every cell of the clock network is LVT, like the trunk, so that the branches keep their
-# balance from SS to FF. With RVT below the taps the gated branches came 35 ps apart at FF.
+# Every cell below the taps is LVT, like the taps, so that the branches keep their balance
+# from SS to FF. With RVT below the taps the gated branches came 35 ps apart at FF.
 set_wire_rc -clock -layer M5
 set tree_buffers [lmap size {4 6f 8 12f 16f} {expr {"BUFx${size}_ASAP7_75t_L"}}]
 # The west strip's taps serve the distributor's registers, which crowd the southwest corner

@@ -83,8 +83,7 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/mlse_top.spef &: $(TOP)/
 # The top's DEF is streamed like the tile's, with the tile's own GDS as the layout of its
 # eight instances. The reader takes relative LEF and GDS paths from the DEF's folder, so the
 # tile's are made absolute.
-TOP_STREAM := $(TILE_STREAM) $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	$(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds $(abspath $(TILE_LEF) $(TILE)/9_route.gds)
+TOP_STREAM := $(TILE_STREAM) $(abspath $(TILE_LEF) $(TILE)/9_route.gds)
 $(TOP)/final.gds: $(TOP)/final.def $(TILE)/9_route.gds flow/tile/gds.py
 	python3 flow/tile/gds.py $(TOP)/final.def $@ $(TOP_STREAM) > $(TOP)/logs/gds.log 2>&1 || { tail -5 $(TOP)/logs/gds.log; false; }
 
