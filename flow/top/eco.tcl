@@ -222,7 +222,17 @@ puts [format "eco: hold at FF %.1f ps before the repair, %.1f ps after" $hold_be
 # hold repair does not look at. Slew is repaired once more, and hold again behind it.
 repair_design
 repair_timing -hold -hold_margin 10
-puts [format "eco: hold at FF %.1f ps after the slew repair" [hold_floor]]
+puts [format "eco: setup at SS %.1f ps, hold at FF %.1f ps after the slew repair" [setup_floor] [hold_floor]]
+
+# SETUP AFTER SLEW
+# The slew and hold repairs buffer long wires without looking at setup. On the sample valid's
+# path into the beat gate they took setup from over 45 ps to 6.3 ps here and to -2.3 ps in
+# sign-off's timing. Setup is repaired to the same margin once more, then hold and slew behind
+# it.
+repair_timing -setup -setup_margin 45
+repair_timing -hold -hold_margin 10
+repair_design
+puts [format "eco: setup at SS %.1f ps, hold at FF %.1f ps after the second setup repair" [setup_floor] [hold_floor]]
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/10_congestion_eco.rpt
