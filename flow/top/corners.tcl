@@ -27,13 +27,17 @@ set_dont_use {DFFHQx4* DFFLQ* DFFASR* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 # so that repair and the reports see both. Functional mode holds scan_en low, so only the shift
 # mode times the scan enable's tree into the top's flops, its clock gates and the tiles. Commands
 # without a scene stay in functional mode.
+# The port delays count from the mean clock arrival at the port registers when the constraints
+# are read, so a stage reads them again once it has loaded extracted wires.
 proc read_modes {} {
     read_sdc -mode func $::env(SDC)
     read_sdc -mode shift $::env(SHIFT_SDC)
-    set slow_libraries [lmap library [get_libs *_SS_*] {get_name $library}]
-    set fast_libraries [lmap library [get_libs *_FF_*] {get_name $library}]
-    define_scene shift_slow -mode shift -liberty [concat $slow_libraries $::env(TILE_LIB)]
-    define_scene shift_fast -mode shift -liberty [concat $fast_libraries $::env(TILE_FAST_LIB)]
+    if {"shift_slow" ni [lmap scene [sta::scenes] {$scene name}]} {
+        set slow_libraries [lmap library [get_libs *_SS_*] {get_name $library}]
+        set fast_libraries [lmap library [get_libs *_FF_*] {get_name $library}]
+        define_scene shift_slow -mode shift -liberty [concat $slow_libraries $::env(TILE_LIB)]
+        define_scene shift_fast -mode shift -liberty [concat $fast_libraries $::env(TILE_FAST_LIB)]
+    }
     foreach mode {shift func} {
         set_mode $mode
         set_propagated_clock [all_clocks]

@@ -9,6 +9,7 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/10_routed.spef
 read_spef $results/10_routed.spef
+read_modes
 report_corner_slacks
 
 # BALANCE ON EXTRACTED WIRES
@@ -245,6 +246,7 @@ detailed_route -output_drc $results/10_eco_drc.rpt -droute_end_iter 64 -verbose 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/10_eco.spef
 read_spef $results/10_eco.spef
+read_modes
 report_corner_slacks
 report_balance after
 puts "eco: $done of [dict size $moves] branches off by more than 10 ps moved"

@@ -25,6 +25,7 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $results/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/mlse_top.spef
 read_spef $results/mlse_top.spef
+read_modes
 
 # TIMING
 report_corner_slacks
