@@ -90,8 +90,8 @@ First round
        tile was about 720 um.
      - serious
      - The tile stands upright (still 2:1) and is sized from synthesis, neither padded nor
-       cut. At 101.844 x 203.688 um the farthest tile clock pin is about 610 um from the
-       corner, and the insertion delay is 566.5 ps at SS against 595 ps.
+       cut. At 145.746 x 291.492 um the farthest tile clock pin is about 851 um from the
+       corner. The integration notes give the insertion delay.
      - Cell counts in the run record of synthesis, the floorplan check on the placed tile,
        the flat-timing script for insertion delay and skew
    * - 10
@@ -161,8 +161,8 @@ Second round
        against different clock arrivals.
      - moderate
      - Budgets count from the mean clock arrival at the port registers. The integration
-       notes give the measured insertion delay (566.5 ps at SS, 353.4 ps at FF) for the FFE
-       and FEC clocks to match.
+       notes give the measured insertion delay and the mean arrivals for the FFE and FEC
+       clocks to match.
      - Port budget check in sign-off, the flat-timing script
 
 Found in later runs
@@ -380,10 +380,11 @@ edges. The faults are below.
        larger tile's own tree is deeper. The flat insertion delay comes out above 700 ps at SS
        against 595 ps.
      - serious
-     - None that the outline allows. Three tile trees were tried (wider clock wires with
-       larger buffers, larger sink clusters, copied clock gates), and none came within 100 ps
-       of what the limit leaves the tile. The insertion delay is an open item.
-     - ``make flat-timing``, ``runs/maxlog.rst``
+     - The trunk to the tile pins and the tile's own tree are built of SLVT buffers, which
+       take the trunk from about 355 to 310 ps and the tile's tree from about 360 to 240 ps.
+       The taps and the top's trees stay LVT. Three other trees of the tile and four other
+       trunks came no closer (``runs/maxlog.rst``, ``runs/release13_clock.rst``).
+     - ``make flat-timing``
    * - 4
      - Synthesis reports -136 ps at SS on the ACS differences (-90 ps before the change).
      - moderate

@@ -594,7 +594,7 @@ size.
 The sign-off limits plan 56,000 cells for the tile and 24,000 for the top's own logic, and the
 size check allows 1.5 times that, 84,000 and 36,000. The tile's sign-off run counts about
 200,000 cells with buffers and ties aside, so the tile misses the size check by about 2.4 times.
-That miss, and the die area and clock insertion that follow from it, are open items.
+That miss and the die area that follows from it are open items.
 
 Floorplan and clocking
 ----------------------
@@ -616,7 +616,7 @@ tile of release 1.2, whose exchange took a third of the cells.
 figure                 value
 =====================  ===================================================================
 die                    145.746 x 291.492 um
-utilization            57.6% sized, 59.5% placed (57% to 61% allowed), about 63% routed
+utilization            57.6% sized, 59.5% placed (57% to 61% allowed), 61.2% routed
 cells                  213,377 routed, 10,726 registers, 16 clock gates
 lane pins              480 pairs on M4, one every 0.60 um, west and east at equal heights
 clock pin              M5, at the middle of the north edge

@@ -75,6 +75,39 @@ delay buffers of the top's balance  83                    20
 SLVT cells of the top               7,277 (24.9%)         4,558 (17.4%)         25%
 ==================================  ====================  ====================  ==========
 
+Port paths in the ECO stage
+---------------------------
+
+Sign-off's slack check on that layout (``--only slack,electrical``) failed one path at SS:
+
+::
+
+    FAIL  slack        35 of 36 items passed, 812 s
+            fail setup/func/SS: -0.002296 ns (at least 0), smp_valid to u_smp_in.u_beat_gate.u_icg/ENA; 1 of 9857 endpoints miss, by 0.002296 ns in all
+
+The sample inputs' budget counts from the mean clock arrival at the port registers, which the
+constraints take when they are read. The ECO and final stages read them before extraction, so
+the layout counted from 578.3 ps where sign-off counts from 601.2 ps, and read this path at
++6.3 ps. The ECO stage had repaired setup to 46.2 ps, and its hold and slew repairs then
+buffered the path's long wire with an RVT ``BUFx4`` of 70.7 ps. A second setup repair after
+them reached only +8.3 ps on the stale reference.
+
+Both stages now read the constraints again after each ``read_spef``, and the ECO stage repairs
+setup once more after the slew and hold repairs. The stage's figures in the three runs:
+
+=======================================  ==========  ==========  ==========
+ECO stage, worst setup at SS             b05f692     2f64442     b81e962
+=======================================  ==========  ==========  ==========
+after the first setup repair             46.2 ps     46.2 ps     46.2 ps
+after the hold and slew repairs          not shown   10.1 ps     10.1 ps
+after the second setup repair            not run     20.7 ps     44.9 ps
+final stage, lane_clk                    6.3 ps      8.3 ps      46.3 ps
+=======================================  ==========  ==========  ==========
+
+Commit 2f64442 added the second setup repair alone, and commit b81e962 the constraints read
+again. The stage's timing counts the port paths from the mean arrival on extracted wires only
+at commit b81e962.
+
 The release build's figures, from a clean ``make signoff``, are in the integration notes and
 the README.
 
