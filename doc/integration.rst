@@ -36,30 +36,35 @@ Clock
 
 The lane clock enters at the southwest corner of the block and reaches every register of the
 block through one scripted trunk. It is measured flat, on the extracted netlists of the top and
-all eight tiles (``make flat-timing`` in the release run of commit 3191b18, run record
-``runs/release.rst``):
+all eight tiles (``make flat-timing`` in the clean ``make signoff`` build of commit b81e962,
+run record ``runs/release13_clock.rst``):
 
 ==========================  ==========  ==========
 figure                      SS          FF
 ==========================  ==========  ==========
-insertion delay, latest     554.3 ps    343.9 ps
-arrival range at registers  520.8 to    316.2 to
-                            554.3 ps    343.9 ps
-skew, tiles and top         33.6 ps     27.7 ps
+insertion delay, latest     558.5 ps    396.5 ps
+arrival range at registers  510.2 to    353.3 to
+                            558.5 ps    396.5 ps
+skew, tiles and top         48.2 ps     43.2 ps
 ==========================  ==========  ==========
 
-The top's sign-off run of the same build measures the mean lane-clock arrival at the block's
-406 port registers as 560.2 ps at SS, 428.4 ps at TT and 353.3 ps at FF, and the mean ``hclk``
-arrival at the register file's port registers as 81.4, 60.4 and 49.1 ps. Release 1.0 (commit
-3136cb0) had 561.3, 427.9 and 351.9 ps for the lane clock and 83.2, 61.9 and 50.4 ps for
-``hclk``, so a chip balanced to release 1.0 is within 1.8 ps of release 1.1 at every corner.
+The top's sign-off run of the same build measures the mean clock arrival at the block's port
+registers:
+
+==========  ===============  ==========  ==========  ==========
+clock       port registers   SS          TT          FF
+==========  ===============  ==========  ==========  ==========
+lane_clk    406              565.1 ps    453.5 ps    392.0 ps
+hclk        223              89.6 ps     67.2 ps     55.2 ps
+==========  ===============  ==========  ==========  ==========
 
 Port budgets (425 ps into ``smp_*``, 470 ps before the edge on ``llr_*``, 1.0 ns on ``ahb_*``)
 count from the mean clock arrival at the block's port registers, not from the clock pin. The
 FFE's launching registers and the FEC decoder's capturing registers must therefore be clocked
-at the same phase as the block's port registers, which is the insertion delay above at each
-corner. A FEC decoder clocked near the phase of the block's corner entry would lose more than
-500 ps of its budget at SS. This is the usual balancing of a hardened block's clock into the chip's tree.
+at the same phase as the block's port registers, which is the mean arrival above at each
+corner. A FEC decoder clocked near the phase of the block's corner entry would lose about
+565 ps at SS, more than its whole 470 ps budget. This is the usual balancing of a hardened block's clock into the
+chip's tree.
 
 ``hclk`` is asynchronous to the lane clock and enters on the south edge beside the AHB pins.
 The AHB budgets count from the mean arrival at the register file.
@@ -67,7 +72,7 @@ The AHB budgets count from the mean arrival at the register file.
 Release 1.3
 -----------
 
-Release 1.3 lays the block out again from RTL with four changes that integration sees:
+Release 1.3 lays the block out again from RTL with these changes that integration sees:
 
 * The LLRs are the max-log values. Release 1.2's were larger than that on about a fifth of
   the bits, never smaller, so an FEC decoder tuned to release 1.2 sees smaller magnitudes and
@@ -79,14 +84,17 @@ Release 1.3 lays the block out again from RTL with four changes that integration
 * The crossing holds each side's handshake ends in reset for two round trips of its down flag
   through the other side. LANE_READY rises within 61 ns of the later of the two resets ending
   (60 ns from lane_rst_n in release 1.2), and a lane reset while hclk is stopped is answered
-  when hclk runs again. Each
-  reset must be asserted by the time its clock first runs (interface specification,
-  "Resets").
+  when hclk runs again. Each reset must be asserted by the time its clock first runs
+  (interface specification, "Resets").
 * scan_en is timed in shift mode: the top takes it 2.0 ns after the mean clock arrival, and its
   earliest change is at that arrival (interface specification, "Scan enable timing").
+* The lane clock reaches the registers through an SLVT trunk and SLVT tile trees, so its
+  arrival at the port registers differs from release 1.1's. The FFE and FEC clocks must be
+  balanced again to the figures under "Clock".
 
 The tile's outline grows to 145.746 x 291.492 um and the top's to 661.122 x 602.100 um, with
-182 bumps on the 50 um checkerboard. The tile has 10,726 registers and no SLVT gate.
+182 bumps on the 50 um checkerboard. The tile has 10,726 registers, and its only SLVT cells are
+the buffers of its clock tree.
 
 Resets
 ------

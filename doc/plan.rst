@@ -762,9 +762,10 @@ VSS    0.140%          1.002%          tile: the same buffer; top: the node feed
 At 1.25 times the virus power the two levels add to 1.55% on VDD and 1.43% on VSS, under 3%.
 The first grid, which this one replaced, read 2.28% on VSS at the top on the same run.
 
-With the max-log tile, the sign-off runs of release 1.3's layout (commit 4d8a127) give 0.162%
-in the tile and, at the top, 1.34% on VDD (9.40 mV at the feed node of tile 7) and 1.35% on
-VSS (9.47 mV at that of tile 2). At 1.25 times the virus power the levels add to 1.89%.
+With the max-log tile, the sign-off runs of release 1.3's build (commit b81e962) give 0.145%
+on VDD and 0.157% on VSS in the tile and, at the top, 1.31% on VDD (9.18 mV at the feed node of
+tile 7) and 1.32% on VSS (9.26 mV at that of tile 2). At 1.25 times the virus power the levels
+add to 1.85%.
 
 Verification
 ------------
