@@ -161,8 +161,8 @@ Second round
        against different clock arrivals.
      - moderate
      - Budgets count from the mean clock arrival at the port registers. The integration
-       notes give the measured insertion delay and the mean arrivals for the FFE and FEC
-       clocks to match.
+       notes give that arrival for each corner, and the FFE and FEC clocks are balanced to
+       it.
      - Port budget check in sign-off, the flat-timing script
 
 Found in later runs

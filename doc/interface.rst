@@ -22,7 +22,7 @@ Port budgets count from the mean clock arrival at the block's port registers, no
 clock pin. An input budget is the latest arrival after the launching edge, and the block has
 the rest of the period. An output budget is the time that the receiver needs before the next
 edge. The earliest arrival is 0 ps on every port in both modes. The integration notes give the
-measured insertion delay, and the FFE and FEC clocks are balanced to it.
+mean clock arrival at the port registers, and the FFE and FEC clocks are balanced to it.
 
 Top-level ports
 ---------------
@@ -247,10 +247,11 @@ top        2.0 ns  0 ps      mean arrival of lane_clk, and of hclk, at the top's
 tile       3.0 ns  0 ps      mean arrival of lane_clk at the tile's registers
 =========  ======  ========  =================================================================
 
-The earliest change is 0 ps after the mean clock arrival, as on every other port. At the clock
-pin that is the insertion delay that the integration notes give, so the driver of scan_en must
-be clocked at the phase of the block's registers, or hold scan_en for the insertion delay after
-the clock edge at the pin. Inside the block, the top's tree must not bring scan_en to a tile pin
+The earliest change is 0 ps after the mean clock arrival, as on every other port. The
+integration notes give, for each corner, the mean arrivals of lane_clk and of hclk at the top's
+port registers. The driver of scan_en is clocked at lane_clk's arrival, the later of the two, or
+holds scan_en that long after the clock edge at the pins, and its latest change counts from
+hclk's arrival, the earlier one. Inside the block, the top's tree must not bring scan_en to a tile pin
 before the mean clock arrival at that tile's registers. The tile's timing view keeps the setup
 and hold arcs of scan_en, so the top's shift mode checks the two shares together.
 

@@ -745,27 +745,24 @@ overhang the die by 6.95 um, and only their part over the die feeds the grid.
 The power workload is the bench run ``+test=virus``. It runs every engine at A = 127 with
 full-range precoded symbols, noise of sigma 0.5 and SCALE 15 for 1,500 beats. At that A the
 three wrap candidates of every branch lie within one sample LSB, so the noise sets the wrap
-and no survivor settles. In release 1.1 it toggled every register group at least as often as
-the workload (``make activity``, which fails otherwise, and which was not run on release 1.3).
-With the max-log exchange it draws 84.7 mW a tile at TT in the tile's sign-off run (33.9 mW in
-release 1.1).
+and no survivor settles. On release 1.3 it toggles every register group of the tiles more often
+than the workload, but the top's own registers less (0.130 against 0.139 toggles per bit and
+cycle), so ``make activity`` fails; the README lists it as open. In the sign-off runs of the
+clean ``make signoff`` build of commit b81e962 (``runs/release13_signoff.rst``) it draws
+82.76 mW a tile and 677.1 mW for the block at TT.
 
-The release run of commit 3136cb0 gives these static drops on that run:
+Those runs give these static drops:
 
 =====  ==============  ==============  ==================================================
 rail   tile (0.8%)     top (1.6%)      worst point
 =====  ==============  ==============  ==================================================
-VDD    0.143%          1.098%          tile: a clock buffer; top: the node feeding tile 4
-VSS    0.140%          1.002%          tile: the same buffer; top: the node feeding tile 7
+VDD    0.145%          1.31%           tile: an M1 rail near (44.1, 206.3) um; top: the
+                                       node feeding tile 7 (9.18 mV)
+VSS    0.157%          1.32%           tile: an M1 rail near (55.8, 213.6) um; top: the
+                                       node feeding tile 2 (9.26 mV)
 =====  ==============  ==============  ==================================================
 
-At 1.25 times the virus power the two levels add to 1.55% on VDD and 1.43% on VSS, under 3%.
-The first grid, which this one replaced, read 2.28% on VSS at the top on the same run.
-
-With the max-log tile, the sign-off runs of release 1.3's build (commit b81e962) give 0.145%
-on VDD and 0.157% on VSS in the tile and, at the top, 1.31% on VDD (9.18 mV at the feed node of
-tile 7) and 1.32% on VSS (9.26 mV at that of tile 2). At 1.25 times the virus power the levels
-add to 1.85%.
+At 1.25 times the virus power the two levels add to 1.82% on VDD and 1.85% on VSS, under 3%.
 
 Verification
 ------------
@@ -978,7 +975,8 @@ Five cases found after the plan was fixed are settled as follows.
   update for a loser with the same bit, and once more against the end states, on differences
   of full resolution, which is the max-log value.
 * I/O clock reference. Port budgets count from the mean clock arrival at the port registers,
-  and integration balances the FFE and FEC clocks to the measured insertion delay.
+  and integration balances the FFE and FEC clocks to that arrival, which the integration notes
+  give for each corner.
 
 RTL freeze
 ----------
