@@ -297,7 +297,7 @@ check-function-tile:
 		--out build/signoff/function-tile 2>&1 | sed -u 's/^/mlse_tile: /'
 
 check-model:
-	python3 -m pytest -q model
+	python3 -m pytest -q model scripts
 
 # FORMAL PROOFS
 # One proof file at a time, two of its tasks side by side. The prover exits non-zero when a

@@ -82,6 +82,7 @@ def read_vcd(path, modules, dut, top_module):
     selected = collections.defaultdict(list)   # id -> [(key, width)]
     widths = collections.Counter()             # key -> bits
     probes = {}                                # clock and valids by id
+    code_widths = {}                           # id -> bits of the variable
     probe_names = {dut_scope + ("lane_clk",): "clock", dut_scope + ("smp_valid",): "smp_valid",
                    dut_scope + ("llr_valid",): "llr_valid"}
 
@@ -104,6 +105,7 @@ def read_vcd(path, modules, dut, top_module):
             types.pop()
         elif words[0] == "$var":
             width, code, name = int(words[2]), words[3], words[4]
+            code_widths[code] = width
             if tuple(scope + [name]) in probe_names:
                 probes[code] = probe_names[tuple(scope + [name])]
             if not types or types[-1] is None or "[" in name:
@@ -138,7 +140,12 @@ def read_vcd(path, modules, dut, top_module):
             continue
         if code not in selected and code not in probes:
             continue
+        # A vector's value may leave out its leading digits: VCD extends a 0 or 1 on the left
+        # with 0, and an x or z with itself.
         text = text.lower()
+        width = code_widths.get(code, len(text))
+        if len(text) < width:
+            text = text.rjust(width, "0" if text[0] == "1" else text[0])
         known = int(text.replace("0", "1").replace("x", "0").replace("z", "0"), 2)
         value = int(text.replace("x", "0").replace("z", "0"), 2)
         if code in probes:
