@@ -273,9 +273,11 @@ Found in the landed work
        the virus's 20.8 mW, because the virus's path metrics stood still and 40% of its run was
        idle. Sign-off therefore judged IR on too little current.
      - serious
-     - The virus runs A = 127 with full-range precoded symbols, sigma 0.5 and SCALE 15 for
-       1,500 beats, and toggles every register group at least as often as the workload (34.2
-       mW a tile, 287.5 mW for the block). On it the first grid's top read 2.28% against its
+     - The virus runs A = 127, sigma 0.5 and SCALE 15 for 1,500 beats, and toggles every
+       register group at least as often as the workload (34.2 mW a tile and 287.5 mW for the
+       block in release 1.1). Since release 1.3 its windows are drawn for the most changed
+       bits in the reassembly's registers, which the small LLRs at A = 127 left below the
+       workload's. On it the first grid's top read 2.28% against its
        1.6% share. The top got an M8 strap pair of both nets on each row's tile-pin middle line
        and the tile denser M5 and M7 straps.
      - ``make activity`` (fails when the virus toggles a group less than the workload),

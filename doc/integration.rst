@@ -36,8 +36,8 @@ Clock
 
 The lane clock enters at the southwest corner of the block and reaches every register of the
 block through one scripted trunk. It is measured flat, on the extracted netlists of the top and
-all eight tiles (``make flat-timing`` in the clean ``make signoff`` build of commit b81e962,
-run record ``runs/release13_clock.rst``):
+all eight tiles (``make flat-timing`` in the clean ``make signoff`` build of commit 7ee9f68,
+run record ``runs/release13_signoff.rst``; the trunk's design in ``runs/release13_clock.rst``):
 
 ==========================  ==========  ==========
 figure                      SS          FF
@@ -119,12 +119,10 @@ VDD and VSS bumps sit on a 50 um checkerboard over the whole block and are its o
 points. The block's own grid ends in M9 straps under them, 2 um wide in pairs eight to a bump
 pitch. The feed points that sign-off uses (648 a net, on the M9 straps under the bump pads) are
 generated from the grid by ``scripts/bumps.py``. On the power-virus run the block draws
-677.1 mW at TT (82.76 mW in each tile) in the sign-off runs of the clean ``make signoff`` build
-of commit b81e962 (run record ``runs/release13_signoff.rst``). The virus
-toggles the top's own registers less often than the workload does, which the README lists as
-open. The static drop limit is 3% per rail at
-1.25 times the power-virus power, shared between the levels as 0.8% in the tile and 1.6% in
-the top, because their drops add.
+673.8 mW at TT (82.14 mW in each tile) in the sign-off runs of the clean ``make signoff`` build
+of commit 7ee9f68 (run record ``runs/release13_signoff.rst``). The static drop limit is 3% per
+rail at 1.25 times the power-virus power, shared between the levels as 0.8% in the tile and
+1.6% in the top, because their drops add.
 
 Test
 ----

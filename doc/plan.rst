@@ -743,26 +743,26 @@ and feed the grid at 1,296 points on the M9 straps. The pads of the first and la
 overhang the die by 6.95 um, and only their part over the die feeds the grid.
 
 The power workload is the bench run ``+test=virus``. It runs every engine at A = 127 with
-full-range precoded symbols, noise of sigma 0.5 and SCALE 15 for 1,500 beats. At that A the
-three wrap candidates of every branch lie within one sample LSB, so the noise sets the wrap
-and no survivor settles. On release 1.3 it toggles every register group of the tiles more often
-than the workload, but the top's own registers less (0.130 against 0.139 toggles per bit and
-cycle), so ``make activity`` fails; the README lists it as open. In the sign-off runs of the
-clean ``make signoff`` build of commit b81e962 (``runs/release13_signoff.rst``) it draws
-82.76 mW a tile and 677.1 mW for the block at TT.
+noise of sigma 0.5 and SCALE 15 for 1,500 beats. At that A the three wrap candidates of every
+branch lie within one sample LSB, so the noise sets the wrap and no survivor settles. The LLRs
+then stay small, so each window's symbols are drawn from 64 tries for the most changed bits in
+the reassembly's output register and window slot. The virus toggles every register group at
+least as often as the workload (``make activity``, ``runs/activity.rst``). In the sign-off runs
+of the clean ``make signoff`` build of commit 7ee9f68 (``runs/release13_signoff.rst``) it draws
+82.14 mW a tile and 673.8 mW for the block at TT.
 
 Those runs give these static drops:
 
 =====  ==============  ==============  ==================================================
 rail   tile (0.8%)     top (1.6%)      worst point
 =====  ==============  ==============  ==================================================
-VDD    0.145%          1.31%           tile: an M1 rail near (44.1, 206.3) um; top: the
-                                       node feeding tile 7 (9.18 mV)
-VSS    0.157%          1.32%           tile: an M1 rail near (55.8, 213.6) um; top: the
-                                       node feeding tile 2 (9.26 mV)
+VDD    0.145%          1.30%           tile: a clock buffer at (44.2, 206.3) um; top: the
+                                       node feeding tile 7 (9.12 mV)
+VSS    0.157%          1.31%           tile: a clock buffer at (55.8, 213.6) um; top: the
+                                       node feeding tile 2 (9.19 mV)
 =====  ==============  ==============  ==================================================
 
-At 1.25 times the virus power the two levels add to 1.82% on VDD and 1.85% on VSS, under 3%.
+At 1.25 times the virus power the two levels add to 1.81% on VDD and 1.84% on VSS, under 3%.
 
 Verification
 ------------

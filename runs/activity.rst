@@ -5,8 +5,9 @@ The sign-off power and IR checks of both levels take their activity from the ben
 ``+test=virus`` on the final netlist, so that run must load the block more than any traffic
 does, the sustained workload included. Both runs were measured at the tile and at the top, as
 toggle rates of the main register groups and as power at TT by the sign-off method. The
-first virus was not the heaviest load. The workload drew 24.9 mW in the tile against its
-20.8 mW, so the virus test was strengthened. The design was not changed.
+virus was strengthened twice, the design never: in release 1.1, when the first virus drew less
+power in the tile than the workload, and in release 1.3, when it toggled the top's own
+registers less than the workload.
 
 How it was measured
 -------------------
@@ -16,6 +17,13 @@ How it was measured
   the 0-to-1 and 1-to-0 changes of every bit (a change from or to X counts for nothing) and
   divides them by the group's bits and the lane cycles. It fails when the virus toggles any
   group less than the workload, over all engines or in its lowest engine.
+- A VCD writer may leave out a vector's leading zeros, and the simulator's dumps do on most
+  vector lines. Since release 1.3 the script extends such a value to the variable's width as
+  VCD defines (0 or 1 with 0, x or z with itself). Before, it took the missing digits as
+  unknown and missed every change from 1 to an omitted 0, so the rates of release 1.1 below
+  are lower than the same runs' true rates. ``scripts/test_toggle_rates.py`` (run by
+  ``make check-model``) counts toggles on small dumps; its left-extended case counted 3
+  toggles for 10 before the fix.
 - The groups are the exchange's survivor bits (192 an engine) and reliabilities (768), the
   path metrics (44), the enables of the clock gates (three an engine, one in each tile's lane
   stage and five in the top) and every register that an ``always_ff`` block assigns. The tile
@@ -34,8 +42,112 @@ How it was measured
 - ``make virus-activity`` writes the virus run's dump of the whole top for the hand-off, as
   ``build/handoff/activity/mlse_top_virus.vcd.gz`` (the design is ``mlse_tb.dut``).
 
+Release 1.3
+-----------
+
 Cause
------
+~~~~~
+
+``make activity`` failed on the clean build of commit b81e962 (``runs/release13_signoff.rst``):
+the virus toggled every group of the tiles more often than the workload, but the top's own
+registers less. Counted again with the script's left-extension fix, the old virus still fails
+while streaming:
+
+==================================  ==================  ==================
+top's own registers (3,335 bits)    workload            old virus
+==================================  ==================  ==================
+run, before the fix                 0.139               0.130
+streaming, before the fix           0.176               0.154
+run                                 0.143               0.144
+streaming                           0.181               0.171
+==================================  ==================  ==================
+
+The shortfall lies in the reassembly. While streaming, its output register (250 bits) toggled
+at 0.341 against the workload's 0.472, and its four window slots (960 bits) at 0.110 against
+0.122. The sample registers toggle about equally in both runs (0.47 to 0.48), and the rest
+change little in either. At A = 127 the exchange's reliabilities stay small, so the virus's
+LLRs are small too, and the output register and the slots change fewer bits than the
+workload's LLRs of up to 15 do.
+
+Fix
+~~~
+
+The virus keeps A = 127, sigma 0.5, SCALE 15 and 1,500 beats, and now draws its symbols
+(``toggling_stream`` in ``model/gen_cases.py``). Each window's payload and tail are drawn 64
+times, as for the unmerged and maxlog cases, and the draw kept that changes the most bits of
+the reassembly's registers: its scaled LLRs against those one beat (25 symbols) earlier, which
+the output register held, and its raw LLRs, turned by m mod 25 as window m lands, against
+those of window m - 4, which held the same slot. The precoder is off, as in the other drawn
+cases; at A = 127 the wrap candidates still lie within one LSB, and the wrap counter ends at
+20,295 (20,215 before). The tile's virus, tile 0's lanes of the top's run, is
+regenerated from it.
+
+In the model, the exchange toggles 0.199 of its bits a step (0.197 before), the output
+register changes 0.497 of its bits a beat (0.353 before, the workload 0.496), and a slot
+0.632 of its bits a write (0.436 before, the workload 0.495).
+
+Toggle rates
+~~~~~~~~~~~~
+
+``make activity`` in the clean clone of commit 7ee9f68 passes. Toggles per bit per lane cycle,
+with the lowest and highest engine in parentheses; the old virus is the same run of commit
+b81e962, counted with the fixed script:
+
+=======  ==================  ======================  ======================  ======================
+level    group               workload                old virus               virus
+=======  ==================  ======================  ======================  ======================
+tile     survivor bits       0.029 (0.029-0.030)     0.187 (0.181-0.196)     0.193 (0.192-0.194)
+tile     reliabilities       0.033 (0.033-0.034)     0.148 (0.144-0.152)     0.149 (0.147-0.151)
+tile     path metrics        0.046 (0.043-0.049)     0.169 (0.165-0.172)     0.168 (0.163-0.172)
+tile     clock-gate enables  0.060 (0.027-0.028)     0.065 (0.029-0.029)     0.065 (0.029-0.029)
+tile     all registers       0.151 (0.153-0.160)     0.195 (0.205-0.211)     0.194 (0.202-0.209)
+top      all registers       0.153 (0.152-0.160)     0.191 (0.201-0.213)     0.195 (0.202-0.209)
+top own  clock-gate enables  0.334                   0.364                   0.364
+top own  all registers       0.143                   0.144                   0.165
+=======  ==================  ======================  ======================  ======================
+
+While streaming:
+
+=======  ==================  ========  =========  =====
+level    group               workload  old virus  virus
+=======  ==================  ========  =========  =====
+tile     all registers       0.191     0.230      0.230
+top      all registers       0.195     0.226      0.231
+top own  all registers       0.181     0.171      0.195
+=======  ==================  ========  =========  =====
+
+In the top's own registers the output register now toggles at 0.480 while streaming (the
+workload 0.472) and the slots at 0.159 (0.122).
+
+Power and drop at TT
+~~~~~~~~~~~~~~~~~~~~
+
+From the sign-off runs of the clean build of commit 7ee9f68 (``runs/release13_signoff.rst``),
+against those of commit b81e962 on the old virus. The two builds' layouts are the same byte for
+byte, so only the activity differs.
+
+================================  ================  ================
+figure                            old virus         virus
+================================  ================  ================
+tile power                        82.76 mW          82.14 mW
+top power                         677.1 mW          673.8 mW
+top's own cells (top - 8 tiles)   15.0 mW           16.7 mW
+tile static drop, VDD / VSS       0.145% / 0.157%   0.145% / 0.157%
+top static drop, VDD / VSS        1.312% / 1.323%   1.303% / 1.313%
+================================  ================  ================
+
+The top's own cells draw 1.7 mW more. The tile draws 0.62 mW (0.7%) less than on the old
+virus, which was therefore the heavier load for the tile by that much; its registers toggle
+at 0.194 against 0.195 over the run, and the drawn windows run without the precoder. The
+tile's worst drop points are clock buffers, whose current does not follow the data. No run
+has measured the workload's power in release 1.3; the toggle rates above put it well below
+the virus's.
+
+Release 1.1
+-----------
+
+Cause
+~~~~~
 
 The old virus ran A = 122 on alternating outer levels with sigma 0.1 for 400 beats. Its
 exchange toggled six to seven times as often as the workload's, but it lost elsewhere:
@@ -57,7 +169,7 @@ exchange toggled six to seven times as often as the workload's, but it lost else
    LOWER top own all registers run overall: 0.089 below 0.142
 
 Fix
----
+~~~
 
 The virus now runs A = 127 with full-range symbols through the precoder (beta 1.0), noise of
 sigma 0.5 and SCALE 15, for 1,500 beats (``virus()`` in ``model/gen_cases.py``).
@@ -73,7 +185,7 @@ sigma 0.5 and SCALE 15, for 1,500 beats (``virus()`` in ``model/gen_cases.py``).
 - The 300 idle lane cycles are now 16% of the run.
 
 Toggle rates
-------------
+~~~~~~~~~~~~
 
 Toggles per bit per lane cycle over the whole run, with the lowest and highest engine in
 parentheses. The top's rows cover all 40 engines.
@@ -124,7 +236,7 @@ path metrics, buffers and branch metrics nearly still, and the power below shows
 new virus heavier by far.
 
 Power at TT
------------
+~~~~~~~~~~~
 
 =====  ==========  ========  ========  ==========  =============  =====================================
 level  run         total     clock     sequential  combinational  run folder (``build/signoff/``)
@@ -145,7 +257,7 @@ everywhere. The sign-off notes that its activity has no cell delays, so glitch p
 out of every figure.
 
 Wrap boundaries, noise and the exchange
----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The virus holds every engine at the wrap boundaries under full noise: every engine runs on
 the same stream of samples whose wrap candidates lie within one LSB, with sigma 0.5
@@ -156,7 +268,7 @@ its rows leave the unknown start state and so count no toggle. In every group ea
 rate lies within 5% of the mean over the 40 engines, so no engine is spared.
 
 IR drop
--------
+~~~~~~~
 
 The top's IR check ran at the new virus power (``--only power,ir`` in
 ``build/signoff/activity-top-virus``). It fails the top's share of 1.6%:
@@ -185,8 +297,12 @@ weak virus hid it. At 1.25 times the virus power the two levels now sum to about
 and 3.3% on VSS against 3%. The top's grid has to be strengthened, and both levels' IR checks
 run again on this virus.
 
-What is open
-------------
+Left open by that run
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid and the clock corner were changed for this virus and the block rebuilt
+(``runs/ir_grid.rst``), and release 1.1 was signed off at both levels on it
+(``runs/release.rst``). As that run left them:
 
 - The whole sign-off runs of both levels used the old virus for their power and IR. They
   must be run again with the new one.

@@ -2,16 +2,17 @@ Release 1.3: clean sign-off run
 ===============================
 
 Release 1.3's figures come from one ``make signoff SIGNOFF_JOBS=6`` in a fresh clone of commit
-b81e962, with ``build/`` a new folder, in a checkout where sign-off's lock check runs. The run
+7ee9f68, with ``build/`` a new folder, in a checkout where sign-off's lock check runs. The run
 synthesized both levels, laid them out, ran the tile's sign-off (``-j 4 --record``) and then
 the top's (``-j 6 --record``), and then the project's scripts and ``make handoff``. ``make
-activity`` ran in the same clone beside it. Both layouts came out byte for byte as in the
-trial runs of ``runs/release13_clock.rst``. The whole run took 3 hours 31 minutes, 2 hours 21
-minutes of it in the top's sign-off and 57 minutes in the tile's.
+activity`` ran in the same clone while the tile was laid out. The whole run took 3 hours 53
+minutes, 2 hours 22 minutes of it in the top's sign-off, whose DRC deck ended last, and 1 hour
+11 minutes in the tile's.
 
-Earlier starts of the same run were stopped: one on commit b05f692, whose top then failed
-sign-off's slack check in a trial, one on commit 2f64442, and one in a clone where sign-off
-found no lock to compare.
+The run before is the same command on commit b81e962. Commit 7ee9f68 changes the power virus
+and the activity script (``runs/activity.rst``) and documents, nothing that the layout reads:
+both GDS files came out byte for byte as in the run before, and so did every timing figure
+below. Power, drop and the function checks ran on the new virus.
 
 Tile
 ----
@@ -21,17 +22,19 @@ Tile
     SIGNOFF OPEN mlse_tile (not signed off): 25 passed; open: size, goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 =====================================  ==========================  ==========================
-figure                                 this run                    run before (4d8a127 tree)
+figure                                 this run (7ee9f68)          run before (b81e962)
 =====================================  ==========================  ==========================
-setup at SS / hold at FF               +34.0 / +11.9 ps            +33.2 / +12.1 ps
-static IR, VDD / VSS                   0.145% / 0.157%             0.162% (worst rail)
-power on the virus run, TT             82.76 mW                    84.70 mW
+setup at SS / hold at FF               +34.0 / +11.9 ps            +34.0 / +11.9 ps
+static IR, VDD / VSS                   0.145% / 0.157%             0.145% / 0.157%
+power on the virus run, TT             82.14 mW                    82.76 mW
 mutants, all / control                 30 of 30 / 20 of 20         30 of 30 / 20 of 20
 coverage, lines / branches             100% / 100%                 100% / 100%
-DRC                                    clean, 90 of 450 windows    clean
+DRC                                    clean, 90 of 450 windows    clean, 90 of 450 windows
 =====================================  ==========================  ==========================
 
-The size check and the die area goal are the pending rows of ``signoff/pending``.
+The size check and the die area goal are the pending rows of ``signoff/pending``. The drop's
+worst points are two clock buffers, ``clkbuf_2_0__f_g_engine_1__u_engine__02050_`` at (44.172,
+206.28) um on VDD and ``clkbuf_4_2__f_lane_clk`` at (55.782, 213.57) um on VSS.
 
 Top
 ---
@@ -39,25 +42,32 @@ Top
 ::
 
     SIGNOFF OPEN mlse_top (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
-    PASS  drc          3 of 3 items passed, 8450 s
+    PASS  drc          3 of 3 items passed, 8521 s
             note: the deck ran on 818 of the die's 4087 windows; --seed draws others
 
 =====================================  ==========================  ==========================
-figure                                 this run                    run before (4d8a127)
+figure                                 this run (7ee9f68)          run before (b81e962)
 =====================================  ==========================  ==========================
-setup at SS / hold at FF (tile views)  +30.0 / +12.2 ps            +24.7 / +12.2 ps
-static IR, VDD / VSS                   1.31% / 1.32%               1.34% / 1.35%
-power on the virus run, TT             677.1 mW                    693.6 mW
+setup at SS / hold at FF (tile views)  +30.0 / +12.2 ps            +30.0 / +12.2 ps
+static IR, VDD / VSS                   1.303% / 1.313%             1.312% / 1.323%
+worst drop, VDD / VSS                  9.12 / 9.19 mV              9.18 / 9.26 mV
+power on the virus run, TT             673.8 mW                    677.1 mW
 mutants, all / control                 28 of 30 / 19 of 20         28 of 30 / 19 of 20
-lane_clk mean at port registers, SS    565.1 ps                    723.2 ps
-electrical                             pass                        4 pins over the slew limit
+lane_clk mean at port registers, SS    565.1 ps                    565.1 ps
 =====================================  ==========================  ==========================
 
 The levels check is OPEN because the tile's run is OPEN, and the die area goal is a pending
-row. The mutants check's survivors are 7, 12 and 96, the same three mutants as 6, 11 and 96 in
-the run before. Its search of the survivors for differences that no output uses was ended by
-the kernel's out-of-memory killer (yosys exited with -9), as in the run before, and the check
-passed on its counts. Memory peaked at 46 of 47 GB in that phase at six jobs.
+row. The worst drop points are the feed nodes of tile 7 (VDD) and tile 2 (VSS). Each tile
+counts at its own run's 82.14 mW, so the top's own cells draw 673.8 - 8 x 82.14 = 16.7 mW
+(15.0 mW on the old virus).
+
+The mutants check's survivors are 6, 11 and 96 (numbered 7, 12 and 96 in the run before, the
+same three mutants): a clock gate's clock inverted in the logic of a reassembly slot gate, a
+stuck bit in the snapshot handshake's state, and a stuck compare in the distributor's window
+request. Its two searches of the survivors did not run to the end: the equivalence proof's
+yosys was ended by the kernel's out-of-memory killer (exit -9), and the search for differences
+that no output uses was skipped as too large for the design. The check passed on its counts.
+In the run before the second search was the one killed.
 
 Project scripts
 ---------------
@@ -71,28 +81,19 @@ outlines (the die area rows). Every other script passed:
   43.2 ps, setup +28.4 ps at SS and hold +12.1 ps at FF,
 - scan shift of the tile (4 chains, 10,726 flops) and the top (35 chains, 89,043 flops),
 - the tile's equivalence with its RTL, the X check, and the crossing timing bench (16 runs),
-- ``make handoff`` (32 files, with the virus activity and the IR maps of this run).
+- ``make handoff`` (32 files, with this run's virus activity and IR maps).
 
 Activity
 --------
 
-``make activity`` fails. The virus toggles every register group of the tiles more often than
-the sustained workload, but the top's own registers less:
-
-.. code-block:: text
-
-   top own  all registers        run                      0.139                  0.130
-   top own  all registers        stream                   0.176                  0.154
-   LOWER top own all registers run overall: 0.130 below 0.139
-   LOWER top own all registers stream overall: 0.154 below 0.176
-
-Release 1.1's virus toggled them at 0.155 against the workload's 0.142 (``runs/activity.rst``).
-Both bench cases were regenerated for release 1.3's exchange. The top's own logic is a small
-part of the top's power (677.1 mW for the top against 8 x 82.76 = 662.1 mW for its tiles, about 15 mW), so the IR and power figures above are not expected to
-move much with it, but no run has measured the workload's power at the top for release 1.3.
+``make activity`` passes: the virus toggles every register group at least as often as the
+sustained workload, the top's own registers at 0.165 against 0.143 over the run and 0.195
+against 0.181 while streaming (``runs/activity.rst``). On the old virus of the run before it
+failed on the top's own registers.
 
 Not run
 -------
 
 - ``signoff run --release`` at either level. With the size and die area rows open it fails by
   definition.
+- The workload's power at either level.

@@ -8,7 +8,7 @@ mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,1
 mlse_tile,hold_slack_ns,0.011851
 mlse_tile,period_ns,0.941176
-mlse_tile,power_mw,82.7619
+mlse_tile,power_mw,82.1421
 mlse_tile,setup_slack_ns,0.034034
 mlse_tile,synth_cells,201019
 mlse_tile,timed_endpoints,54646
@@ -37,7 +37,7 @@ mlse_top,exceptions,15
 mlse_top,hold_slack_ns,0.01222
 mlse_top,max_delays_ns,10.9412
 mlse_top,period_ns,0.941176
-mlse_top,power_mw,677.06
+mlse_top,power_mw,673.822
 mlse_top,setup_slack_ns,0.030008
 mlse_top,synth_cells,15838
 mlse_top,timed_endpoints,23606

@@ -529,3 +529,53 @@ global placement's density overflow and no DRC count exists.
      - 0
      - 344,213 with tiles
      - ``release13_top.rst``
+   * - Release 1.3, SLVT trunk and tile tree (commit b05f692), top sign-off slack trial
+     - top
+     - route, then sign-off slack
+     - -2.3 (sign-off, smp_valid into the beat gate)
+     - -2.3
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - ``release13_clock.rst``
+   * - Release 1.3, clean make signoff of commit b81e962
+     - tile
+     - sign-off, SIGNOFF OPEN (size, goals)
+     - +34.0
+     - 0
+     - +11.9
+     - 0
+     - 0 (90 of 450 windows)
+     - 25,226
+     - ``release13_signoff.rst``
+   * - Release 1.3, clean make signoff of commit b81e962
+     - top
+     - sign-off, SIGNOFF OPEN (levels, goals)
+     - +30.0
+     - 0
+     - +12.2
+     - 0
+     - 0 (818 of 4,087 windows)
+     - 343,304 with tiles
+     - ``release13_signoff.rst``
+   * - Release 1.3, clean make signoff of commit 7ee9f68 (drawn virus, same layout)
+     - tile
+     - sign-off, SIGNOFF OPEN (size, goals)
+     - +34.0
+     - 0
+     - +11.9
+     - 0
+     - 0 (90 of 450 windows)
+     - 25,226
+     - ``release13_signoff.rst``
+   * - Release 1.3, clean make signoff of commit 7ee9f68 (drawn virus, same layout)
+     - top
+     - sign-off, SIGNOFF OPEN (levels, goals)
+     - +30.0
+     - 0
+     - +12.2
+     - 0
+     - 0 (818 of 4,087 windows)
+     - 343,304 with tiles
+     - ``release13_signoff.rst``
